@@ -1,0 +1,413 @@
+Kutchel-TC interface
+====================
+
+Kutchel-TC watches the receive stream of every MAC of a ten-port TSN switch,
+recognises one-step PTP event frames, stores each one once in the SRAM of every
+port that must send it, and sends each copy to its MAC with a corrected
+correctionField. This page gives everything that can be seen at the pins. You
+can verify the block from it and from the reference model in ``model/``, which
+follows it.
+
+Ports 0 to 7 run at 1 Gb/s and port 0 is the CPU port. Ports 8 and 9 are the
+2.5 Gb/s uplinks. ``P`` and ``Q`` below stand for a port number from 0 to 9.
+
+Pins
+----
+
+Every input is sampled and every output changes on the rising edge of ``clk``.
+
+=====================  ===  =====  ===========================================
+Pin                    Dir  Width  Meaning
+=====================  ===  =====  ===========================================
+``clk``                in   1      core clock, 125 MHz (8.0 ns)
+``rst_n``              in   1      block reset, active low, asynchronous
+``rxP_data``           in   32     receive word of port P, first byte in [31:24]
+``rxP_valid``          in   1      the receive word is present
+``rxP_sop``            in   1      first word of a frame
+``rxP_eop``            in   1      last word of a frame
+``rxP_be``             in   4      valid bytes; ``be[3]`` qualifies [31:24]
+``rxP_err``            in   1      with ``rxP_eop``: the frame was received bad
+``txP_data``           out  32     transmit word of port P, first byte in [31:24]
+``txP_valid``          out  1      a word is offered
+``txP_sop``            out  1      first word of a copy (or an abort word)
+``txP_eop``            out  1      last word of a copy (or an abort word)
+``txP_be``             out  4      valid bytes, as for receive
+``txP_ready``          in   1      the MAC takes the offered word
+``ptp_time``           in   64     time in ns, with 16 fractional bits
+``port_state``         in   10     bit P high while port P forwards PTP
+``irq``                out  1      a status bit is set
+``test_mode``          in   1      scan test; low in functional use
+``scan_en``            in   1      scan shift; low in functional use
+``scan_in``            in   16     scan chain inputs
+``scan_out``           out  16     scan chain outputs
+=====================  ===  =====  ===========================================
+
+Byte order and byte enables
+---------------------------
+
+A word carries four bytes of the frame in wire order: the first in
+``data[31:24]``, the last in ``data[7:0]``. Every word but the end word has
+``be = 4'b1111``. The end word has 1 to 4 valid bytes packed from the top
+(``1000``, ``1100``, ``1110`` or ``1111``). Bytes that ``be`` marks invalid are
+don't-care on receive and zero on transmit. The stream holds the whole frame
+from the first byte of the destination address to the last byte of the FCS,
+with no preamble.
+
+Receive streams
+---------------
+
+A receive stream is a tap. It has no ready, and the block takes every word in
+the cycle in which ``rxP_valid`` is high. Flags other than ``rxP_valid`` are
+only read in such a cycle. The MAC keeps to its port's line rate:
+
+* 1 Gb/s ports: at most one word in any four consecutive cycles.
+* 2.5 Gb/s uplinks: at most five words in any eight consecutive cycles, and
+  never three in three consecutive cycles.
+
+A frame begins with ``rxP_sop`` and ends with ``rxP_eop`` (one word may carry
+both). A frame holds at least 16 words (64 bytes). ``rxP_err`` on the end word
+marks a frame that the MAC received bad (FCS, alignment or a symbol error).
+A start word while a frame is still open abandons the open frame. The MAC
+adds a fixed latency between the wire and the start word, which the port's
+ingress delay removes (see `Correction`_).
+
+The time of a frame is the value on ``ptp_time`` in the cycle in which its
+start word is on the receive pins.
+
+Transmit streams
+----------------
+
+A transmit stream carries only the copies that this block makes, and the MAC
+merges them with the switch's other traffic. It is a valid/ready stream: a
+word moves in a cycle in which ``txP_valid`` and ``txP_ready`` are both high.
+While ``txP_valid`` is high and ``txP_ready`` is low, every transmit output
+holds its value. ``txP_ready`` may be high in any cycle, and the block never
+waits for it before raising ``txP_valid``.
+
+A copy is a complete frame: its start word has ``txP_sop``, its end word has
+``txP_eop`` and the received end word's ``be``, and every other word has
+``be = 4'b1111``. Once the MAC has accepted a copy's start word, the block
+offers the next word in every cycle until the end word, so the copy moves one
+word per cycle unless ``txP_ready`` drops. The one exception is a cut-through
+copy (see `Admission and cut-through`_) whose MAC takes words faster than the
+port's line rate: its ``txP_valid`` can then fall while the copy waits for its
+frame's next word to be received. A MAC that takes words at most at its line
+rate never sees such a gap.
+
+The egress time of a copy is the value on ``ptp_time`` in the cycle in which
+its start word is accepted, plus the port's egress delay.
+
+An abort word has ``txP_sop`` and ``txP_eop`` both high, ``txP_be = 4'b0000``
+and ``txP_data = 0``. It tells the MAC that the frame it has open, if any, was
+cut short, and the MAC ends that frame on the wire with a bad FCS. With no
+frame open, the MAC drops an abort word. The block offers an abort word:
+
+* on every port, once, after each reset;
+* on port Q, when a copy on Q is abandoned after its start word was accepted
+  (its port's state fell, see `Port state`_).
+
+Any other start word while a frame is open on the MAC also ends that frame as
+bad, but the block never sends one: every copy it starts is finished or closed
+by an abort word first.
+
+Time bus
+--------
+
+``ptp_time[63:16]`` is the time in nanoseconds and ``ptp_time[15:0]`` its
+fraction, from the adjacent time-base block. The block registers it in every
+cycle, including during reset, and needs no particular step between cycles:
+every residence time is the difference of two samples of the bus, so both
+samples are taken with the same pipeline latency. Only the low 48 bits of a
+sample (2^32 ns, about 4.3 s) are kept, and residence times are computed
+modulo 2^48.
+
+Port state
+----------
+
+``port_state[P]`` is high while port P forwards PTP. The block reads it in
+every cycle:
+
+* A frame is only classified if its ingress port's bit is high when its
+  domain number is read, and only ports whose bit is high at that cycle join
+  its destination mask.
+* When bit Q falls, every copy waiting for Q is discarded and its slot freed,
+  and a copy in flight on Q is abandoned: its engine is released at once, and
+  if its start word was already accepted, port Q offers an abort word. A
+  copy that is discarded or abandoned sets the status bit ``copy_cut``.
+* A copy whose start word has not yet been accepted when bit Q falls is
+  discarded. A copy that has already offered its end word is finished.
+
+Event frames
+------------
+
+A frame is an event frame, and is written into the SRAMs, only if all of the
+following hold. Offsets count bytes from the first byte of the destination
+address. ``V`` is 4 when a VLAN tag is present and 0 otherwise.
+
+* Its EtherType, at offset 12, is 0x8100 (a VLAN tag), in which case the
+  EtherType proper is at offset 16. One tag at most.
+* The EtherType proper is one of:
+
+  ===========  =========  ============================================  =============
+  Transport    EtherType  Further conditions                            PTP header at
+  ===========  =========  ============================================  =============
+  Layer 2      0x88F7                                                   14 + V
+  UDP/IPv4     0x0800     version 4, IHL 5, protocol 17, MF flag and    42 + V
+                          fragment offset 0, UDP destination port 319
+  UDP/IPv6     0x86DD     version 6, next header 17, UDP destination    62 + V
+                          port 319
+  ===========  =========  ============================================  =============
+
+* In the PTP header, ``versionPTP`` (low nibble of byte 1) is 2, and
+  ``domainNumber`` (byte 4) equals the domain number of an enabled domain D
+  (domain 0 is tried first).
+* The message fits the domain's profile:
+
+  ========  =======================  =========================  ========================
+  Profile   ``majorSdoId`` (high      ``messageType`` (low       Correction adds
+            nibble of byte 0)         nibble of byte 0)
+  ========  =======================  =========================  ========================
+  802.1AS   1                        0 (Sync)                   residence and link delay
+  1588 E2E  0                        0 (Sync) or 1 (Delay_Req)  residence
+  ========  =======================  =========================  ========================
+
+* ``twoStepFlag`` (bit 1 of byte 6 of the header) is clear.
+* ``messageLength`` (bytes 2 and 3) is at least 44.
+* Its lengths fit a slot. The frame length that the headers give, ``L``, is
+  ``14 + V + messageLength`` for Layer 2, ``14 + V + totalLength`` for IPv4,
+  and ``54 + V + payloadLength`` for IPv6. ``max(L, 60) + 4`` must be at most
+  144 bytes (36 words). For UDP, the UDP length must be at least
+  ``8 + messageLength``, and for IPv6 at least ``8 + messageLength + 2``.
+* Its ingress port's ``port_state`` bit is high, and it is not a
+  configuration frame.
+
+No other frame is written, and no other frame causes any output. The block
+checks neither the IPv4 header checksum nor the received FCS: ``rxP_err``
+carries the MAC's verdict.
+
+Destinations
+------------
+
+The destination mask of an event frame from port P in domain D is the
+domain's forwarding mask, less port P, less every port whose ``port_state``
+bit is low, less every port whose SRAM has no free slot. Each port left out
+for want of a slot sets ``copy_dropped``. When frames from several ports are
+classified in the same cycle and compete for a port's last free slots, the
+lower-numbered ingress port is served first. A frame with an empty mask is
+not written.
+
+A port's SRAM holds twelve slots. A slot is freed when its copy has left (its
+end word was accepted) or was discarded, and can take a frame classified in
+the next cycle.
+
+Copies
+------
+
+Each destination gets one copy of the frame: the received words, with these
+changes.
+
+* The correctionField (header bytes 8 to 15, big-endian, in ns with 16
+  fractional bits) gets the correction below added, modulo 2^64.
+* For UDP/IPv4, the UDP checksum (UDP header bytes 6 and 7) is zero.
+* For UDP/IPv6, the two bytes that follow the PTP message (at header offset
+  ``messageLength``) are rewritten so that the UDP checksum stays correct
+  (see `IPv6 trailer`_).
+* The FCS (the last four bytes) is recomputed over the changed frame. If the
+  received end word had ``rxP_err``, every bit of the new FCS is inverted.
+
+Every other byte, padding included, leaves as it arrived. The copy has the
+same length and the same end-word ``be`` as the received frame.
+
+Correction
+----------
+
+All times are in units of 2^-16 ns. For a frame received on port P at time
+``t_in`` and a copy whose start word is accepted on port Q at time ``t_out``:
+
+::
+
+   R = (t_out - t_in + ingress_delay[P] + egress_delay[Q] + link) mod 2^48
+   link = link_delay[P] for an 802.1AS domain, else 0
+   C = R + floor(R * ratio[D] / 2^32)
+   correctionField_out = (correctionField_in + C) mod 2^64
+
+``R`` is taken as an unsigned 48-bit number. ``ratio[D]`` is the domain's rate
+ratio register, a signed 24-bit fraction, so that the rate ratio is
+``1 + ratio[D] / 2^32`` (about plus or minus 1950 ppm at its limits). The
+floor rounds towards minus infinity. The delays and the ratio are the values
+in force when the copy's engine takes them, which is at some cycle between
+the copy's grant and the acceptance of its start word (see `Ordering and
+contention`_).
+
+IPv6 trailer
+------------
+
+With ``add(a, b)`` the 16-bit ones'-complement sum (add, then fold the carry
+back in until the result fits in 16 bits), ``S(x)`` the ones'-complement sum of
+the four 16-bit words of a 64-bit correctionField, and ``T`` the received
+trailer, the trailer leaves as
+
+::
+
+   T_out = add(add(T, S(cf_in)), 0xFFFF - S(cf_out))
+
+A frame whose UDP checksum was right on receive then has a right UDP checksum
+on transmit.
+
+Over-long frames
+----------------
+
+A frame whose headers pass the length check may still carry more words than a
+slot holds (trailing padding past 36 words). Words after the 36th are not
+written. The frame is then treated as having ended in error at its 36th word:
+a copy that has started sends words 1 to 36, the 36th with ``txP_eop`` and
+``txP_be = 4'b1111``, with the FCS (its last four bytes) computed over the
+words before it and inverted. Copies that have not started are discarded. The
+frame sets ``frame_overlong``. No other slot is touched.
+
+Admission and cut-through
+-------------------------
+
+Every word of an event frame is written once, over a shared write bus that
+moves one word per cycle, into every destination SRAM. A frame whose copies
+may start before its end word is received is *admitted*. At most one frame is
+admitted at a time: a frame is admitted at its classification if no other
+admitted frame is still being written, and the admitted frame has precedence
+on the write bus, so its staged words and descriptor are written at one word
+per cycle until it has caught up with the receive stream. The copies of an
+admitted frame start as soon as an engine and the destination are free, except
+copies from a 1 Gb/s port to an uplink, which start after the frame's end word
+is written. The copies of every other frame start after its end word is
+written.
+
+A frame that is not admitted waits in its tap's staging buffer, which holds 36
+words, so a whole event frame always fits. A frame is dropped whole, and sets
+``frame_dropped``, only if its tap's buffer still holds a frame when the next
+event frame's words would overwrite it. Such a frame never has a copy started.
+
+Configuration
+-------------
+
+Configuration frames arrive on port 0 only, untagged, with EtherType 0x88B5.
+Bytes 14 and 15 hold the number of entries ``N``. Entry ``k`` (from 0)
+occupies the eight bytes from offset ``16 + 8k``: a 16-bit register address,
+two reserved bytes, and a 32-bit value, each big-endian. Every entry must lie
+before the FCS. The writes take effect together, at most four cycles after
+the end word is on the receive pins, and only if that end word has ``rx0_err`` low and all ``N`` entries were
+received. Otherwise the frame changes nothing. Two entries for one address in
+one frame: the later wins. Writes to unlisted addresses are ignored. A
+configuration frame is never copied.
+
+Registers
+---------
+
+Every register is written by configuration frames only, and none can be read
+back. All reset to zero, so the block copies nothing until a domain is
+enabled.
+
+========================  ================================  ===================================
+Address                   Register                          Bits
+========================  ================================  ===================================
+0x0010 + P                ``ingress_delay[P]``              [31:0] unsigned, 2^-16 ns
+0x0020 + P                ``egress_delay[P]``               [31:0] unsigned, 2^-16 ns
+0x0030 + P                ``link_delay[P]``                 [31:0] unsigned, 2^-16 ns
+0x0040 + 8D               ``domain_ctrl[D]``                [7:0] domainNumber, [8] profile
+                                                            (1 = 802.1AS, 0 = 1588 E2E),
+                                                            [9] enable
+0x0041 + 8D               ``rate_ratio[D]``                 [23:0] signed, 2^-32
+0x0042 + 8D               ``forward_mask[D]``               [9:0] one bit per port
+0x0050                    ``status_clear``                  a one clears that status bit
+========================  ================================  ===================================
+
+Status and interrupt
+--------------------
+
+Status bits are sticky. ``irq`` is high while any status bit is set, and is
+registered next to its pin. A ``status_clear`` write clears the bits it names
+when its frame is applied. A bit that is set and cleared in the same cycle
+stays set.
+
+===  ==================  =========================================================
+Bit  Name                Set when
+===  ==================  =========================================================
+0    ``copy_dropped``    a destination was left out for want of a free slot
+1    ``frame_dropped``   an event frame was dropped from a full staging buffer
+2    ``frame_overlong``  an event frame carried more than 36 words
+3    ``late_copy``       reserved; reads as zero in the base revision
+4    ``copy_cut``        a copy was discarded or abandoned because its port fell
+===  ==================  =========================================================
+
+Latencies and throughput
+------------------------
+
+Without contention (every engine free, the write bus idle and the destination
+port idle), the start word of every copy of an admitted frame is offered
+(``txQ_valid`` with ``txQ_sop``) at most 8 cycles after the receive word that
+completes the correctionField was on the receive pins. This bound is not owed
+to copies that wait for their frame's end word.
+
+Once the start word is accepted, the copy's words follow one per cycle while
+``txQ_ready`` stays high, so the rewritten correctionField of an untagged
+Layer 2 Sync begins in its sixth word.
+
+Each engine moves one word per cycle while copies wait. With every MAC ready in
+every cycle and every port backlogged, ``ENGINES`` engines move
+``ENGINES * 4.0`` Gb/s of copies (eight engines, 32 Gb/s).
+
+Ordering and contention
+-----------------------
+
+=============================================  =====================================================
+Requests that meet                             Outcome
+=============================================  =====================================================
+Two frames, one port's last free slot          the lower-numbered ingress port gets it
+Several copies for one port                    one copy at a time on the port, in the order in which
+                                               their frames were classified (frames classified in
+                                               one cycle: lower ingress port first)
+Copies for different ports                     independent; the order between ports is free
+Several frames on the write bus                the admitted frame first, then round robin; not
+                                               visible at the pins except through cut-through
+An SRAM word written and read                  never in one cycle: a word is read only after it is
+                                               written
+A configuration frame and a frame being        a frame whose domain number is on the pins by the
+classified                                     config end word uses the old settings, one more than
+                                               four cycles after it the new; between, order free
+A configuration frame and a waiting copy       the delays and ratio are taken between the copy's
+                                               grant and its start word's acceptance; a frame applied
+                                               in that window may or may not count (order free)
+``port_state`` falls as a copy is granted      the copy is discarded
+A status bit set and cleared in one cycle      it stays set
+=============================================  =====================================================
+
+Reset
+-----
+
+``rst_n`` may fall at any time. Its fall is synchronized, so that every
+transmit output changes only on a clock edge:
+
+* From the third rising edge of ``clk`` at which ``rst_n`` is low, every
+  ``txP_valid`` is low. A word offered before that is a whole word of its copy
+  and may be accepted.
+* From the fourth such edge, all logic behind the pins is in reset: every
+  slot is free, every copy is lost, and every register of `Registers`_ and
+  every status bit is zero. The time registers have no reset and keep loading.
+* ``rst_n`` must stay low for at least four cycles.
+* After ``rst_n`` rises, the block leaves reset at the fourth rising edge at
+  which ``rst_n`` is high. A receive start word on the pins in the cycle after
+  that edge, or later, is seen. A frame whose start word came earlier is
+  ignored whole.
+* Because ``rst_n`` is asynchronous, an edge of it close to a clock edge may
+  be seen one cycle later than these counts say.
+* After reset, every port offers one abort word (see `Transmit streams`_),
+  and no copy word before it.
+
+In ``test_mode`` the synchronizer is bypassed and ``rst_n`` clears the logic
+directly, so that the tester controls it.
+
+Scan
+----
+
+``test_mode`` and ``scan_en`` are low in functional use. With ``test_mode``
+high, ``scan_en`` high shifts the 16 chains from ``scan_in`` to ``scan_out``
+at up to 25 MHz, and opens every clock gate. In the RTL the scan outputs are
+tied low, and the chains are stitched in the layout.
