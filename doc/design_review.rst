@@ -1,0 +1,209 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and saw only the requirements and the plan. Each finding below was shown by a
+failing case, and each row gives the fix that the specification now carries
+and the test or run that covers it. A second reading of the plan later gave
+the cases in the second table. No requirement was eased.
+
+Bench runs are named by their plus-arguments (see ``design.json``). Runs of
+the layout are recorded in ``runs/``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 1
+     - Both uplinks receive an event frame at once. Round robin gives each
+       tap half the write bus against 0.625 words per cycle arriving, so a
+       cut-through copy from uplink 8 to uplink 9 falls six cycles behind
+       its frame by word 15.
+     - serious
+     - At most one frame is admitted for cut-through at a time, and it has
+       precedence on the write bus. Copies of every other frame start after
+       its end word is written (Kutchel-TC interface, Admission and
+       cut-through).
+     - Bench run ``test=contention``: both uplinks and eight edge ports
+       receive event frames together under MACs paced at line rate, with no
+       gap inside any copy and the request bound for the admitted frame.
+   * - 2
+     - The low bytes of an untagged Layer 2 Sync's correctionField arrive in
+       word 7, two cycles after word 5, which must already carry them.
+     - serious
+     - The received correctionField is part of the descriptor, which the
+       SRAM port holds for its granted copy, and an engine never offers a
+       copy's start word before it has the descriptor.
+     - Bench run ``test=formats``: uplink-to-uplink Syncs in every format
+       with the MAC ready in every cycle, corrected value checked.
+   * - 3
+     - The latency table hid an edge, and a Sync for nine ports got one
+       engine per cycle, so copies 3 to 8 missed the 8-cycle request bound.
+     - serious
+     - Classification, slot allocation and the bus grant follow the input
+       register directly, and every destination of a new admitted frame is
+       granted in one cycle.
+     - Bench assertion on every uncontended copy of a nine-destination Sync
+       on each uplink (run ``test=formats``).
+   * - 4
+     - Two descriptor reads per copy and a restart gap cap eight engines
+       below 32 Gb/s.
+     - serious
+     - Engine read cycles carry frame words only: the descriptor reaches the
+       engine from the SRAM port's own registers, and an engine is granted
+       its next copy while the current one drains.
+     - Bench run ``test=workload`` prints ``copy_gbps`` and ``engines``,
+       held to 4.0 Gb/s per engine by the specification's goal.
+   * - 5
+     - A frame dropped from a full staging buffer after its copies began
+       leaves partial copies.
+     - serious
+     - Lengths are checked from the headers before classification, staging
+       holds a whole 36-word frame, and only frames with no started copy can
+       be dropped.
+     - Bench run ``test=errors``: an over-long frame and staging overflow
+       under saturation, no partial copy leaves.
+   * - 6
+     - With ready held low on one port, its slots fill and every frame is
+       dropped for all ports, and a dead port keeps its engine.
+     - serious
+     - Slots are allocated per destination, and a falling ``port_state`` bit
+       discards the port's waiting copies and releases its engine.
+     - Bench run ``test=portstate``: ready held low on one port while the
+       others copy, and ``port_state`` falling with copies in flight and
+       waiting.
+   * - 7
+     - A Sync starting in the first cycle after reset is stamped with a
+       cleared time register, giving a residence of up to 2^48 ns.
+     - serious
+     - The time registers have no reset and load in every cycle.
+     - Bench run ``test=reset``: a frame whose start word comes in the first
+       cycle after each reset, correction checked.
+   * - 8
+     - A reset in mid-copy stops a copy without an end word, leaving the
+       MAC's frame open.
+     - serious
+     - After each reset every port offers an abort word, which closes any
+       open frame as bad.
+     - Bench run ``test=reset``: reset in mid-copy at the minimum length, the
+       MAC model checking that the cut frame never counts as good.
+   * - 9
+     - A 200 um south band held 111% of its area in flops and about 480
+       wires against 476 Metal3 tracks.
+     - serious
+     - The south band is about 400 um deep and the SRAM columns stand above
+       it.
+     - First placement's density and congestion of the band, in ``runs/``.
+   * - 10
+     - SRAM input hold (1.04 ns on A_DIN at the slow corner) fails by 0.72 ns
+       with the SRAM clocked with its wrapper registers.
+     - serious
+     - The SRAM clock pins are fed about 0.8 ns ahead of their wrapper
+       registers.
+     - Hold and setup at every SRAM pin at the slow and fast corners after
+       the clock tree, in ``runs/``.
+   * - 11
+     - The SRAM read path margin was given as 0.7 ns; with the scan flop's
+       setup it is 0.52 ns.
+     - minor
+     - Figure corrected in the plan.
+     - As for 10.
+   * - 12
+     - Two descriptor words had no room for port, domain and format.
+     - minor
+     - Four descriptor words with 48 bits of ingress time and the received
+       correctionField.
+     - Bench run ``test=wrap``: residence times across the 48-bit wrap of the
+       kept ingress time.
+   * - 13
+     - At 1 Gb/s the flags word comes after the engine was granted, so a
+       two-step Sync would need a cancel.
+     - minor
+     - Classification waits for the flags word, so no frame is cancelled
+       after a grant.
+     - Bench run ``test=errors``: two-step Syncs at 1 and 2.5 Gb/s, no copy
+       leaves.
+   * - 14
+     - A profile change between classification and a copy's start changed
+       whether link delay was added.
+     - minor
+     - The profile is recorded in the descriptor at classification, and the
+       delays and ratio are those in force when the copy starts.
+     - Bench run ``test=config``: a configuration frame between a frame's
+       classification and its copies' starts.
+   * - 15
+     - A tree of small buffers takes about 2.7 ns to the far port registers,
+       leaving no room within the 3.0 ns insertion limit.
+     - minor
+     - A placed trunk of strong buffers to the core's centre and each
+       quadrant, with the tree builder below it.
+     - Insertion delay at the slow corner from the project's clock script
+       after the first clock tree.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - A copy cut by a falling ``port_state`` or by reset leaves its MAC's
+       frame open until the next start word, which may not come for a long
+       time.
+     - serious
+     - The transmit port offers an abort word (start and end, no valid
+       bytes) at once when its copy is abandoned, and on every port after
+       each reset.
+     - Bench runs ``test=portstate`` and ``test=reset``.
+   * - S2
+     - A frame padded past 36 words overruns its slot into the next one.
+     - serious
+     - Words after the 36th are not written; started copies end at word 36
+       with an inverted FCS, waiting copies are discarded, and
+       ``frame_overlong`` is set.
+     - Bench run ``test=errors``.
+   * - S3
+     - Four edge ports admitted together need 80 bus words, so copies run dry
+       at the egress MAC.
+     - serious
+     - At most one frame is admitted at a time, and it has bus precedence for
+       its staged words and descriptor.
+     - Bench run ``test=contention``: four edge ports in step under paced
+       MACs.
+   * - S4
+     - Two UDP/IPv4 Syncs arriving together on both uplinks overflow an
+       18-word staging buffer, and one frame is lost.
+     - serious
+     - Each tap's staging buffer holds a whole 36-word frame.
+     - Bench run ``test=contention``: both frames are forwarded.
+   * - S5
+     - Four descriptor reads per copy through the read crossbar limit an
+       engine to 3.2 Gb/s.
+     - serious
+     - As for 4: the SRAM port fills its descriptor registers by snooping
+       the write bus or through its write port, never through the engine's
+       read cycles.
+     - Bench run ``test=workload``.
+   * - S6
+     - An asynchronous reset changes the transmit outputs at any time while
+       the MACs keep running.
+     - serious
+     - The reset is synchronized on both edges: ``txP_valid`` falls at a
+       clock edge one cycle before the internal clear, and the minimum reset
+       length covers both.
+     - Bench run ``test=reset``: transmit outputs change only at clock edges,
+       ``txP_valid`` is low from the third edge after ``rst_n`` falls.

@@ -1,0 +1,163 @@
+Kutchel-TC plan
+===============
+
+Kutchel-TC is the one-step transparent clock and PTP event replicator of a
+ten-port TSN switch. It watches the receive stream of every MAC, recognises
+one-step PTP event frames, writes each one once into the SRAM of every port
+that must send it, and lets a pool of copy engines send the copies with a
+corrected correctionField. It is built in IHP SG13G2 with ten
+RM_IHPSG13_2P_512x32_c2_bm_bist SRAMs and runs on one clock at 125 MHz.
+
+What is seen at the pins is specified in *Kutchel-TC interface*. This plan
+gives the units, their pipeline, the sizes and margins, and the clocking. The
+floorplan and the power grid are in *Kutchel-TC floorplan*.
+
+Units
+-----
+
+=====================  =======  ==============================================================
+Unit                   Count    Job
+=====================  =======  ==============================================================
+``tc_rx_tap``          10       registers the receive stream, timestamps the start word,
+                                parses and classifies, stages a whole frame and builds the
+                                descriptor
+``tc_write_arbiter``   1        allocates a slot in every destination, admits one frame at a
+                                time for cut-through, grants the multicast write bus
+``tc_sram_port``       10       the SRAM with its write, read address and read data
+                                registers, slot status, and the descriptor of its granted copy
+``tc_scheduler``       1        keeps each port's copies in order and grants them to engines
+``tc_read_xbar``       1        read requests to the SRAMs and data and slot status back
+``tc_copy_engine``     ENGINES  reads a copy, rewrites it and offers it to its port
+``tc_tx_xbar``         1        engine words to the transmit ports, acceptance back
+``tc_tx_port``         10       output registers at the pins with a two-entry skid buffer
+``tc_time_fanout``     1        registers the time bus at the north edge and halfway south
+``tc_config``          1        configuration frames, registers, status bits and ``irq``
+wrappers                        ``tc_sram_512x32``, ``tc_clock_gate``, ``tc_reset_sync``
+=====================  =======  ==============================================================
+
+``ENGINES`` is a parameter of ``tc_pkg``, planned at 8 and accepted from 4 to
+10.
+
+Data flow
+---------
+
+A tap registers every word at the pins and keeps the words of each frame in a
+36-word staging buffer from the start word on. It decides at the PTP flags
+word, the word after the domain number, whether the frame is an event frame
+of an enabled domain. Every length that can rule a frame out precedes the
+domain number, and the flags word settles ``twoStepFlag``, so no frame is
+cancelled once classified.
+
+At classification the write arbiter computes the destination mask and takes
+one slot in every destination SRAM in the same cycle. Each SRAM port records
+which slot the tap's frame holds in it, so one write-bus cycle writes a word
+into every destination at once. A slot is 40 words: a four-word descriptor
+(ingress time, ingress port, domain, profile, transport, tag, message length
+and the received correctionField) and up to 36 frame words.
+
+The write bus moves one word per cycle. At most one frame is admitted for
+cut-through at a time, and it has precedence on the bus, so its staged words
+and descriptor are written at one word per cycle until it catches up with the
+receive stream. Because 1.0 word per cycle exceeds every port's line rate
+(0.25 words per cycle at 1 Gb/s and 0.625 at 2.5 Gb/s), an admitted frame is
+always written ahead of an egress MAC that takes it at line rate. Copies of
+other frames wait for their end word. A copy from an edge port to an uplink
+always waits, because the uplink would take words faster than they arrive.
+
+The scheduler keeps a FIFO of slots for every port in classification order
+and grants the head of each idle port to a free engine, several in one cycle.
+An engine reads frame words through port B of the SRAM. The descriptor
+reaches it from the SRAM port's own registers, which are filled by snooping
+the write bus or by reading through port A in cycles when the bus does not
+write that SRAM. Engine read cycles therefore carry only frame words.
+
+Latency
+-------
+
+The specification asks for a copy's start word at the pins at most 8 cycles
+after the receive word that completes the correctionField, without
+contention. Counting register edges from that word:
+
+================================================  =====
+Step                                              Edges
+================================================  =====
+tap input register                                1
+descriptor word presented to the write arbiter    2
+write bus register                                3
+descriptor captured by the SRAM port              4
+slot status register in the read crossbar         5
+engine decides and registers the start word       6
+transmit crossbar register                        7
+transmit port register, ``txQ_valid`` at the pin  8
+================================================  =====
+
+Frame word 0 is read long before this, because classification comes at the
+flags word, at least three cycles before the correctionField completes at
+2.5 Gb/s and twelve at 1 Gb/s. The correctionField begins in the sixth word of
+an untagged Layer 2 Sync, five cycles after the start word is accepted. The
+engine learns of the acceptance through the registered ready, and its output
+register and the port register stand between its rewrite and the pin, so the
+scaled residence time and the 64-bit sum must be ready within two cycles of
+learning it. The engine therefore multiplies in every cycle, in a two-stage
+multiplier, the residence that would hold if the start word were accepted in
+that cycle, and keeps the product of the cycle in which it was.
+
+Throughput
+----------
+
+Each engine moves one word per cycle, 32 bits at 125 MHz, or 4.0 Gb/s. With
+every MAC ready in every cycle and every port backlogged, ``ENGINES`` engines
+move ``4.0 * ENGINES`` Gb/s (32 Gb/s with eight). This needs no idle cycle
+between an engine's copies. Because the descriptor does not take read cycles,
+and an engine is granted its next copy, on a port with no granted copy, while
+its current copy drains, the next start word follows the last end word at
+once. With ten ports and at most eight granted at a time, two SRAM ports are
+always free to fill their descriptor registers. MACs paced at their line
+rates take at most 13 Gb/s between them.
+
+Sizes
+-----
+
+Each port SRAM holds twelve 40-word slots (480 of its 512 words). A tap
+stages up to 36 words, enough for the longest event frame (a tagged UDP/IPv6
+Sync of 29 words) and any frame that passes the length check.
+
+Timing budgets
+--------------
+
+All figures are at the slow corner (1.08 V, 125 C) with the 8.0 ns period,
+0.24 ns setup uncertainty and 5% derate. Port budgets count from the mean
+clock arrival at the registers.
+
+==========================  ===========  ==================================================
+Path                        Outside      Left inside the block
+==========================  ===========  ==================================================
+MAC receive taps, ready     5.2 ns       2.56 ns to the first register, which sits at the pin
+MAC transmit streams        5.2 ns       2.56 ns from the output register at the pin
+time bus                    3.2 ns       4.56 ns to the north-edge register
+``port_state``, ``irq``     4.0 ns       3.76 ns, registered next to the pins
+SRAM read data              (in block)   0.52 ns after 6.62 ns clock to data, derated to
+                                         6.95 ns, and the scan flop's 0.29 ns setup
+==========================  ===========  ==================================================
+
+The SRAM's input hold at the slow corner is 1.04 ns on A_DIN and 0.97 ns on
+the addresses, against a clock-to-output of about 0.35 ns for the wrapper
+registers. The SRAM clock pins are therefore fed about 0.8 ns ahead of their
+wrapper registers, which gives hold a positive margin and adds the same 0.8 ns
+to the read path.
+
+Clocks and reset
+----------------
+
+There is one clock, ``clk``, at 125 MHz in the functional mode and 25 MHz in
+scan shift. The insertion delay must stay at or below 3.0 ns, and the
+registers at the ports within 300 ps of their mean arrival. The far port
+registers are about 3.6 mm of wiring from the clock pin at the centre of the
+north edge, so the tree starts with a placed trunk of strong buffers to the
+core's centre and each quadrant, and the tree builder works below it.
+
+``rst_n`` is synchronized on both edges by four plain flops. ``txP_valid``
+falls at the third clock edge at which ``rst_n`` is low, and the internal
+asynchronous clear follows one cycle later, so a MAC never sees a transmit
+output change between clock edges. In ``test_mode`` the synchronizer is
+bypassed and the clock gates are opened by ``scan_en``.
