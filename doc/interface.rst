@@ -181,6 +181,11 @@ address. ``V`` is 4 when a VLAN tag is present and 0 otherwise.
 * Its ingress port's ``port_state`` bit is high, and it is not a
   configuration frame.
 
+An 802.1AS Sync carries the 32-byte Follow_Up information TLV (a
+``messageLength`` of 76) and normally travels over Layer 2, where it takes 24
+or 25 words. Over tagged UDP/IPv6 it would need 37 words, so it fails the
+length check and is not copied.
+
 No other frame is written, and no other frame causes any output. The block
 checks neither the IPv4 header checksum nor the received FCS: ``rxP_err``
 carries the MAC's verdict.

@@ -1,0 +1,831 @@
+"""Kutchel-TC run model"""
+
+from dataclasses import dataclass, field
+
+from model import frames
+from model import tc_model as tc
+
+INF = 1 << 60
+
+# Classification is read from the word that holds header byte 4 and may
+# finish up to four cycles after the word that holds header byte 7.
+CLASS_TAIL = 4
+# The design may see a port_state change this many cycles late.
+STATE_LAG = 3
+# A staged frame counts as at risk if its tap's next event frame starts this
+# soon after the nominal end of its writing.
+DRAIN_GUARD = 40
+# Extra cycles allowed to a staged frame beyond the nominal write bus schedule.
+DRAIN_SLACK = 64
+# Cut-through copies of a frame admitted without doubt start within this
+# many cycles of its classification.
+CUT_START = 8
+# Uncontended bound from the correctionField word to the start word.
+DUE_CYCLES = 8
+
+GBE_GAP = 4
+UPLINK_GAPS = (1, 2, 1, 2, 2)
+
+
+# stimulus
+
+@dataclass
+class RxFrame:
+    ident: int
+    port: int
+    start: int
+    data: bytes
+    gaps: list
+    error: bool = False
+    ended: bool = True
+    label: str = ""
+
+    def __post_init__(self):
+        self.words, self.end_be = frames.to_words(self.data,
+                                                  junk=0x5A ^ (self.ident & 0xFF))
+        if len(self.gaps) != len(self.words) - 1:
+            raise ValueError("frame %d: %d gaps for %d words"
+                             % (self.ident, len(self.gaps), len(self.words)))
+        self.cycles = [self.start]
+        for gap in self.gaps:
+            if gap < 1:
+                raise ValueError("frame %d: gap below one cycle" % self.ident)
+            self.cycles.append(self.cycles[-1] + gap)
+
+    @property
+    def last(self):
+        return self.cycles[-1]
+
+    def word_cycle(self, byte_offset):
+        return self.cycles[byte_offset // 4]
+
+
+def line_gaps(port, count, phase=0):
+    """Gaps of a frame sent at the port's line rate."""
+    if tc.is_uplink(port):
+        return [UPLINK_GAPS[(phase + index) % len(UPLINK_GAPS)]
+                for index in range(count - 1)]
+    return [GBE_GAP] * (count - 1)
+
+
+def check_pacing(port, cycles):
+    cycles = sorted(cycles)
+    for first, second in zip(cycles, cycles[1:]):
+        if second == first:
+            raise ValueError("port %d: two words in cycle %d" % (port, first))
+    if tc.is_uplink(port):
+        for index, cycle in enumerate(cycles):
+            if index + 5 < len(cycles) and cycles[index + 5] - cycle < 8:
+                raise ValueError("port %d: six words in eight cycles at %d"
+                                 % (port, cycle))
+            if index + 2 < len(cycles) and cycles[index + 2] - cycle == 2:
+                raise ValueError("port %d: three words in a row at %d"
+                                 % (port, cycle))
+    else:
+        for first, second in zip(cycles, cycles[1:]):
+            if second - first < GBE_GAP:
+                raise ValueError("port %d: words %d and %d too close"
+                                 % (port, first, second))
+
+
+@dataclass
+class Scenario:
+    name: str
+    end: int
+    base: int = 0
+    step: int = 8 << 16
+    resets: list = field(default_factory=list)
+    port_states: list = field(default_factory=list)
+    ready: dict = field(default_factory=dict)
+    frames: list = field(default_factory=list)
+    irq_checks: list = field(default_factory=list)
+    kats: list = field(default_factory=list)
+    slack: int = 16
+    quiet: bool = False
+    notes: list = field(default_factory=list)
+    next_ident: int = 1
+
+    def reset(self, cycle, count):
+        if count < 4:
+            raise ValueError("rst_n must stay low for four cycles")
+        self.resets.append((cycle, count))
+
+    def set_ports(self, cycle, mask):
+        self.port_states.append((cycle, mask & 0x3FF))
+
+    def set_ready(self, port, cycle, pattern, length):
+        self.ready.setdefault(port, []).append((cycle, pattern, length))
+
+    def add(self, port, start, data, gaps=None, error=False, ended=True,
+            label="", phase=0):
+        ident = self.next_ident
+        self.next_ident += 1
+        data = data(ident) if callable(data) else data
+        count = (len(data) + 3) // 4
+        if gaps is None:
+            gaps = line_gaps(port, count, phase)
+        elif callable(gaps):
+            gaps = gaps(count)
+        frame = RxFrame(ident, port, start, data, list(gaps), error, ended,
+                        label)
+        self.frames.append(frame)
+        return frame
+
+    def port_free(self, port, spacing=None):
+        """First cycle at which a new frame may start on the port."""
+        if spacing is None:
+            spacing = 24 if not tc.is_uplink(port) else 12
+        ends = [frame.last for frame in self.frames if frame.port == port]
+        return max(ends) + spacing if ends else 0
+
+    def after(self, spacing):
+        """First cycle at least spacing after the end of every frame so far."""
+        ends = [frame.last for frame in self.frames]
+        return max(ends) + spacing if ends else 0
+
+    def time_at(self, cycle):
+        return (self.base + cycle * self.step) & tc.CF_MASK
+
+    def validate(self):
+        for port in range(tc.PORTS):
+            mine = sorted((frame for frame in self.frames if frame.port == port),
+                          key=lambda frame: frame.start)
+            for first, second in zip(mine, mine[1:]):
+                if second.start <= first.last:
+                    raise ValueError("%s: frames %d and %d overlap on port %d"
+                                     % (self.name, first.ident, second.ident,
+                                        port))
+            check_pacing(port, [cycle for frame in mine
+                                for cycle in frame.cycles])
+        for frame in self.frames:
+            if frame.last >= self.end:
+                raise ValueError("%s: frame %d ends after the run"
+                                 % (self.name, frame.ident))
+            if len(frame.words) < 16:
+                raise ValueError("%s: frame %d is shorter than 16 words"
+                                 % (self.name, frame.ident))
+
+
+# expectations
+
+@dataclass
+class CopyPlan:
+    port: int
+    must: bool
+    start_early: int
+    end_early: int
+    offer_early: int
+    start_late: int
+    end_late: int
+    free_late: int
+    class_early: int
+    class_late: int
+    exists: bool = False
+    cut_at: int = INF
+    params: list = field(default_factory=list)
+
+
+@dataclass
+class Expect:
+    frame: RxFrame
+    verdict: str = ""
+    must: int = 0
+    may: int = 0
+    order: int = 0
+    due: int = 0
+    due_mask: int = 0
+    image: bytes = b""
+    end_be: int = 0xF
+    cf_offset: int = 0
+    trailer_offset: int = 0
+    invert: bool = False
+    t_in: int = 0
+    copies: dict = field(default_factory=dict)
+    event: object = None
+    overlong: bool = False
+    notes: list = field(default_factory=list)
+
+
+class RunModel:
+    """Expected outputs of one scenario, as far as the specification fixes them."""
+
+    def __init__(self, scenario):
+        self.scenario = scenario
+        scenario.validate()
+        self.horizon = scenario.end + 4000
+        self.expect = {frame.ident: Expect(frame) for frame in scenario.frames}
+        self.status_events = []
+        self.build_resets()
+        self.build_port_states()
+        self.build_configs()
+        self.classify_all()
+        self.admit_and_stage()
+        self.plan_copies()
+        self.rank()
+        self.due_bounds()
+        if scenario.quiet:
+            self.check_quiet()
+
+    # ready patterns
+
+    def ready(self, port, cycle):
+        segments = sorted(self.scenario.ready.get(port, []))
+        value = True
+        for start, pattern, length in segments:
+            if start <= cycle:
+                value = bool(pattern >> ((cycle - start) % length) & 1)
+        return value
+
+    def walk(self, port, start, count):
+        """Cycle of the count-th ready cycle of the port from start on."""
+        if start >= INF:
+            return INF
+        cycle = start
+        while cycle < self.horizon:
+            if self.ready(port, cycle):
+                count -= 1
+                if count == 0:
+                    return cycle
+            cycle += 1
+        return INF
+
+    # resets
+
+    def build_resets(self):
+        self.reset_windows = []
+        for cycle, count in sorted(self.scenario.resets):
+            # in reset from the fourth low edge, out at the fourth high edge
+            self.reset_windows.append((cycle, cycle + 3, cycle + count + 3))
+        for low, inside, leave in self.reset_windows:
+            self.status_events.append(("reset", inside, inside, 0x1F, True))
+
+    def lost(self, frame):
+        """True if the frame starts while the block is in reset or not seen."""
+        for low, inside, leave in self.reset_windows:
+            if low <= frame.start <= leave:
+                return True
+        return False
+
+    def straddles(self, frame):
+        """True if a reset begins while the frame is received."""
+        return any(frame.start < low <= frame.last
+                   for low, _, _ in self.reset_windows)
+
+    def epoch(self, cycle):
+        """Index of the last reset that began at or before cycle."""
+        index = -1
+        for number, (low, inside, leave) in enumerate(self.reset_windows):
+            if low <= cycle:
+                index = number
+        return index
+
+    def next_reset(self, cycle):
+        for low, inside, leave in self.reset_windows:
+            if low > cycle:
+                return low
+        return INF
+
+    # port_state
+
+    def build_port_states(self):
+        changes = sorted(self.scenario.port_states)
+        if not changes or changes[0][0] != 0:
+            raise ValueError("port_state needs a value from cycle 0")
+        self.state_changes = changes
+        self.falls = {port: [] for port in range(tc.PORTS)}
+        previous = changes[0][1]
+        for cycle, mask in changes[1:]:
+            for port in range(tc.PORTS):
+                if previous >> port & 1 and not mask >> port & 1:
+                    self.falls[port].append(cycle)
+            previous = mask
+
+    def state_at(self, cycle):
+        value = 0
+        for start, mask in self.state_changes:
+            if start <= cycle:
+                value = mask
+        return value
+
+    def state_range(self, first, last):
+        """(bits high throughout, bits high at some cycle) over [first, last]."""
+        always, ever = 0x3FF, 0
+        for cycle in range(first, last + 1):
+            value = self.state_at(cycle)
+            always &= value
+            ever |= value
+        return always, ever
+
+    # configuration
+
+    def build_configs(self):
+        self.config_events = []
+        for frame in sorted(self.scenario.frames, key=lambda item: item.last):
+            is_config, entries = tc.parse_config(frame.port, frame.data,
+                                                 frame.error, frame.ended)
+            if not is_config:
+                continue
+            expect = self.expect[frame.ident]
+            if self.lost(frame) or self.straddles(frame):
+                expect.verdict = "configuration frame lost in reset"
+                continue
+            if entries is None:
+                expect.verdict = "configuration frame refused"
+                continue
+            expect.verdict = "configuration frame, %d entries" % len(entries)
+            self.config_events.append((frame.last + 1, frame.last + 4,
+                                       entries, frame.ident))
+        # settle each change on the certain settings before it
+        self.config_timeline = []
+        for low, high, entries, ident in self.config_events:
+            before = self.config_certain(low)
+            fresh, clear = before.write(entries)
+            for earlier_low, earlier_high, _, _ in self.config_timeline:
+                if earlier_high >= low - 1:
+                    raise ValueError("configuration frames %d too close" % ident)
+            for reset_low, _, leave in self.reset_windows:
+                if low <= leave and high >= reset_low:
+                    raise ValueError("configuration frame %d meets a reset"
+                                     % ident)
+            self.config_timeline.append((low, high, fresh, ident))
+            if clear:
+                self.status_events.append(("clear", low, high, clear, True))
+
+    def config_certain(self, cycle):
+        """Settings in force once every change before cycle has landed."""
+        current = tc.Config()
+        events = [(low, high, config) for low, high, config, _ in
+                  self.config_timeline]
+        events += [(inside, inside, tc.Config())
+                   for _, inside, _ in self.reset_windows]
+        for low, high, config in sorted(events, key=lambda item: item[0]):
+            if high < cycle:
+                current = config
+        return current
+
+    def configs_between(self, first, last):
+        """Every setting that may be in force at some cycle of [first, last]."""
+        events = [(low, high, config) for low, high, config, _ in
+                  self.config_timeline]
+        events += [(inside, inside, tc.Config())
+                   for _, inside, _ in self.reset_windows]
+        events.sort(key=lambda item: item[0])
+        current = tc.Config()
+        found = []
+        for low, high, config in events:
+            if high < first:
+                current = config
+        found.append(current)
+        for low, high, config in events:
+            if high >= first and low <= last and config not in found:
+                found.append(config)
+        return found
+
+    # classification
+
+    def classify_all(self):
+        self.events = []
+        for frame in self.scenario.frames:
+            expect = self.expect[frame.ident]
+            if expect.verdict:
+                continue
+            if tc.parse_config(frame.port, frame.data, False)[0]:
+                expect.verdict = "configuration frame"
+                continue
+            if self.lost(frame):
+                expect.verdict = "lost in reset"
+                continue
+            transport, vlan, header, reason = tc.locate_header(frame.data)
+            if transport is None:
+                expect.verdict = "not event: " + reason
+                continue
+            domain_cycle = frame.word_cycle(header + 4)
+            flag_cycle = frame.word_cycle(header + 7)
+            class_early = domain_cycle
+            class_late = flag_cycle + CLASS_TAIL
+            verdicts = []
+            for config in self.configs_between(domain_cycle, domain_cycle):
+                verdict = tc.classify(frame.data, config, True, frame.port)
+                verdicts.append((verdict, config))
+            kinds = {(verdict.event.domain if verdict.event else None,
+                      verdict.reason) for verdict, _ in verdicts}
+            if len(kinds) > 1:
+                raise ValueError("%s: frame %d classified while settings change"
+                                 % (self.scenario.name, frame.ident))
+            verdict, config = verdicts[0]
+            if verdict.event is None:
+                expect.verdict = "not event: " + verdict.reason
+                continue
+            always, ever = self.state_range(domain_cycle,
+                                            domain_cycle + STATE_LAG)
+            if not ever >> frame.port & 1:
+                expect.verdict = "not event: port state"
+                continue
+            if not frame.ended:
+                raise ValueError("%s: abandoned event frame %d has no defined "
+                                 "outcome" % (self.scenario.name, frame.ident))
+            event = verdict.event
+            expect.event = event
+            forward = config.forward_mask[event.domain] & ~(1 << frame.port)
+            certain = bool(always >> frame.port & 1) and \
+                not self.straddles(frame)
+            expect.verdict = "event %s%s %s %s domain %d" % (
+                tc.TRANSPORT_NAMES[event.transport], " tagged" if event.vlan
+                else "", "802.1AS" if event.profile_as else "1588",
+                "Sync" if event.message_type == 0 else "Delay_Req",
+                event.domain)
+            expect.overlong = len(frame.words) > tc.FRAME_WORDS
+            info = {
+                "frame": frame, "event": event, "config": config,
+                "class_early": class_early, "class_late": class_late,
+                "domain_cycle": domain_cycle, "flag_cycle": flag_cycle,
+                "mask_may": forward & ever,
+                "mask_must": forward & always if certain else 0,
+                "certain": certain, "epoch": self.epoch(frame.start),
+            }
+            words = min(len(frame.words), tc.FRAME_WORDS)
+            info["words"] = words
+            info["written_last"] = frame.cycles[words - 1]
+            info["overflow"] = frame.cycles[tc.FRAME_WORDS] \
+                if expect.overlong else INF
+            if expect.overlong:
+                self.status_events.append(("set", info["overflow"],
+                                           info["overflow"] + 4,
+                                           1 << tc.ST_FRAME_OVERLONG, certain))
+            self.events.append(info)
+        self.events.sort(key=lambda info: (info["class_early"],
+                                           info["frame"].port))
+
+    def before(self, first, second):
+        """True if first is classified before second without doubt."""
+        if first["epoch"] != second["epoch"]:
+            return first["epoch"] < second["epoch"]
+        if first["class_late"] < second["class_early"]:
+            return True
+        one, two = first["event"], second["event"]
+        if (one.transport, one.vlan) != (two.transport, two.vlan):
+            return False
+        lower = first["frame"].port < second["frame"].port
+        return ((first["domain_cycle"] < second["domain_cycle"] or
+                 (first["domain_cycle"] == second["domain_cycle"] and lower))
+                and (first["flag_cycle"] < second["flag_cycle"] or
+                     (first["flag_cycle"] == second["flag_cycle"] and lower)))
+
+    # admission and staging
+
+    def admit_and_stage(self):
+        for info in self.events:
+            frame = info["frame"]
+            blocked_may = blocked_must = False
+            for other in self.events:
+                if other is info or other["epoch"] != info["epoch"]:
+                    continue
+                if other["class_early"] > info["class_late"]:
+                    continue
+                if self.before(info, other):
+                    continue
+                other_last = other["frame"].last
+                if other.get("admit_may", True) and \
+                        other_last + 6 >= info["class_early"]:
+                    blocked_may = True
+                if other.get("admit_must") and self.before(other, info) and \
+                        other_last >= info["class_late"]:
+                    blocked_must = True
+            info["admit_must"] = not blocked_may and info["mask_must"] != 0
+            info["admit_may"] = not blocked_must
+        self.simulate_bus()
+        for info in self.events:
+            frame = info["frame"]
+            if info["admit_must"]:
+                info["drain_late"] = info["written_last"] + 4
+            else:
+                info["drain_late"] = info["drain_nominal"] + DRAIN_SLACK \
+                    + self.scenario.slack
+            info["risk"] = False
+            if info["admit_must"]:
+                continue
+            for other in self.events:
+                if other["frame"].port != frame.port or \
+                        other["frame"].start <= frame.start:
+                    continue
+                if other["frame"].start <= info["drain_nominal"] + DRAIN_GUARD:
+                    info["risk"] = True
+                    self.status_events.append(
+                        ("set", other["frame"].start,
+                         info["drain_late"], 1 << tc.ST_FRAME_DROPPED, False))
+                break
+
+    def simulate_bus(self):
+        """Nominal write bus: the admitted frame first, then round robin by word."""
+        pending = {}
+        for info in self.events:
+            info["drain_nominal"] = info["written_last"] + 1
+            if info["mask_may"] == 0:
+                continue
+            frame = info["frame"]
+            ready = [max(cycle + 1, info["class_early"] + 2)
+                     for cycle in frame.cycles[:info["words"]]]
+            pending[id(info)] = {"info": info, "ready": ready, "next": 0}
+        if not pending:
+            return
+        first = min(item["ready"][0] for item in pending.values())
+        cycle = first
+        pointer = 0
+        while pending and cycle < self.horizon:
+            available = [item for item in pending.values()
+                         if item["ready"][item["next"]] <= cycle]
+            chosen = None
+            admitted = [item for item in available if item["info"]["admit_may"]]
+            if admitted:
+                chosen = min(admitted,
+                             key=lambda item: item["info"]["class_early"])
+            elif available:
+                available.sort(key=lambda item: (item["info"]["frame"].port
+                                                 - pointer) % tc.PORTS)
+                chosen = available[0]
+                pointer = (chosen["info"]["frame"].port + 1) % tc.PORTS
+            if chosen is not None:
+                chosen["next"] += 1
+                if chosen["next"] == len(chosen["ready"]):
+                    chosen["info"]["drain_nominal"] = cycle
+                    del pending[id(chosen["info"])]
+            cycle += 1
+
+    # copies
+
+    def plan_copies(self):
+        self.port_copies = {port: [] for port in range(tc.PORTS)}
+        slack = self.scenario.slack
+        for position, info in enumerate(self.events):
+            frame = info["frame"]
+            expect = self.expect[frame.ident]
+            event = info["event"]
+            exists = info["certain"] and not info["risk"]
+            for port in range(tc.PORTS):
+                if not info["mask_may"] >> port & 1:
+                    continue
+                must = exists and bool(info["mask_must"] >> port & 1)
+
+                # slots
+                held_may = 0
+                for copy in self.port_copies[port]:
+                    if copy.class_early <= info["class_late"] and \
+                            copy.free_late >= info["class_early"] - 1:
+                        held_may += 1
+                for later in self.events[position + 1:]:
+                    if later["class_early"] > info["class_late"]:
+                        break
+                    if later["epoch"] == info["epoch"] and \
+                            later["mask_may"] >> port & 1 and \
+                            not self.before(info, later):
+                        held_may += 1
+                held_must = sum(1 for copy in self.port_copies[port]
+                                if copy.must and copy.end_early >= info["class_late"]
+                                and copy.class_late < info["class_early"])
+                if held_may >= tc.SLOTS:
+                    if held_must >= tc.SLOTS:
+                        self.status_events.append(
+                            ("set", info["class_early"], info["class_late"],
+                             1 << tc.ST_COPY_DROPPED, info["certain"]))
+                        expect.notes.append("port %d: no slot" % port)
+                        continue
+                    must = False
+                    self.status_events.append(
+                        ("set", info["class_early"], info["class_late"],
+                         1 << tc.ST_COPY_DROPPED, False))
+                    expect.notes.append("port %d: slot in doubt" % port)
+
+                # timing
+                to_uplink = tc.is_uplink(port) and not tc.is_uplink(frame.port)
+                cut_may = info["admit_may"] and not to_uplink
+                cut_must = info["admit_must"] and not to_uplink
+                words = info["words"]
+                chain_early = 0
+                chain_late = 0
+                for copy in self.port_copies[port]:
+                    if copy.exists and copy.class_late < info["class_early"]:
+                        chain_early = max(chain_early,
+                                          min(copy.end_early + 1, copy.cut_at))
+                    if copy.class_early <= info["class_late"]:
+                        chain_late = max(chain_late, copy.free_late + 1)
+                for low, inside, leave in self.reset_windows:
+                    if leave < info["class_early"]:
+                        # the abort word after reset goes first
+                        chain_early = max(chain_early,
+                                          self.walk(port, leave + 1, 1) + 1)
+                if cut_may:
+                    start_early = info["class_early"] + 1
+                else:
+                    start_early = info["written_last"] + 1
+                start_early = self.walk(port, max(start_early, chain_early), 1)
+                end_early = max(self.walk(port, start_early, words),
+                                info["written_last"] + 1)
+                offer_early = self.walk(port, start_early, words - 1) + 1
+                if cut_must:
+                    ready_late = info["class_late"] + CUT_START
+                else:
+                    ready_late = info["drain_late"] + 2
+                # The slack is paid once per frame; a port's queue only adds
+                # an engine change per copy.
+                start_late = self.walk(port, max(ready_late + slack,
+                                                 chain_late + slack // 4), 1)
+                end_late = max(self.walk(port, start_late, words),
+                               self.walk(port, info["written_last"] + slack, 1))
+                free_late = end_late
+
+                # over-long frames
+                if expect.overlong:
+                    overflow = info["overflow"]
+                    if not cut_may or start_early >= overflow + 3:
+                        expect.notes.append("port %d: discarded, over-long"
+                                            % port)
+                        continue
+                    if start_late > overflow - 3:
+                        must = False
+                        expect.notes.append("port %d: over-long, start in doubt"
+                                            % port)
+                    free_late = min(free_late, max(overflow + 8, end_late))
+
+                # port_state falls
+                exists = must
+                cut_at = INF
+                dropped = False
+                for fall in self.falls[port]:
+                    if fall <= info["class_early"] or fall > end_late + 1:
+                        continue
+                    if start_early >= fall + STATE_LAG:
+                        self.status_events.append(
+                            ("set", fall, fall + STATE_LAG + 2,
+                             1 << tc.ST_COPY_CUT, must))
+                        expect.notes.append("port %d: discarded, port fell"
+                                            % port)
+                        dropped = True
+                        break
+                    certain_cut = must and offer_early >= fall + 2
+                    cut_at = fall
+                    self.status_events.append(
+                        ("set", fall, fall + STATE_LAG + 2,
+                         1 << tc.ST_COPY_CUT, certain_cut))
+                    must = False
+                    expect.notes.append("port %d: port fell, copy in doubt"
+                                        % port)
+                    if free_late >= INF:
+                        free_late = fall + STATE_LAG + 2
+                    free_late = min(free_late, max(fall + STATE_LAG + 2,
+                                                   end_late))
+                    break
+                if dropped:
+                    continue
+
+                # resets
+                reset = self.next_reset(info["class_early"])
+                if reset < INF and end_late >= reset:
+                    if start_early >= reset:
+                        expect.notes.append("port %d: lost in reset" % port)
+                        continue
+                    must = False
+                    cut_at = min(cut_at, reset)
+                    expect.notes.append("port %d: reset, copy in doubt" % port)
+                    free_late = min(free_late, reset + 3)
+
+                copy = CopyPlan(port, must, start_early, end_early, offer_early,
+                                start_late, end_late, free_late,
+                                info["class_early"], info["class_late"],
+                                exists, cut_at)
+                copy.params = self.copy_params(info, port, start_late)
+                self.port_copies[port].append(copy)
+                expect.copies[port] = copy
+                expect.may |= 1 << port
+                if must:
+                    expect.must |= 1 << port
+            self.fill_image(info)
+
+    def copy_params(self, info, port, start_late):
+        event = info["event"]
+        frame = info["frame"]
+        last = min(start_late, self.horizon)
+        found = []
+        for config in self.configs_between(info["class_early"], last):
+            pair = (tc.copy_delay(config, event, frame.port, port),
+                    config.rate_ratio[event.domain])
+            if pair not in found:
+                found.append(pair)
+        if len(found) > 2:
+            raise ValueError("%s: frame %d port %d meets more than two settings"
+                             % (self.scenario.name, frame.ident, port))
+        if len(found) == 1:
+            found.append(found[0])
+        return found
+
+    def fill_image(self, info):
+        frame = info["frame"]
+        expect = self.expect[frame.ident]
+        event = info["event"]
+        expect.image = tc.copy_image(frame.data, event, expect.overlong)
+        expect.end_be = 0xF if expect.overlong else frame.end_be
+        expect.cf_offset = event.cf_offset
+        expect.trailer_offset = event.trailer_offset
+        expect.invert = frame.error or expect.overlong
+        expect.t_in = self.scenario.time_at(frame.start) & tc.TIME_MASK
+
+    # order
+
+    def rank(self):
+        group = 0
+        members = []
+        for info in self.events:
+            if members and all(self.before(member, info) for member in members):
+                group += 1
+                members = []
+            members.append(info)
+            self.expect[info["frame"].ident].order = group
+
+    # latency bound
+
+    def due_bounds(self):
+        for info in self.events:
+            if not info["admit_must"] or self.expect[info["frame"].ident].overlong:
+                continue
+            frame = info["frame"]
+            expect = self.expect[frame.ident]
+            quiet = True
+            for other in self.events:
+                if other is info or other["epoch"] != info["epoch"]:
+                    continue
+                busy_from = other["frame"].start
+                busy_to = max([other["drain_late"]] +
+                              [copy.free_late for copy in
+                               self.expect[other["frame"].ident].copies.values()])
+                if busy_from <= info["class_late"] + DUE_CYCLES and \
+                        busy_to >= frame.start:
+                    quiet = False
+            if not quiet:
+                continue
+            cf_cycle = frame.word_cycle(info["event"].cf_offset + 7)
+            for port, copy in expect.copies.items():
+                if not copy.must or (tc.is_uplink(port) and
+                                     not tc.is_uplink(frame.port)):
+                    continue
+                expect.due_mask |= 1 << port
+            if expect.due_mask:
+                expect.due = cf_cycle + DUE_CYCLES
+
+    def check_quiet(self):
+        """A quiet run may leave a copy out only where a status bit tells."""
+        if len(self.reset_windows) > 1 or len(self.state_changes) > 1:
+            raise ValueError("quiet run with resets or port_state changes")
+        for expect in self.expect.values():
+            if expect.overlong:
+                raise ValueError("quiet run with an over-long frame")
+            for note in expect.notes:
+                if "slot" not in note:
+                    raise ValueError("quiet run: frame %d: %s"
+                                     % (expect.frame.ident, note))
+        if any(kind == "clear" for kind, *_ in self.status_events):
+            raise ValueError("quiet run with a status clear")
+
+    # interrupt
+
+    def irq_at(self, cycle):
+        """Expected irq at an edge, or None where it is not fixed."""
+        state = [{0} for _ in range(tc.STATUS_W)]
+        events = sorted(self.status_events, key=lambda item: item[1])
+        for kind, low, high, bits, certain in events:
+            if low > cycle:
+                continue
+            near = high + 2 >= cycle
+            for bit in range(len(state)):
+                if not bits >> bit & 1:
+                    continue
+                if kind == "reset":
+                    state[bit] = {0, 1} if near else {0}
+                elif kind == "clear":
+                    state[bit] = state[bit] | {0} if near else {0}
+                elif certain and not near:
+                    state[bit] = {1}
+                else:
+                    state[bit] = state[bit] | {1}
+            # a clear whose window meets a set leaves the bit in doubt
+        for kind, low, high, bits, certain in events:
+            if kind != "clear" or low > cycle:
+                continue
+            for other in events:
+                if other[0] == "set" and other[3] & bits and \
+                        other[1] <= high + 1 and other[2] >= low - 1:
+                    for bit in range(len(state)):
+                        if (other[3] & bits) >> bit & 1:
+                            state[bit] = state[bit] | {0, 1}
+        if any(value == {1} for value in state):
+            return 1
+        if all(value == {0} for value in state):
+            return 0
+        return None
+
+    # known answers
+
+    def known_answer(self, ident, residence_time, ratio):
+        expect = self.expect[ident]
+        value = tc.correction(residence_time, ratio)
+        copy = tc.patch(expect.image, expect.cf_offset, expect.trailer_offset,
+                        value, expect.invert)
+        return frames.to_words(copy, junk=0)[0]
