@@ -198,7 +198,8 @@ def to_words(frame, junk=0x5A):
     tail = len(frame) % 4
     end_be = {0: 0xF, 1: 0x8, 2: 0xC, 3: 0xE}[tail]
     if tail:
-        frame += bytes([junk ^ (index * 0x11) for index in range(4 - tail)])
+        # zero padding where no junk is asked for, as on transmit
+        frame += bytes([(junk ^ (index * 0x11)) if junk else 0 for index in range(4 - tail)])
     words = [int.from_bytes(frame[index:index + 4], "big")
              for index in range(0, len(frame), 4)]
     return words, end_be
