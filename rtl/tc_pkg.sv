@@ -3,7 +3,7 @@ package tc_pkg;
 
   // block size
   localparam int PORTS = 10;
-  localparam int ENGINES = 8;
+  localparam int ENGINES = 4;
   localparam int SLOTS = 12;
   localparam int SLOT_WORDS = 40;
   localparam int DESC_WORDS = 4;
