@@ -1,0 +1,80 @@
+# Kutchel-TC
+
+SHELL = /bin/bash
+PYTHON ?= python3
+
+include tools/tools.mk
+
+# design facts from design.json; before it exists, the package first and then every other RTL file
+DESIGN = design.json
+design_query = $(PYTHON) -c 'import functools, json, sys; \
+  value = functools.reduce(lambda node, key: None if node is None else node[int(key)] if isinstance(node, list) else node.get(key), \
+                           sys.argv[1:], json.load(open("$(DESIGN)"))); \
+  print("\n".join(value) if isinstance(value, list) else "" if value is None else value)'
+ifneq ($(wildcard $(DESIGN)),)
+TOP := $(shell $(design_query) top)
+RTL_FILES := $(shell $(design_query) files)
+BENCH_TOP := $(shell $(design_query) bench top)
+BENCH_FILES := $(shell $(design_query) bench files)
+BENCH_INC := $(shell $(design_query) bench inc)
+PERIOD_NS := $(shell $(design_query) clocks 0 period_ns)
+else
+TOP := kutchel_tc
+RTL_FILES := rtl/tc_pkg.sv $(filter-out rtl/tc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+PERIOD_NS := 8.0
+endif
+export RTL_FILES
+
+SYNTH_DIR ?= build/synth
+SIM_DIR ?= $(SYNTH_DIR)/sim
+EQUIV_DIR ?= $(SYNTH_DIR)/equiv
+
+.PHONY: all synth sim lint equiv clean-synth
+.DELETE_ON_ERROR:
+
+all: lint synth
+
+# synthesis
+synth: $(SYNTH_DIR)/$(TOP).v
+
+$(SYNTH_DIR)/$(TOP).v: $(RTL_FILES) constraints/func.sdc tools/synth.tcl
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTH_COMMAND) 2>&1 | tee $(SYNTH_DIR)/synth.log; test $${PIPESTATUS[0]} -eq 0
+	cat $(SYNTH_DIR)/cell_count.txt
+
+# lint
+lint:
+	$(LINT_COMMAND)
+
+# every bench run of design.json; a run passes when the simulator exits 0 and its last line is BENCH PASS
+sim:
+	@test -f $(DESIGN) || { echo "sim: no $(DESIGN), so there is no bench to run"; exit 1; }
+	@mkdir -p $(SIM_DIR)
+	@runs=0; failed=0; \
+	while read -r plusargs; do \
+	  runs=$$((runs + 1)); log=$(SIM_DIR)/run$$runs.log; \
+	  echo "sim: run $$runs: $$plusargs"; \
+	  if $(SIM_COMMAND) $$plusargs +period_ns=$(PERIOD_NS) > $$log 2>&1 \
+	     && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	    echo "sim: run $$runs passed"; \
+	  else \
+	    echo "sim: run $$runs FAILED, see $$log"; tail -n 5 $$log; failed=$$((failed + 1)); \
+	  fi; \
+	done < <($(design_query) bench plusargs); \
+	echo "sim: $$runs runs, $$failed failed"; \
+	test $$runs -gt 0 && test $$failed -eq 0
+
+# equivalence of the synthesized netlist against the RTL; the checker runs in the real folder, inputs one below
+equiv: $(SYNTH_DIR)/$(TOP).v
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	$(EQUIV_REF_COMMAND)
+	cp $(SYNTH_DIR)/$(TOP).v $(EQUIV_DIR)/in/
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	sed -e 's|@CELL_LIB@|$(CELL_LIB)|' -e 's|@SRAM_LIB@|$(SRAM_LIB)|' $(EQUIV_JOB) > $(EQUIV_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_COMMAND)
+
+clean-synth:
+	rm -rf $(SYNTH_DIR)
+
+include flow/flow.mk
