@@ -1,0 +1,262 @@
+Kutchel-TC floorplan
+====================
+
+Kutchel-TC is one flat block with ten RM_IHPSG13_2P_512x32_c2_bm_bist SRAMs
+standing in two columns against the west and east core edges. The taps, the
+transmit stages and most of the logic fill the core between and below them,
+and the MAC pins run along the south edge in port order. This page gives the
+outline, the SRAM places, the pins, the power grid, the clock structure and
+the scan chains, with the sizes derived from the netlist. The layout scripts
+in ``flow/`` compute every size below from the netlist each time they run, so
+the figures change with it. The figures given here are those of the first
+placement of the synthesized netlist (295,961 cells, 42,287 registers),
+recorded in ``runs/placement_1.rst``.
+
+.. image:: layout.png
+   :width: 600
+
+Outline
+-------
+
+The core is sized so that the cells and SRAMs fill 55% of it before the scan
+swap, with a width 1.6 times its height:
+
+::
+
+   A_core = (A_cells + A_srams) / 0.55
+   width  = sqrt(1.6 * A_core),  height = A_core / width
+
+Width is rounded up to the 0.48 um site and height to the 3.78 um row. The
+die adds a margin of 30.24 um on every side. The ring needs 25 um outside the
+core (4 um offset, two 8 um lines, 5 um between them), and the kit's ring
+wants the core at least 20 um inside the die. 30.24 um is the smallest
+multiple of the row height, the site width and the Metal3 track pitch above
+that, so rows and tracks stay on the cells' grid.
+
+==================================  ======================================
+Figure                              Value
+==================================  ======================================
+Cell area before scan               4,508,191 um2
+SRAM area (10 x 685.49 x 219.77)    1,506,501 um2
+Core                                4183.20 x 2615.76 um (aspect 1.599)
+Die                                 4243.68 x 2676.24 um
+Utilization at the floorplan        55.0%
+Utilization after placement         63.0% (scan flops and repair buffers)
+==================================  ======================================
+
+The plan's first estimate of 3,200 by 2,000 um assumed 110,000 cells. The
+netlist is 2.7 times that, so the core is 31% wider and taller. The scripts
+grow the core further only if the SRAM columns would not fit, and say so.
+
+SRAM columns
+------------
+
+Each column holds a pair, a pair and a single SRAM, from south to north. The
+SRAMs of a pair face each other across a shared pin channel: the lower one is
+mirrored (MX), so its pins are on its top edge, and the upper one stands
+upright (R0) with its pins on its bottom edge. Pairs stand back to back, at
+least one row (3.78 um) apart (7.0 um once rounded to rows), and the single SRAM is mirrored, with its own channel
+above it. SRAM *P* serves port *P*: the port index is read from the SRAM's
+hierarchical name.
+
+A channel must carry the SRAM nets that leave it, and only Metal3 and Metal5
+run along it:
+
+::
+
+   tracks per um = (1 - 0.5) / 0.42 um + (1 - 0.15) / 0.42 um = 3.21
+   pair channel   = 2 * 119 / 3.21 + 2 * 10 um halo = 94.1 um
+   single channel = 119 / 3.21 + 2 * 10 um halo = 57 um, raised to the 80 um floor
+
+119 is the number of SRAM pins in use (the BIST and delay pins are tied
+off). Row rounding makes the pair channels 97.8 um.
+
+The south band must hold the taps and transmit stages with their scan flops
+and logic (1,445,364 um2) at 70% density, so it is at least 1,445,364 /
+(4183.2 * 0.7) = 495 um deep. The columns are centred in the height that
+remains, which leaves a band of 861.84 um and 365.51 um free above the
+columns.
+
+====  ===========  ========  ==========  ===========
+SRAM  Column       x (um)    y (um)      Orientation
+====  ===========  ========  ==========  ===========
+0     west         30.24     892.08      MX
+1     west         30.24     1209.60     R0
+2     west         30.24     1436.40     MX
+3     west         30.24     1753.92     R0
+4     west         30.24     1980.72     MX
+5     east         3527.52   892.08      MX
+6     east         3527.52   1209.60     R0
+7     east         3527.52   1436.40     MX
+8     east         3527.52   1753.92     R0
+9     east         3527.52   1980.72     MX
+====  ===========  ========  ==========  ===========
+
+Coordinates are the lower-left corners of the placed SRAMs. The columns are
+flush with the core edges, so no row is left too narrow for cells beside
+them.
+
+Keep-outs and guides
+--------------------
+
+Every SRAM has a 10 um halo: the rows under it are cut back by the halo and a
+hard placement blockage covers it. Soft blockages cover each channel mouth
+from 30 um inside the channel to 40 um out into the core, so the placer leaves
+room for the routes that fan out of the channel.
+
+Region guides are used only where the first placement showed that the placer
+would not find the place itself and timing or routing suffered:
+
+==============================  ==================================================
+Guide                           Region
+==============================  ==================================================
+Transmit stage of port P        its port's share of the south edge, as deep as the
+                                stage needs at 50% density (76 to 79 um)
+SRAM pin registers              the half of the channel that the SRAM's pins face,
+                                from the 10 um halo to 40 um
+First stage of the time bus     a strip under the ``ptp_time`` pins
+Reset synchronizer              40 by 40 um at the ``rst_n`` pin, which its
+                                first stage must reach within a quarter period
+==============================  ==================================================
+
+The taps are not guided. Fencing each whole tap into its share of the band
+took the worst slack from -1.54 to -7.49 ns and the trial route's overflow
+from 2,381 to 29,121 tracks, because the placer then keeps all other logic out
+of the band and the taps' buses to the write arbiter cross the band's edge.
+``runs/placement_1.rst`` compares the guides that were tried.
+
+Pins
+----
+
+Signal pins sit on Metal4 on the north and south edges and on Metal3 on the
+east and west edges.
+
+================  ========================================================  ====================
+Edge              Pins, from west to east or from south to north            Pitch
+================  ========================================================  ====================
+South             port 0 to port 9, each ``rxP_*``, ``txP_ready`` and       3.84 um within each
+                  ``txP_*`` together, centred in the port's tenth of the    port's 418 um
+                  core width
+North             ``port_state``, ``ptp_time[31:0]``, ``clk``, ``rst_n``,   6.72 um
+                  ``ptp_time[63:32]``, ``irq``, centred
+West              ``scan_in[i]`` at the height of chain *i*, and            163.5 um
+                  ``test_mode`` and ``scan_en`` between the first three
+East              ``scan_out[i]`` at the height of chain *i*                163.5 um
+================  ========================================================  ====================
+
+Power grid
+----------
+
+================  ==========  ========  ========  ==================================================
+Layer             Direction   Width     Pitch     Use
+================  ==========  ========  ========  ==================================================
+Metal1            horizontal  0.44 um   3.78 um   follow-pin rails on the rows
+Metal5            horizontal  4.0 um    25.2 um   over the SRAMs only, crossing their Metal4 supply
+                                                  stripes (VDD!, VDDARRAY! and VSS!)
+TopMetal1         vertical    3.0 um    50.4 um   straps, and one pair beside each column's inner
+                                                  edge for the rows that end at the SRAMs
+TopMetal2         horizontal  8.0 um    100.8 um  straps, which are also the block's supply pins
+Ring              TM1 / TM2   8.0 um    5.0 um    4 um outside the core
+                                        apart
+================  ==========  ========  ========  ==================================================
+
+VDDARRAY! joins VDD. Metal5 carries no core straps: the rails reach TopMetal1
+through via stacks at every crossing, so core-wide Metal5 straps would take
+horizontal tracks and lower the drop by nothing.
+
+TopMetal2 lines wider than 5 um keep 5 um to a neighbour that runs beside them
+for over 50 um (TM2.bR). The straps of one net are 100.8 um apart and a VDD
+strap is 42.4 um from the next VSS strap. The ring's two lines are 5.0 um
+apart, and the straps nearest the ring keep at least 15 um from its inner
+line.
+The check script tests every pair of TopMetal2 lines in the layout for the
+rule.
+
+The block's power is estimated at 250 mW at 1.2 V (range 150 to 300 mW) for the
+planned 110,000 cells. The basis is the vectorless analysis of the current
+netlist at the typical corner (10% input activity, ideal clock), which gives
+711 mW for 295,961 cells, or 264 mW at the planned count. Registers
+take 23% of it and logic 76%. The SRAMs add most when the write bus
+writes a word into nine SRAMs and eight engines read in the same cycle
+(17 accesses of 42 pJ at 125 MHz), 90 mW, which sets the upper end.
+
+The static drop is dominated by the via stacks from the rails to TopMetal1,
+because the kit gives Via1 to Via4 20 ohm a cut. The TopMetal1 straps were
+sized on one placement by comparing these grids at 817 mW:
+
+=====================  ========  ==================================
+TopMetal1 straps       Drop      Metal2 and Metal4 under the stacks
+=====================  ========  ==================================
+4.0 um, 100.8 um       48.5 mV   8%
+2.2 um, 50.4 um        40.8 mV   9%
+4.0 um, 76.8 um        39.3 mV   10%
+3.0 um, 50.4 um        33.0 mV   12%
+4.0 um, 50.4 um        26.4 mV   16%
+=====================  ========  ==================================
+
+Halving the TopMetal2 pitch changed the drop by less than 1 mV. The chosen
+grid (3.0 um at 50.4 um) gives 27.4 mV on VDD and 29.8 mV on VSS at 711 mW
+on the recorded placement, 42 mV a watt at most, so the specification's 3%
+(36 mV) holds up to 0.86 W. At the estimated 250 mW the drop is 0.87%.
+
+Clock structure
+---------------
+
+``clk`` enters at the centre of the north edge. The farthest registers stand
+at the core's south corners, 2.1 mm across and 2.6 mm down from the pin, 4.8
+mm of wiring. The tree therefore starts with a trunk of strong buffers from
+the pin to the core centre (2121.8, 1338.1) and on to the centres of the
+four quadrants at x = 1076.0 and 3167.6 um and y = 684.2 and 1992.1 um, and
+the tree builder works below the trunk. Liberty limits every cell to a fanout
+of 8, which sets the leaf cluster size. The 451 clock gates
+(sg13g2_slgcp_1) are not guided. Each SRAM's
+clock pin is fed about 0.8 ns ahead of its wrapper registers (see
+*Kutchel-TC plan*, Timing budgets).
+
+Scan chains
+-----------
+
+Every flop is swapped for its scan twin (sg13g2_dfrbpq_1 to sg13g2_sdfrbpq_1,
+and the _2 and dfrbp variants alike) right after the floorplan, before the
+power grid, and its SE pin is tied to ``scan_en``. The four flops of the reset
+synchronizer are left out: the first stage samples ``rst_n`` asynchronously
+and must feed only the second stage, and ``test_mode`` bypasses the
+synchronizer anyway.
+
+After a first global placement the 42,283 scan flops are sorted by height and
+cut into 16 chains of equal count, and each chain is walked in five lanes,
+alternately west to east and east to west, from ``scan_in[i]`` on the west
+edge to ``scan_out[i]`` on the east edge. The chains hold 2,642 or 2,643
+flops, and none passes an odd number of inverters.
+
+Running the layout
+------------------
+
+The stages run through make, with the netlist at ``build/synth/kutchel_tc.v``
+and the functional constraints ``constraints/func.sdc``. Each stage writes its
+database and DEF to ``build/flow/`` and its log to ``build/flow/logs/``.
+
+==========================  =================================================  ==================
+Target                      Does                                               Writes
+==========================  =================================================  ==================
+``make flow-floorplan``     outline, SRAMs, halos, blockages, pins             ``1_floorplan``
+``make flow-scan``          scan swap, then the power grid                     ``2_scan``
+``make flow-place``         global placement, chains, timing-driven global     ``3_place``
+                            placement, repair, detailed placement
+``make flow-report``        densities, slack, trial global route, drop         ``reports/``
+``make flow-image``         the picture above                                  ``doc/layout.png``
+``make flow-check``         ``scripts/check_floorplan.py`` on the placement
+``make flow``               placement, report and check
+==========================  =================================================  ==================
+
+``FLOW_NETLIST``, ``FLOW_SDC`` and ``FLOW_BUILD`` choose another netlist,
+constraints file or build folder. The settings that the sizes above come from
+are in ``flow/settings.tcl``, grouped by stage.
+
+``scripts/check_floorplan.py`` reads both DEFs and the settings and holds the
+layout to this page: utilization within 2 points of 55% at the floorplan, an
+aspect ratio within 0.05 of 1.6, the SRAM columns, rows and orientations, the
+channels, halos and mouth blockages, the pin edges and port order, signal
+layers no higher than TopMetal1, TM2.bR in the grid, and 16 complete chains
+that differ by at most one flop and hold every scan flop. It prints each
+check and exits non-zero if any fails.

@@ -1,0 +1,88 @@
+# Kutchel-TC layout settings
+
+# kit
+set kit $::env(PDK_ROOT)/ihp-sg13g2
+set tech_lef $kit/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $kit/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
+set sram_lef $kit/libs.ref/sg13g2_sram/lef/$sram_master.lef
+set slow_libs [list \
+  $kit/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $kit/libs.ref/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib]
+set typical_libs [list \
+  $kit/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $kit/libs.ref/sg13g2_sram/lib/${sram_master}_typ_1p20V_25C.lib]
+set layer_rc $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set site CoreSite
+set top kutchel_tc
+
+# run
+set threads 4
+set build $::env(FLOW_BUILD)
+set netlist $::env(FLOW_NETLIST)
+set func_sdc $::env(FLOW_SDC)
+
+# routing: signals up to TopMetal1, capacity cut most on the crowded low layers
+set signal_layers Metal2-TopMetal1
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+
+# outline
+set target_utilization 0.55
+set aspect_ratio 1.6
+set die_margin 30.24
+set south_band 400.0
+set band_units {tap {^g_tap\[(\d+)\]} transmit {^g_tx\[(\d+)\]}}
+set band_density 0.7
+set channel_min 80.0
+set back_gap 3.78
+set middle_min 1000.0
+
+# keep-outs
+set sram_halo 10.0
+set mouth_depth 40.0
+set mouth_reach 30.0
+
+# pins
+set pin_layer_vertical Metal4
+set pin_layer_horizontal Metal3
+set port_pin_share 0.8
+set north_pin_pitch 6.72
+
+# power grid
+set ring_width 8.0
+set ring_spacing 5.0
+set ring_offset 4.0
+set rail_width 0.44
+set m5_width 4.0
+set m5_pitch 25.2
+set m5_offset 8.0
+set tm1_width 3.0
+set tm1_pitch 50.4
+set tm1_offset 10.0
+set edge_spacing 2.0
+set tm2_width 8.0
+set tm2_pitch 100.8
+set tm2_offset 30.0
+set power_estimate 0.25
+
+# scan
+set scan_chains 16
+set scan_map {
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set scan_lanes 5
+
+# placement
+set place_density 0.62
+set place_timing_driven 1
+set use_guides 1
+set strip_units {transmit {^g_tx\[(\d+)\]}}
+set strip_min 20.0
+set strip_density 0.5
+
+# picture
+set image_resolution 3.3
+set image_width 900

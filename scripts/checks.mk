@@ -1,0 +1,146 @@
+# Own checks of Kutchel-TC
+
+CHECKS_DIR ?= build/checks
+CHECKS_FLOW ?= build/flow
+CHECKS_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+CHECKS_RUN = $(PNR) -exit -no_splash
+
+# Name this file again in calls of make from here while the top Makefile does not include it.
+CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
+              $(if $(shell grep -s 'scripts/checks.mk' $(firstword $(MAKEFILE_LIST))),,-f scripts/checks.mk)
+
+.PHONY: checks check-clock check-clock-trial check-tm2 check-tm2-sample check-xcheck check-scan \
+        check-selftest check-selftest-clock check-selftest-tm2 check-selftest-xcheck check-selftest-scan
+
+checks: check-clock check-tm2 check-xcheck check-scan
+
+# clock tree: both modes at both corners, on the latest database that has a tree
+CLOCK_DB ?= $(firstword $(wildcard $(CHECKS_FLOW)/*final*.odb $(CHECKS_FLOW)/*route*.odb $(CHECKS_FLOW)/*cts*.odb))
+CLOCK_MODES = func shift
+CLOCK_CORNERS = slow fast
+CLOCK_SPEF_slow ?=
+CLOCK_SPEF_fast ?=
+
+check-clock:
+	@test -n "$(CLOCK_DB)" || { echo "check-clock: no database with a clock tree in $(CHECKS_FLOW); give CLOCK_DB"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)/clock
+	@failed=0; \
+	for mode in $(CLOCK_MODES); do \
+	  for corner in $(CLOCK_CORNERS); do \
+	    spef=$$( [ $$corner = slow ] && echo "$(CLOCK_SPEF_slow)" || echo "$(CLOCK_SPEF_fast)" ); \
+	    log=$(CHECKS_DIR)/clock/$${mode}_$$corner.log; \
+	    echo "check-clock: $$mode at $$corner"; \
+	    CLOCK_DB=$(CLOCK_DB) CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_SDC=constraints/$$mode.sdc \
+	      CLOCK_SPEF=$$spef CLOCK_REPORT=$(CHECKS_DIR)/clock/$${mode}_$$corner.rpt \
+	      $(CHECKS_RUN) -log $$log scripts/clock_check.tcl > /dev/null 2>&1; \
+	    status=$$?; \
+	    grep -E '^clock_check: (MISS|insertion|port registers|worst clock slew|PASS|FAIL)' $$log | head -n 30; \
+	    if [ $$status -ne 0 ] || ! grep -qx 'clock_check: PASS' $$log; then failed=1; fi; \
+	  done; \
+	done; \
+	cat $(CHECKS_DIR)/clock/*.rpt | grep -E '^[a-z_]+ [-0-9.]+$$' > $(CHECKS_DIR)/clock/keys.txt; \
+	if [ $$failed -ne 0 ]; then echo "check-clock: FAIL"; exit 1; fi; \
+	echo "check-clock: PASS"
+
+# A trial tree on a copy of the placed database, only to try the clock check before the flow builds one.
+# Flow files are never prerequisites here, so that no check remakes a stage of the flow.
+check-clock-trial:
+	@test -f $(CHECKS_FLOW)/3_place.odb || { echo "check-clock-trial: missing $(CHECKS_FLOW)/3_place.odb"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)/trial
+	@echo "check-clock-trial: building a trial tree on a copy of $(CHECKS_FLOW)/3_place.odb"
+	@CHECKS_TRIAL_IN=$(CHECKS_FLOW)/3_place.odb CHECKS_TRIAL_OUT=$(CHECKS_DIR)/trial/clock_tree.odb \
+	  $(CHECKS_RUN) -log $(CHECKS_DIR)/trial/clock_tree.log scripts/clock_tree_trial.tcl > /dev/null 2>&1 \
+	  || { grep -i error $(CHECKS_DIR)/trial/clock_tree.log | head -n 5; exit 1; }
+	@grep -E 'CTS-0901|CTS-0010' $(CHECKS_DIR)/trial/clock_tree.log
+	@$(CHECKS_MAKE) check-clock CLOCK_DB=$(CHECKS_DIR)/trial/clock_tree.odb CHECKS_DIR=$(CHECKS_DIR)/trial
+
+# TopMetal2 rule TM2.bR on every GDS of the flow
+TM2_LAYOUT ?= $(wildcard $(CHECKS_FLOW)/*.gds)
+
+check-tm2:
+	@test -n "$(TM2_LAYOUT)" || { echo "check-tm2: no GDS in $(CHECKS_FLOW); give TM2_LAYOUT"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)
+	$(CHECKS_PYTHON) scripts/tm2_spacing.py $(TM2_LAYOUT) 2>&1 | grep -v '^Warning' | tee $(CHECKS_DIR)/tm2.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+
+check-tm2-sample:
+	@mkdir -p $(CHECKS_DIR)
+	$(CHECKS_PYTHON) scripts/tm2_spacing.py --make-sample $(CHECKS_DIR)/tm2_sample.gds
+
+# control outputs free of X from reset on, on the RTL with the kit's models
+check-xcheck: BENCH_TOP = xcheck_tb
+check-xcheck: BENCH_FILES = scripts/xcheck_tb.sv
+check-xcheck: BENCH_INC =
+XCHECK_ARGS ?=
+
+check-xcheck:
+	@mkdir -p $(CHECKS_DIR)
+	@echo "check-xcheck: $(XCHECK_ARGS)"
+	@$(SIM_COMMAND) $(XCHECK_ARGS) > $(CHECKS_DIR)/xcheck.log 2>&1; status=$$?; \
+	  grep '^xcheck:' $(CHECKS_DIR)/xcheck.log; \
+	  if [ $$status -eq 0 ] && grep -qx 'XCHECK PASS' $(CHECKS_DIR)/xcheck.log; then echo "check-xcheck: PASS"; \
+	  else grep -E "^(ERROR|XCHECK)" $(CHECKS_DIR)/xcheck.log | head -n 5; echo "check-xcheck: FAIL"; exit 1; fi
+
+# scan shift through the stitched netlist
+SCAN_DB ?= $(CHECKS_FLOW)/3_place.odb
+SCAN_FLOW_LOG ?= $(CHECKS_FLOW)/logs/3_place.log
+SCAN_DIR = $(CHECKS_DIR)/scan$(if $(SCAN_BREAK),_broken)
+
+# The kit's flops switch in zero time, so a flop behind a clock gate would take the new value of the flop
+# ahead of it. A run-time copy of the models gives every rising-edge clock-to-Q path 1 ns.
+$(CHECKS_DIR)/scan_cells.v: $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+	mkdir -p $(@D)
+	sed -e '/posedge CLK => (Q/ s/= (0\.0,0\.0)/= (1.0,1.0)/' $< > $@
+	@test $$(grep -c 'posedge CLK => (Q.*(1\.0,1\.0)' $@) -gt 0
+
+check-scan: BENCH_TOP = scan_shift_tb
+check-scan: BENCH_FILES = scripts/scan_shift_tb.sv
+check-scan: BENCH_INC = $(SCAN_DIR)
+check-scan: CELL_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(CHECKS_DIR)/scan_cells.v
+check-scan: RTL_FILES = $(SCAN_DIR)/scan_netlist.v
+
+check-scan: $(CHECKS_DIR)/scan_cells.v
+	@test -f $(SCAN_DB) || { echo "check-scan: missing $(SCAN_DB)"; exit 1; }
+	@mkdir -p $(SCAN_DIR)
+	@echo "check-scan: netlist and chains from $(SCAN_DB)"
+	@SCAN_DB=$(SCAN_DB) SCAN_NETLIST=$(SCAN_DIR)/scan_netlist.v SCAN_CHAINS=$(SCAN_DIR)/scan_chains.svh \
+	  SCAN_FLOW_LOG=$(SCAN_FLOW_LOG) SCAN_BREAK=$(SCAN_BREAK) \
+	  $(CHECKS_RUN) -log $(SCAN_DIR)/scan_netlist.log scripts/scan_netlist.tcl > /dev/null 2>&1; status=$$?; \
+	  grep '^scan_netlist:' $(SCAN_DIR)/scan_netlist.log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^scan_netlist: wrote' $(SCAN_DIR)/scan_netlist.log; then \
+	    grep -i 'error' $(SCAN_DIR)/scan_netlist.log | head -n 5; echo "check-scan: FAIL"; exit 1; fi
+	@echo "check-scan: shifting"
+	@$(SIM_COMMAND) > $(SCAN_DIR)/scan_shift.log 2>&1; status=$$?; \
+	  grep '^scan_shift:' $(SCAN_DIR)/scan_shift.log | grep -v ' edges$$'; \
+	  if [ $$status -eq 0 ] && grep -qx 'SCAN SHIFT PASS' $(SCAN_DIR)/scan_shift.log; then echo "check-scan: PASS"; \
+	  else tail -n 5 $(SCAN_DIR)/scan_shift.log; echo "check-scan: FAIL"; exit 1; fi
+
+# Each check must fail on a bad input: a database without a tree, the sample with two pairs too close,
+# a missing reset and a chain with one scan input moved.
+check-selftest: check-selftest-clock check-selftest-tm2 check-selftest-xcheck check-selftest-scan
+
+check-selftest-clock:
+	@if $(CHECKS_MAKE) check-clock CLOCK_DB=$(CHECKS_FLOW)/3_place.odb \
+	      CHECKS_DIR=$(CHECKS_DIR)/selftest CLOCK_MODES=func CLOCK_CORNERS=slow; then \
+	  echo "check-selftest-clock: FAIL, the placed database without a tree passed"; exit 1; fi
+	@grep -q 'MISS no clock tree' $(CHECKS_DIR)/selftest/clock/func_slow.log
+	@echo "check-selftest-clock: PASS, the database without a tree failed"
+
+check-selftest-tm2: check-tm2-sample
+	@if $(CHECKS_MAKE) check-tm2 TM2_LAYOUT=$(CHECKS_DIR)/tm2_sample.gds \
+	      CHECKS_DIR=$(CHECKS_DIR)/selftest; then \
+	  echo "check-selftest-tm2: FAIL, the sample passed"; exit 1; fi
+	@grep -qx 'TM2_VIOLATIONS 2' $(CHECKS_DIR)/selftest/tm2.log
+	@echo "check-selftest-tm2: PASS, the sample's two close pairs were found"
+
+check-selftest-xcheck:
+	@if $(CHECKS_MAKE) check-xcheck XCHECK_ARGS=+reset_cycles=0 CHECKS_DIR=$(CHECKS_DIR)/selftest; then \
+	  echo "check-selftest-xcheck: FAIL, a run without reset passed"; exit 1; fi
+	@grep -q '^xcheck: MISS' $(CHECKS_DIR)/selftest/xcheck.log
+	@echo "check-selftest-xcheck: PASS, a run without reset failed"
+
+check-selftest-scan:
+	@if $(CHECKS_MAKE) check-scan SCAN_BREAK=5:100 SCAN_FLOW_LOG= CHECKS_DIR=$(CHECKS_DIR)/selftest; then \
+	  echo "check-selftest-scan: FAIL, a broken chain passed"; exit 1; fi
+	@grep -q 'MISS chain 5' $(CHECKS_DIR)/selftest/scan_broken/scan_shift.log
+	@echo "check-selftest-scan: PASS, the broken chain failed"
