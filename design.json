@@ -43,9 +43,21 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 30,
+    "seconds": 15,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=formats +cases=formats +engines=8"
+      "+test=formats +cases=formats",
+      "+test=config +cases=config",
+      "+test=concurrent +cases=concurrent",
+      "+test=cutthrough +cases=cutthrough",
+      "+test=workload +cases=workload +engines=4",
+      "+test=overload +cases=overload",
+      "+test=ready +cases=ready",
+      "+test=portstate +cases=portstate",
+      "+test=reset +cases=reset",
+      "+test=wrap +cases=wrap",
+      "+test=twostep +cases=twostep",
+      "+test=resets +cases=workload,reset,concurrent,overload,portstate,wrap +chop +seed=7"
     ]
   },
   "spec": "doc/interface.rst",

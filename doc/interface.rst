@@ -91,8 +91,9 @@ offers the next word in every cycle until the end word, so the copy moves one
 word per cycle unless ``txP_ready`` drops. The one exception is a cut-through
 copy (see `Admission and cut-through`_) whose MAC takes words faster than the
 port's line rate: its ``txP_valid`` can then fall while the copy waits for its
-frame's next word to be received. A MAC that takes words at most at its line
-rate never sees such a gap.
+frame's next word to be received. Each word of such a copy is offered at most
+16 cycles after the same word of the frame was on the receive pins. A MAC that
+takes words at most at its line rate never sees such a gap.
 
 The egress time of a copy is the value on ``ptp_time`` in the cycle in which
 its start word is accepted, plus the port's egress delay.
@@ -128,8 +129,9 @@ Port state
 every cycle:
 
 * A frame is only classified if its ingress port's bit is high when its
-  domain number is read, and only ports whose bit is high at that cycle join
-  its destination mask.
+  domain number is read. Only ports whose bit is high when the frame is
+  classified, at most three cycles after its flags word (the word after the
+  domain number) is on the receive pins, join its destination mask.
 * When bit Q falls, every copy waiting for Q is discarded and its slot freed,
   and a copy in flight on Q is abandoned: its engine is released at once, and
   if its start word was already accepted, port Q offers an abort word. A
@@ -345,11 +347,13 @@ Bit  Name                Set when
 Latencies and throughput
 ------------------------
 
-Without contention (every engine free, the write bus idle and the destination
-port idle), the start word of every copy of an admitted frame is offered
+Without contention (a free engine, the write bus idle and the destination port
+idle), the start word of a copy of an admitted frame is offered
 (``txQ_valid`` with ``txQ_sop``) at most 8 cycles after the receive word that
 completes the correctionField was on the receive pins. This bound is not owed
-to copies that wait for their frame's end word.
+to copies that wait for their frame's end word. A frame with more destinations
+than free engines is owed the bound on as many of its copies as there are free
+engines, and its other copies start as engines become free.
 
 Once the start word is accepted, the copy's words follow one per cycle while
 ``txQ_ready`` stays high, so the rewritten correctionField of an untagged
@@ -374,9 +378,10 @@ Several frames on the write bus                the admitted frame first, then ro
                                                visible at the pins except through cut-through
 An SRAM word written and read                  never in one cycle: a word is read only after it is
                                                written
-A configuration frame and a frame being        a frame whose domain number is on the pins by the
-classified                                     config end word uses the old settings, one more than
-                                               four cycles after it the new; between, order free
+A configuration frame and a frame being        a frame whose flags word is on the pins by the
+classified                                     config end word uses the old settings, one whose
+                                               domain number comes more than four cycles after
+                                               it the new; between, order free
 A configuration frame and a waiting copy       the delays and ratio are taken between the copy's
                                                grant and its start word's acceptance; a frame applied
                                                in that window may or may not count (order free)
