@@ -78,3 +78,41 @@ clean-synth:
 	rm -rf $(SYNTH_DIR)
 
 include flow/flow.mk
+include scripts/checks.mk
+
+# continuous integration: every step runs, and the summary line counts them
+SIGNOFF ?= signoff
+CI_DIR ?= build/ci
+CI_STEPS = ci-lint ci-bench ci-synth ci-flow ci-early ci-floorplan ci-xcheck
+
+.PHONY: ci $(CI_STEPS)
+
+ci:
+	@mkdir -p $(CI_DIR)
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  if $(MAKE) --no-print-directory $$step > $(CI_DIR)/$$step.log 2>&1; then \
+	    echo "ci: $$step passed"; passed=$$((passed + 1)); \
+	  else \
+	    echo "ci: $$step FAILED"; tail -n 30 $(CI_DIR)/$$step.log; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-lint: lint
+
+ci-bench:
+	$(SIGNOFF) run signoff/kutchel_tc.toml --only lock,design,bench --out $(CI_DIR)/signoff_bench
+
+ci-synth: synth
+
+ci-flow: flow
+
+ci-early:
+	$(SIGNOFF) run signoff/kutchel_tc.toml --early $(FLOW_BUILD)/3_place.def --out $(CI_DIR)/signoff_early
+
+ci-floorplan: flow-check
+
+ci-xcheck: check-xcheck
