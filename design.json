@@ -46,18 +46,18 @@
     "seconds": 15,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=formats +cases=formats",
-      "+test=config +cases=config",
-      "+test=concurrent +cases=concurrent",
-      "+test=cutthrough +cases=cutthrough",
+      "+test=formats +cases=formats +engines=4",
+      "+test=config +cases=config +engines=4",
+      "+test=concurrent +cases=concurrent +engines=4",
+      "+test=cutthrough +cases=cutthrough +engines=4",
       "+test=workload +cases=workload +engines=4",
-      "+test=overload +cases=overload",
-      "+test=ready +cases=ready",
-      "+test=portstate +cases=portstate",
-      "+test=reset +cases=reset",
-      "+test=wrap +cases=wrap",
-      "+test=twostep +cases=twostep",
-      "+test=resets +cases=workload,reset,concurrent,overload,portstate,wrap +chop +seed=7"
+      "+test=overload +cases=overload +engines=4",
+      "+test=ready +cases=ready +engines=4",
+      "+test=portstate +cases=portstate +engines=4",
+      "+test=reset +cases=reset +engines=4",
+      "+test=wrap +cases=wrap +engines=4",
+      "+test=twostep +cases=twostep +engines=4",
+      "+test=resets +cases=workload,reset,concurrent,overload,portstate,wrap +chop +seed=7 +engines=4"
     ]
   },
   "spec": "doc/interface.rst",

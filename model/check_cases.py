@@ -4,14 +4,15 @@ import argparse
 import glob
 import os
 import random
+import re
 import sys
 
 from model import frames
 from model import tc_model as tc
 from model.gen_cases import HEADER
 
-COUNTS = {"RUN": 1, "TIME": 2, "END": 1, "RST": 2, "PS": 2, "RDY": 4,
-          "RX": 6, "EXP": 12, "CP": 5, "KAT": 3, "IRQ": 2, "QUIET": 1,
+COUNTS = {"RUN": 1, "TIME": 2, "ENG": 1, "END": 1, "RST": 2, "PS": 2, "RDY": 4,
+          "RX": 6, "EXP": 13, "CP": 5, "KAT": 3, "IRQ": 2, "QUIET": 1,
           "DONE": 0}
 
 
@@ -70,7 +71,7 @@ def read_case(path):
             frames_by_id[ident] = (port, start, words, end_be, flags)
         elif keyword == "EXP":
             ident, must, may = fields[0:3]
-            count = fields[6]
+            count = fields[7]
             if must & ~may:
                 raise ValueError("frame %d: must outside may" % ident)
             image = take(count) if may else []
@@ -87,7 +88,7 @@ def read_case(path):
             expects[ident] = (fields, image, copies)
         elif keyword == "KAT":
             ident = fields[0]
-            count = expects[ident][0][6]
+            count = expects[ident][0][7]
             records.append(("KAT", fields, take(count)))
         else:
             records.append((keyword, fields))
@@ -105,12 +106,30 @@ def patch_words(image_words, end_be, cf_offset, trailer_offset, correction,
     return frames.to_words(copy, junk=0)[0]
 
 
-def check_file(path, rng):
+def package_engines():
+    """ENGINES as the design's package gives it."""
+    path = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(
+        __file__))), "rtl", "tc_pkg.sv")
+    with open(path) as handle:
+        found = re.search(r"localparam\s+int\s+ENGINES\s*=\s*(\d+)\s*;",
+                          handle.read())
+    if not found:
+        raise ValueError("no ENGINES in tc_pkg.sv")
+    return int(found.group(1))
+
+
+def check_file(path, rng, engines):
     records, received, expects = read_case(path)
     base = step = None
+    generated = None
     for record in records:
         if record[0] == "TIME":
             base, step = record[1]
+        if record[0] == "ENG":
+            generated = record[1][0]
+    if generated != engines:
+        raise ValueError("generated for %s engines, the package has %d"
+                         % (generated, engines))
     checked = 0
     for ident, (fields, image, copies) in expects.items():
         if ident not in received:
@@ -118,8 +137,10 @@ def check_file(path, rng):
         if not fields[2]:
             continue
         port, start, words, end_be, flags = received[ident]
-        (_, must, may, order, due, due_mask, count, copy_be, cf_offset,
-         trailer_offset, invert, t_in) = fields
+        (_, must, may, order, due, due_mask, due_count, count, copy_be,
+         cf_offset, trailer_offset, invert, t_in) = fields
+        if due_count > bin(due_mask).count("1") or (due_count == 0) != (due == 0):
+            raise ValueError("frame %d: bounded copy count" % ident)
         data = frames.from_words(words, end_be)
         if t_in != (base + start * step) & tc.TIME_MASK:
             raise ValueError("frame %d: ingress time" % ident)
@@ -151,8 +172,8 @@ def check_file(path, rng):
             continue
         _, (ident, residence_time, ratio), words = record
         fields, image, _ = expects[ident]
-        got = patch_words(image, fields[7], fields[8], fields[9],
-                          tc.correction(residence_time, ratio), fields[10])
+        got = patch_words(image, fields[8], fields[9], fields[10],
+                          tc.correction(residence_time, ratio), fields[11])
         if got != words:
             raise ValueError("known answer for frame %d disagrees" % ident)
         checked += 1
@@ -171,9 +192,10 @@ def main():
         return 1
     failed = 0
     rng = random.Random(1)
+    engines = package_engines()
     for path in files:
         try:
-            checked = check_file(path, rng)
+            checked = check_file(path, rng, engines)
             print("pass  %s: %d copies and known answers" % (
                 os.path.basename(path), checked), flush=True)
         except (ValueError, KeyError, IndexError) as error:

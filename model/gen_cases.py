@@ -130,8 +130,8 @@ def finish(scenario, tail=300, irq=True):
 
 # runs
 
-def case_formats(rng):
-    scenario = base_scenario("formats", 0, rng)
+def case_formats(rng, engines):
+    scenario = base_scenario("formats", 0, rng, engines=engines)
     ratios = (0x00A3D7, 0xFF5C29)
     setup = domain_entries(0, 0, False, ratios[0], 0x3FF) \
         + domain_entries(1, 0x2A, True, ratios[1], 0x3FF)
@@ -170,7 +170,7 @@ def case_formats(rng):
                                              kind, " tagged" if vlan else ""))
                     if len(kats) < 6 and index % 3 == 0:
                         kats.append(frame.ident)
-                    cycle = frame.last + (12 if second_half else 60)
+                    cycle = frame.last + (12 if second_half else 100)
     # frames that are no event frames, and one received bad
     misfits = [
         ("two-step", ptp(kind=E2E_SYNC, two_step=True)),
@@ -219,8 +219,8 @@ def case_formats(rng):
     return finish(scenario)
 
 
-def case_config(rng):
-    scenario = base_scenario("config", 0, rng)
+def case_config(rng, engines):
+    scenario = base_scenario("config", 0, rng, engines=engines)
     setup = domain_entries(0, 0, False, 0x001000, 0x00F) + standard_delays(rng)
     configure(scenario, setup, start=20)
 
@@ -284,21 +284,22 @@ def case_config(rng):
     boundary = [(0x0040, 0x0207), (0x0042, 0x3FF)]
     change = configure(scenario, boundary, start=scenario.after(100))
     applied = change.last
-    header = 14 + 4
+    domain = 14 + 4
+    flags = 14 + 6
     gap = 4
-    old = scenario.add(4, applied - (header // 4) * gap,
-                       ptp(domain=0), label="domain number on the pins with "
+    old = scenario.add(4, applied - (flags // 4) * gap,
+                       ptp(domain=0), label="flags word on the pins with "
                        "the end word: old settings")
-    new = scenario.add(5, applied + 5 - (header // 4) * gap,
+    new = scenario.add(5, applied + 5 - (domain // 4) * gap,
                        ptp(domain=7), label="domain number five cycles later: "
                        "new settings")
-    assert old.word_cycle(header) == applied
-    assert new.word_cycle(header) == applied + 5
+    assert old.word_cycle(flags) == applied
+    assert new.word_cycle(domain) == applied + 5
     return finish(scenario)
 
 
-def case_concurrent(rng):
-    scenario = base_scenario("concurrent", 0, rng)
+def case_concurrent(rng, engines):
+    scenario = base_scenario("concurrent", 0, rng, engines=engines)
     setup = domain_entries(0, 0, False, 0x000400, 0x3FF) \
         + domain_entries(1, 1, True, 0xFFFC00, 0x3FF) + standard_delays(rng)
     configure(scenario, setup, start=20)
@@ -343,8 +344,8 @@ def case_concurrent(rng):
     return finish(scenario)
 
 
-def case_cutthrough(rng):
-    scenario = base_scenario("cutthrough", 0, rng)
+def case_cutthrough(rng, engines):
+    scenario = base_scenario("cutthrough", 0, rng, engines=engines)
     setup = domain_entries(0, 0, False, 0x000051, 0x300) \
         + domain_entries(1, 2, True, 0xFFFFAF, 0x300) + standard_delays(rng)
     configure(scenario, setup, start=20)
@@ -377,14 +378,16 @@ def case_cutthrough(rng):
     return finish(scenario)
 
 
-def case_workload(rng):
-    scenario = base_scenario("workload", 0, rng, slack=160)
+def case_workload(rng, engines):
+    scenario = base_scenario("workload", 0, rng, engines=engines)
     scenario.quiet = True
     setup = domain_entries(0, 0, False, 0x000123, 0x3FF) \
         + domain_entries(1, 3, True, 0xFFF000, 0x3FF) + standard_delays(rng)
     configure(scenario, setup, start=20)
     start = scenario.port_free(0) + 40
-    period = 330
+    # A round holds about 2,400 copy words, which the engines move at one
+    # word per cycle each, so the backlog drains before the next round.
+    period = max(330, 2800 // engines)
     for round_number in range(8):
         for port in range(tc.PORTS):
             kind = rng.choice(KINDS)
@@ -400,8 +403,8 @@ def case_workload(rng):
     return finish(scenario, irq=False)
 
 
-def case_overload(rng):
-    scenario = base_scenario("overload", 0, rng)
+def case_overload(rng, engines):
+    scenario = base_scenario("overload", 0, rng, engines=engines)
     setup = domain_entries(0, 0, False, 0x000200, 0x3FF) + standard_delays(rng)
     configure(scenario, setup, start=20)
     cycle = scenario.port_free(0) + 40
@@ -427,8 +430,8 @@ def case_overload(rng):
     return finish(scenario)
 
 
-def case_ready(rng):
-    scenario = base_scenario("ready", 0, rng)
+def case_ready(rng, engines):
+    scenario = base_scenario("ready", 0, rng, engines=engines)
     setup = domain_entries(0, 0, False, 0xFFFFF0, 0x3FF) + standard_delays(rng)
     configure(scenario, setup, start=20)
     cycle = scenario.port_free(0) + 40
@@ -456,8 +459,8 @@ def case_ready(rng):
     return finish(scenario)
 
 
-def case_portstate(rng):
-    scenario = base_scenario("portstate", 0, rng)
+def case_portstate(rng, engines):
+    scenario = base_scenario("portstate", 0, rng, engines=engines)
     setup = domain_entries(0, 0, False, 0x000300, 0x3FF) + standard_delays(rng)
     configure(scenario, setup, start=20)
     cycle = scenario.port_free(0) + 40
@@ -497,8 +500,8 @@ def case_portstate(rng):
     return finish(scenario)
 
 
-def case_reset(rng):
-    scenario = base_scenario("reset", 0, rng)
+def case_reset(rng, engines):
+    scenario = base_scenario("reset", 0, rng, engines=engines)
     setup = domain_entries(0, 0, False, 0x000777, 0x3FF) + standard_delays(rng)
     # a configuration frame in the first cycle after reset
     configure(scenario, setup, start=12)
@@ -530,8 +533,8 @@ def case_reset(rng):
     return finish(scenario)
 
 
-def case_wrap(rng):
-    scenario = base_scenario("wrap", 0, rng)
+def case_wrap(rng, engines):
+    scenario = base_scenario("wrap", 0, rng, engines=engines)
     setup = domain_entries(0, 0, False, 0x012345, 0x3FF) \
         + domain_entries(1, 4, True, 0xF0F0F0, 0x3FF) + standard_delays(rng)
     configure(scenario, setup, start=20)
@@ -553,8 +556,8 @@ def case_wrap(rng):
     return finish(scenario)
 
 
-def case_twostep(rng):
-    scenario = base_scenario("twostep", 0, rng)
+def case_twostep(rng, engines):
+    scenario = base_scenario("twostep", 0, rng, engines=engines)
     setup = domain_entries(0, 0, False, 0, 0x3FF) \
         + domain_entries(1, 1, True, 0, 0x3FF) + standard_delays(rng)
     configure(scenario, setup, start=20)
@@ -582,6 +585,7 @@ CASES = [case_formats, case_config, case_concurrent, case_cutthrough,
 def write_case(scenario, model, path):
     lines = [HEADER, "RUN %s" % scenario.name,
              "TIME %016x %016x" % (scenario.base, scenario.step),
+             "ENG %x" % scenario.engines,
              "END %x" % scenario.end]
     for cycle, count in sorted(scenario.resets):
         lines.append("RST %x %x" % (cycle, count))
@@ -605,15 +609,16 @@ def write_case(scenario, model, path):
         gaps = frame.gaps + [0]
         lines += ["%08x %x" % (word, gap) for word, gap in zip(frame.words, gaps)]
         if not expect.may:
-            lines.append("EXP %x 0 0 %x 0 0 0 0 0 0 0 0" % (frame.ident,
-                                                            expect.order))
+            lines.append("EXP %x 0 0 %x 0 0 0 0 0 0 0 0 0" % (frame.ident,
+                                                              expect.order))
             continue
         image_words, end_be = frames.to_words(expect.image, junk=0)
         if expect.overlong:
             end_be = 0xF
-        lines.append("EXP %x %03x %03x %x %x %03x %x %x %x %x %x %012x" % (
+        lines.append("EXP %x %03x %03x %x %x %03x %x %x %x %x %x %x %012x" % (
             frame.ident, expect.must, expect.may, expect.order, expect.due,
-            expect.due_mask, len(image_words), end_be, expect.cf_offset,
+            expect.due_mask, expect.due_count, len(image_words), end_be,
+            expect.cf_offset,
             expect.trailer_offset, int(expect.invert), expect.t_in))
         lines += ["%08x" % word for word in image_words]
         for port in sorted(expect.copies):
@@ -644,9 +649,9 @@ def summary(scenario, model):
     may = sum(bin(expect.may).count("1") for expect in events)
     due = sum(1 for expect in events if expect.due)
     return ("%-11s %4d frames %3d with copies, %4d copies must, %4d may, "
-            "%3d bounded, %5d cycles" % (scenario.name, len(scenario.frames),
-                                         len(events), must, may - must, due,
-                                         scenario.end))
+            "%3d bounded, %5d cycles, %d engines"
+            % (scenario.name, len(scenario.frames), len(events), must,
+               may - must, due, scenario.end, scenario.engines))
 
 
 def main():
@@ -655,6 +660,8 @@ def main():
         os.path.dirname(os.path.dirname(os.path.abspath(__file__))),
         "tests", "cases"))
     parser.add_argument("--only", action="append", default=[])
+    parser.add_argument("--engines", type=int, default=run_model.ENGINES,
+                        help="copy engines of the design (ENGINES in tc_pkg)")
     options = parser.parse_args()
     total = 0
     for case in CASES:
@@ -662,8 +669,17 @@ def main():
         if options.only and name not in options.only:
             continue
         rng = random.Random(name)
-        scenario = case(rng)
+        scenario = case(rng, options.engines)
         model = run_model.RunModel(scenario)
+        # end the run only once every copy that must be sent has left
+        late = max([copy.end_late for expect in model.expect.values()
+                    for copy in expect.copies.values() if copy.must] + [0])
+        if late + 20 > scenario.end:
+            grow = late + 20 - scenario.end
+            scenario.irq_checks = [cycle + grow if cycle == scenario.end - 2
+                                   else cycle for cycle in scenario.irq_checks]
+            scenario.end += grow
+            model = run_model.RunModel(scenario)
         write_case(scenario, model, os.path.join(options.out, name + ".case"))
         print(summary(scenario, model), flush=True)
         total += scenario.end

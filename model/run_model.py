@@ -7,21 +7,19 @@ from model import tc_model as tc
 
 INF = 1 << 60
 
-# Classification is read from the word that holds header byte 4 and may
-# finish up to four cycles after the word that holds header byte 7.
-CLASS_TAIL = 4
-# The design may see a port_state change this many cycles late.
+# Classification ends at most this many cycles after the flags word.
+CLASS_TAIL = 3
+# A fall of port_state may act this many cycles late.
 STATE_LAG = 3
 # A staged frame counts as at risk if its tap's next event frame starts this
 # soon after the nominal end of its writing.
 DRAIN_GUARD = 40
 # Extra cycles allowed to a staged frame beyond the nominal write bus schedule.
 DRAIN_SLACK = 64
-# Cut-through copies of a frame admitted without doubt start within this
-# many cycles of its classification.
-CUT_START = 8
 # Uncontended bound from the correctionField word to the start word.
 DUE_CYCLES = 8
+# Copy engines of the design.
+ENGINES = 4
 
 GBE_GAP = 4
 UPLINK_GAPS = (1, 2, 1, 2, 2)
@@ -101,6 +99,7 @@ class Scenario:
     irq_checks: list = field(default_factory=list)
     kats: list = field(default_factory=list)
     slack: int = 16
+    engines: int = ENGINES
     quiet: bool = False
     notes: list = field(default_factory=list)
     next_ident: int = 1
@@ -194,6 +193,7 @@ class Expect:
     order: int = 0
     due: int = 0
     due_mask: int = 0
+    due_count: int = 0
     image: bytes = b""
     end_be: int = 0xF
     cf_offset: int = 0
@@ -211,6 +211,7 @@ class RunModel:
 
     def __init__(self, scenario):
         self.scenario = scenario
+        self.engines = scenario.engines
         scenario.validate()
         self.horizon = scenario.end + 4000
         self.expect = {frame.ident: Expect(frame) for frame in scenario.frames}
@@ -401,10 +402,12 @@ class RunModel:
                 continue
             domain_cycle = frame.word_cycle(header + 4)
             flag_cycle = frame.word_cycle(header + 7)
-            class_early = domain_cycle
+            class_early = flag_cycle
             class_late = flag_cycle + CLASS_TAIL
+            # settings: old with the flags word by the change, new with the
+            # domain number after it
             verdicts = []
-            for config in self.configs_between(domain_cycle, domain_cycle):
+            for config in self.configs_between(domain_cycle, flag_cycle):
                 verdict = tc.classify(frame.data, config, True, frame.port)
                 verdicts.append((verdict, config))
             kinds = {(verdict.event.domain if verdict.event else None,
@@ -416,9 +419,7 @@ class RunModel:
             if verdict.event is None:
                 expect.verdict = "not event: " + verdict.reason
                 continue
-            always, ever = self.state_range(domain_cycle,
-                                            domain_cycle + STATE_LAG)
-            if not ever >> frame.port & 1:
+            if not self.state_at(domain_cycle) >> frame.port & 1:
                 expect.verdict = "not event: port state"
                 continue
             if not frame.ended:
@@ -426,9 +427,15 @@ class RunModel:
                                  "outcome" % (self.scenario.name, frame.ident))
             event = verdict.event
             expect.event = event
-            forward = config.forward_mask[event.domain] & ~(1 << frame.port)
-            certain = bool(always >> frame.port & 1) and \
-                not self.straddles(frame)
+            # a mask that a change of settings may or may not reach
+            forward_may, forward_must = 0, 0x3FF
+            for _, choice in verdicts:
+                forward_may |= choice.forward_mask[event.domain]
+                forward_must &= choice.forward_mask[event.domain]
+            forward_may &= ~(1 << frame.port)
+            forward_must &= ~(1 << frame.port)
+            always, ever = self.state_range(class_early, class_late)
+            certain = not self.straddles(frame)
             expect.verdict = "event %s%s %s %s domain %d" % (
                 tc.TRANSPORT_NAMES[event.transport], " tagged" if event.vlan
                 else "", "802.1AS" if event.profile_as else "1588",
@@ -439,8 +446,8 @@ class RunModel:
                 "frame": frame, "event": event, "config": config,
                 "class_early": class_early, "class_late": class_late,
                 "domain_cycle": domain_cycle, "flag_cycle": flag_cycle,
-                "mask_may": forward & ever,
-                "mask_must": forward & always if certain else 0,
+                "mask_may": forward_may & ever,
+                "mask_must": forward_must & always if certain else 0,
                 "certain": certain, "epoch": self.epoch(frame.start),
             }
             words = min(len(frame.words), tc.FRAME_WORDS)
@@ -556,11 +563,18 @@ class RunModel:
     def plan_copies(self):
         self.port_copies = {port: [] for port in range(tc.PORTS)}
         slack = self.scenario.slack
+        self.engine_pool = [0] * self.engines
+        epoch = None
         for position, info in enumerate(self.events):
             frame = info["frame"]
             expect = self.expect[frame.ident]
             event = info["event"]
             exists = info["certain"] and not info["risk"]
+            if info["epoch"] != epoch:
+                # reset frees every engine
+                self.engine_pool = [0] * self.engines
+                epoch = info["epoch"]
+            engine_late = self.engine_bounds(info)
             for port in range(tc.PORTS):
                 if not info["mask_may"] >> port & 1:
                     continue
@@ -598,16 +612,12 @@ class RunModel:
                 # timing
                 to_uplink = tc.is_uplink(port) and not tc.is_uplink(frame.port)
                 cut_may = info["admit_may"] and not to_uplink
-                cut_must = info["admit_must"] and not to_uplink
                 words = info["words"]
                 chain_early = 0
-                chain_late = 0
                 for copy in self.port_copies[port]:
                     if copy.exists and copy.class_late < info["class_early"]:
                         chain_early = max(chain_early,
                                           min(copy.end_early + 1, copy.cut_at))
-                    if copy.class_early <= info["class_late"]:
-                        chain_late = max(chain_late, copy.free_late + 1)
                 for low, inside, leave in self.reset_windows:
                     if leave < info["class_early"]:
                         # the abort word after reset goes first
@@ -621,14 +631,8 @@ class RunModel:
                 end_early = max(self.walk(port, start_early, words),
                                 info["written_last"] + 1)
                 offer_early = self.walk(port, start_early, words - 1) + 1
-                if cut_must:
-                    ready_late = info["class_late"] + CUT_START
-                else:
-                    ready_late = info["drain_late"] + 2
-                # The slack is paid once per frame; a port's queue only adds
-                # an engine change per copy.
-                start_late = self.walk(port, max(ready_late + slack,
-                                                 chain_late + slack // 4), 1)
+                start_late = self.walk(port, max(self.late_base(info, port)[0],
+                                                 engine_late[port]), 1)
                 end_late = max(self.walk(port, start_late, words),
                                self.walk(port, info["written_last"] + slack, 1))
                 free_late = end_late
@@ -700,6 +704,67 @@ class RunModel:
                     expect.must |= 1 << port
             self.fill_image(info)
 
+    def late_base(self, info, port):
+        """Latest start of a copy with an engine free, and its engine time."""
+        frame = info["frame"]
+        slack = self.scenario.slack
+        to_uplink = tc.is_uplink(port) and not tc.is_uplink(frame.port)
+        chain_late = 0
+        for copy in self.port_copies[port]:
+            if copy.class_early <= info["class_late"]:
+                chain_late = max(chain_late, copy.free_late + 1)
+        if info["admit_must"] and not to_uplink:
+            # the request bound, which holds with an engine free
+            ready_late = frame.word_cycle(info["event"].cf_offset + 7) \
+                + DUE_CYCLES
+        else:
+            ready_late = info["drain_late"] + 2
+        # The slack is paid once per frame; a port's queue only adds an
+        # engine change per copy.
+        base = max(ready_late + slack, chain_late + slack // 4)
+        if base >= INF:
+            return INF, INF
+        end = max(self.walk(port, base, info["words"]),
+                  info["written_last"] + slack)
+        return base, end - base
+
+    def engine_bounds(self, info):
+        """Latest engine grant of each copy of a frame, engines taken by the
+        oldest frame first."""
+        ports = [port for port in range(tc.PORTS) if info["mask_may"] >> port & 1]
+        if not ports:
+            return {}
+        handover = self.scenario.slack // 4
+        bases = {port: self.late_base(info, port) for port in ports}
+        order = sorted(ports, key=lambda port: bases[port][0])
+        pool = sorted(self.engine_pool)
+        first = min(len(order), self.engines)
+        bounds = {}
+        starts = []
+        for index, port in enumerate(order):
+            base, hold = bases[port]
+            if index < self.engines:
+                # any of the first copies may take the engine freed last
+                start = max(base, pool[first - 1])
+                bounds[port] = start
+                starts.append(start)
+            else:
+                start = max(base, starts[index - self.engines]
+                            + bases[order[index - self.engines]][1] + handover)
+                starts.append(start)
+        if len(order) > self.engines:
+            # the design chooses which copies go first, so any copy may be
+            # the last one granted
+            for port in order:
+                bounds[port] = max(bases[port][0], max(starts))
+        for index, port in enumerate(order):
+            release = starts[index] + bases[port][1] + handover
+            slot = index % self.engines
+            pool[slot] = max(pool[slot], release) if index >= self.engines \
+                else release
+        self.engine_pool = pool
+        return bounds
+
     def copy_params(self, info, port, start_late):
         event = info["event"]
         frame = info["frame"]
@@ -769,6 +834,9 @@ class RunModel:
                 expect.due_mask |= 1 << port
             if expect.due_mask:
                 expect.due = cf_cycle + DUE_CYCLES
+                # every engine is free, and each serves one copy in time
+                expect.due_count = min(self.engines,
+                                       bin(expect.due_mask).count("1"))
 
     def check_quiet(self):
         """A quiet run may leave a copy out only where a status bit tells."""

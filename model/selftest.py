@@ -245,6 +245,8 @@ def test_run():
     check("run: delays to port 1", expect.copies[1].params[0], (0x300, 0))
     check("run: cut-through bound", expect.due,
           sync.word_cycle(29) + run_model.DUE_CYCLES)
+    check("run: copies owed the bound", (expect.due_mask, expect.due_count),
+          (0x2FF, run_model.ENGINES))
     check("run: irq stays low", model.irq_at(800), 0)
 
 

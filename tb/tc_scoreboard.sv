@@ -137,19 +137,18 @@ module tc_scoreboard (
     last_order[q] = f.order;
     last_order_case[q] = case_index;
 
-    // start word offered in time
-    if (f.dmask[q] && f.due != 0 && copy.offered > f.due)
-      fail("copy-latency", $sformatf("%s frame %0d from port %0d: copy on port %0d offered at cycle %0d, due by cycle %0d (correctionField complete at cycle %0d)",
-                                     cases[f.case_index].name, f.id, f.port, q, copy.offered, f.due, f.at[(f.cf_off + 7) / 4]));
+    // start word offered in time, counted at the end of the case
+    if (f.dmask[q] && f.due != 0)
+      f.offered_at[q] = copy.offered;
 
     // a gap only while the copy waits for its frame
     gaps = 0;
     foreach (copy.gap_cycle[i]) begin
       int k = copy.gap_word[i];
-      if (k < f.at.size() && f.at[k] + GAP_SLACK < copy.gap_cycle[i]) begin
+      if (k < f.at.size() && f.at[k] + GAP_SLACK <= copy.gap_cycle[i]) begin
         if (gaps == 0)
-          gap_text = $sformatf("no word at cycle %0d, but word %0d was received at cycle %0d", copy.gap_cycle[i], k,
-                               f.at[k]);
+          gap_text = $sformatf("no word at cycle %0d, but word %0d was received at cycle %0d and is owed by cycle %0d",
+                               copy.gap_cycle[i], k, f.at[k], f.at[k] + GAP_SLACK);
         gaps++;
       end
     end
@@ -185,6 +184,27 @@ module tc_scoreboard (
     end
   endfunction
 
+  // A frame with more bounded copies than engines is owed the bound on dcount of them.
+  function automatic void check_latency(tc_frame f);
+    int    in_time = 0;
+    string seen = "";
+    if (f.due == 0 || f.dcount == 0)
+      return;
+    for (int q = 0; q < PORTS; q++)
+      if (f.dmask[q]) begin
+        if (f.offered_at[q] >= 0 && f.offered_at[q] <= f.due)
+          in_time++;
+        if (f.offered_at[q] < 0)
+          seen = {seen, $sformatf(" port %0d none", q)};
+        else
+          seen = {seen, $sformatf(" port %0d at %0d", q, f.offered_at[q])};
+      end
+    if (in_time < f.dcount)
+      fail("copy-latency", $sformatf("%s frame %0d from port %0d: %0d copies offered by cycle %0d, owed %0d of ports %b (correctionField complete at cycle %0d); start words offered:%s",
+                                     cases[f.case_index].name, f.id, f.port, in_time, f.due, f.dcount, f.dmask,
+                                     f.at[(f.cf_off + 7) / 4], seen));
+  endfunction
+
   // every copy that must be seen has been
   function automatic void end_case(int index);
     int missing = 0;
@@ -200,6 +220,7 @@ module tc_scoreboard (
       if (f.case_index != index)
         continue;
       count++;
+      check_latency(f);
       for (int q = 0; q < PORTS; q++)
         if ((f.must[q] || cases[index].quiet && f.may[q]) && !f.sent[q]) begin
           string how = "";

@@ -142,7 +142,15 @@ module tc_tb;
       $display("BENCH FAIL");
       $finish;
     end
-    $display("run %s: %0d cases, %0d cycles, clock %0.3f ns", test_name, cases.size(), run_last + 1, period_ns);
+    // the cases were derived for the design's engine count
+    if (engines <= 0)
+      fail("bench", "no +engines= given");
+    foreach (cases[k])
+      if (cases[k].engines != 0 && cases[k].engines != engines)
+        fail("case-file", $sformatf("case %s was generated for %0d engines, the run gives +engines=%0d", cases[k].name,
+                                    cases[k].engines, engines));
+    $display("run %s: %0d cases, %0d cycles, clock %0.3f ns, %0d engines", test_name, cases.size(), run_last + 1, period_ns,
+             engines);
   end
 
   // clock: rising edge n ends cycle n, inputs change on the falling edge before it
@@ -235,8 +243,7 @@ module tc_tb;
       if (gbps / real'(engines) < 3.9)
         fail("throughput", $sformatf("%0.3f Gb/s of copies with %0d engines over cycles %0d to %0d, below 4.0 per engine",
                                      gbps, engines, best_from, best_from + best_length - 1));
-    end else
-      fail("workload", "no +engines= given");
+    end
   endfunction
 
   function automatic void finish_run();

@@ -5,8 +5,8 @@ package tc_tb_pkg;
   localparam int FIRST_UPLINK = 8;
   localparam int MAX_SHOWN_OF_KIND = 10;
 
-  // a word that arrives this many cycles before a gap in its copy should have been there
-  localparam int GAP_SLACK = 8;
+  // a cut-through word is offered at most this many cycles after it was received
+  localparam int GAP_SLACK = 16;
 
   typedef logic [31:0] word_q_t[$];
 
@@ -27,6 +27,8 @@ package tc_tb_pkg;
     logic [9:0]  must;
     logic [9:0]  may;
     logic [9:0]  dmask;
+    int          dcount;
+    longint      offered_at[PORTS];
     int          order;
     longint      due;
     int          words;
@@ -56,6 +58,9 @@ package tc_tb_pkg;
       must = '0;
       may = '0;
       dmask = '0;
+      dcount = 0;
+      foreach (offered_at[q])
+        offered_at[q] = -1;
       order = 0;
       due = 0;
       words = 0;
@@ -131,6 +136,7 @@ package tc_tb_pkg;
     longint      last;
     logic [63:0] base;
     logic [63:0] step;
+    int          engines;
     bit          quiet;
   } case_t;
 
@@ -466,6 +472,7 @@ package tc_tb_pkg;
     entry.last = -1;
     entry.base = '0;
     entry.step = 64'h8_0000;
+    entry.engines = 0;
     entry.quiet = 1'b0;
 
     // every MAC is ready unless the case says otherwise
@@ -494,6 +501,7 @@ package tc_tb_pkg;
           entry.base = read_hex(fd, path, keyword);
           entry.step = read_hex(fd, path, keyword);
         end
+        "ENG": entry.engines = int'(read_hex(fd, path, keyword));
         "END": entry.last = offset + longint'(read_hex(fd, path, keyword));
         "RST": begin
           reset_t r;
@@ -552,6 +560,7 @@ package tc_tb_pkg;
           if (f.due != 0)
             f.due += offset;
           f.dmask = 10'(read_hex(fd, path, keyword));
+          f.dcount = int'(read_hex(fd, path, keyword));
           f.words = int'(read_hex(fd, path, keyword));
           f.exp_be = 4'(read_hex(fd, path, keyword));
           f.cf_off = int'(read_hex(fd, path, keyword));
@@ -620,6 +629,8 @@ package tc_tb_pkg;
       fail("case-file", $sformatf("%s has no END record", path));
       return 1'b0;
     end
+    if (entry.engines == 0)
+      fail("case-file", $sformatf("%s has no ENG record", path));
     cases.push_back(entry);
 
     // every frame needs both records
@@ -680,6 +691,7 @@ package tc_tb_pkg;
       if (frames[key].case_index == k) begin
         tc_frame f = frames[key];
         f.must = '0;
+        f.dcount = 0;
         if (f.start >= cut)
           f.may = '0;
       end
