@@ -175,6 +175,7 @@ module kutchel_tc
   stage_word_t [PORTS-1:0]                  stage_word;
   logic [PORTS-1:0]                         stage_take;
   logic [PORTS-1:0]                         frame_drop;
+  logic [PORTS-1:0]                         frame_cancel;
   logic [PORTS-1:0]                         frame_dropped;
   logic [PORTS-1:0]                         frame_overlong;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -195,6 +196,7 @@ module kutchel_tc
   logic [PORTS-1:0][SLOTS-1:0]              alloc_cut;
   logic [PORTS-1:0]                         finish_tap;
   logic [PORTS-1:0]                         finish_drop;
+  logic [PORTS-1:0]                         cancel_tap;
   logic                                     copy_dropped;
 
   // SRAM ports to the scheduler and the read crossbar
@@ -440,6 +442,7 @@ module kutchel_tc
       .stage_word     (stage_word[port]),
       .stage_take     (stage_take[port]),
       .frame_drop     (frame_drop[port]),
+      .frame_cancel   (frame_cancel[port]),
       .frame_dropped  (frame_dropped[port]),
       .frame_overlong (frame_overlong[port]),
       .rx_word_valid  (rx_word_valid[port]),
@@ -462,6 +465,7 @@ module kutchel_tc
     .stage_word   (stage_word),
     .stage_take   (stage_take),
     .frame_drop   (frame_drop),
+    .frame_cancel (frame_cancel),
     .slot_free    (slot_free),
     .alloc_new    (alloc_new),
     .alloc_cut    (alloc_cut),
@@ -471,6 +475,7 @@ module kutchel_tc
     .push_slot    (push_slot),
     .finish_tap   (finish_tap),
     .finish_drop  (finish_drop),
+    .cancel_tap   (cancel_tap),
     .copy_dropped (copy_dropped)
   );
 
@@ -496,6 +501,7 @@ module kutchel_tc
       .push_slot         (push_slot_here),
       .finish_tap        (finish_tap),
       .finish_drop       (finish_drop),
+      .cancel_tap        (cancel_tap),
       .slot_free         (slot_free[port]),
       .head_valid        (head_valid[port]),
       .head_slot         (head_slot[port]),

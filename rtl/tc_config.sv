@@ -65,6 +65,7 @@ module tc_config
   logic [15:0]     received;
   logic [REGS-1:0] target;
   logic [REGS-1:0] dirty;
+  logic [REGS-1:0] apply;
 
   logic word_start;
   logic word_more;
@@ -97,7 +98,13 @@ module tc_config
       received <= '0;
       target <= '0;
       dirty <= '0;
+      apply <= '0;
     end else begin
+      // Apply the writes a cycle after the end word is parsed. The arbiter
+      // takes the forwarding mask two cycles after a frame's flags word, and a
+      // frame whose flags word comes with the end word must get the old mask.
+      apply <= commit ? dirty : '0;
+
       if (word_start) begin
         state <= rx_word_eop ? PARSE_IDLE : PARSE_HEAD;
         head_count <= 2'd1;
@@ -153,7 +160,7 @@ module tc_config
   for (genvar r = 0; r < REGS - 1; r++) begin : g_live_gate
     tc_clock_gate u_gate (
       .clk         (clk),
-      .enable      (commit && dirty[r]),
+      .enable      (apply[r]),
       .test_enable (scan_en),
       .gclk        (live_clk[r])
     );
@@ -275,7 +282,7 @@ module tc_config
   end
 
   // let a set win over a clear in the same cycle
-  assign status_clear = (commit && dirty[REG_CLEAR]) ? clear_shadow : '0;
+  assign status_clear = apply[REG_CLEAR] ? clear_shadow : '0;
   assign status_d = (status & ~status_clear) | status_set;
 
   always_ff @(posedge clk or negedge rst_int_n) begin

@@ -56,6 +56,11 @@ module tc_copy_engine
   // rewrite positions before the descriptor is in; no word index reaches it or the two after it
   localparam logic [5:0] NO_WORD = 6'd40;
   localparam logic [31:0] CRC_POLY = 32'hEDB8_8320;
+  // frame words written before a cut-through copy starts: a word read at the start is in the
+  // read-ahead buffer five cycles later, so the next words keep pace with the start word
+  localparam logic [5:0] LEAD = 6'd6;
+  // words left to send when a second copy is taken, enough to read its first words in time
+  localparam logic [5:0] NEXT_ROOM = 6'd12;
 
   // rewrite positions of a copy
   typedef struct packed {
@@ -513,13 +518,13 @@ module tc_copy_engine
            + {3'd0, push_prev & (push_prev_port == head.port)};
     room = queued < {1'b0, TX_ROOM};
 
-    // The start word waits for the descriptor and for the frame words up to the end of the
-    // correctionField, which may be written after the descriptor, so that the words up to the
-    // corrected ones follow it without a gap.
+    // The start word waits for the descriptor and for a lead of written words. An admitted frame
+    // is written at one word per cycle until it catches up with its receive stream, so the
+    // words after the lead arrive before the copy needs them.
     head_written = (status_ok & ~status_on_next) ? status.written : head.avail;
     desc_ready = (index != 6'd0)
-               | (head.desc_have & (head.end_have | (head_written >= head.layout.cf_word + 6'd3)))
-               | (~status_on_next & status_take & (status.ended | (status.written >= taken_layout.cf_word + 6'd3)));
+               | (head.desc_have & (head.end_have | (head_written >= LEAD)))
+               | (~status_on_next & status_take & (status.ended | (status.written >= LEAD)));
 
     // A word waits until the next one is known not to end the frame, since the FCS may start in
     // it. The status tells that before the next word's data is here. The start word and the words
@@ -597,7 +602,10 @@ module tc_copy_engine
       next_d = '0;
     end
 
-    grant_ready = ~next.valid & (~head.valid | (head.end_have & head.desc_have));
+    // Take a second copy only while the first moves and is near its end. A copy held by its
+    // MAC would keep the second one from an engine that becomes idle sooner.
+    grant_ready = ~next.valid
+                & (~head.valid | (head.end_have & head.desc_have & room & ((head.last - index) <= NEXT_ROOM)));
     granted = '0;
     granted.valid = 1'b1;
     granted.port = grant_port;

@@ -30,6 +30,7 @@ module tc_rx_tap
   output stage_word_t       stage_word,
   input  logic              stage_take,
   output logic              frame_drop,
+  output logic              frame_cancel,
 
   // status pulses
   output logic              frame_dropped,
@@ -99,6 +100,7 @@ module tc_rx_tap
   transport_t  rx_transport;
   logic [5:0]  rx_base;
   logic [5:0]  wr_index;
+  logic        rx_cf_high;
   logic        rx_cf_done;
   logic        pending;
   logic        time_take;
@@ -259,6 +261,7 @@ module tc_rx_tap
   transport_t  rx_transport_d;
   logic [5:0]  rx_base_d;
   logic [5:0]  wr_index_d;
+  logic        rx_cf_high_d;
   logic        rx_cf_done_d;
   logic [63:0] rx_correction_d;
 
@@ -276,6 +279,7 @@ module tc_rx_tap
     rx_transport_d = rx_transport;
     rx_base_d = rx_base;
     wr_index_d = wr_index;
+    rx_cf_high_d = rx_cf_high;
     rx_cf_done_d = rx_cf_done;
     rx_correction_d = rx_correction;
 
@@ -293,6 +297,7 @@ module tc_rx_tap
       rx_transport_d = TRANSPORT_L2;
       rx_base_d = base_now;
       wr_index_d = in_eop ? base_now : next_index(base_now);
+      rx_cf_high_d = 1'b0;
       rx_cf_done_d = 1'b0;
       rx_correction_d = '0;
     end else if (word_more) begin
@@ -335,6 +340,7 @@ module tc_rx_tap
       end
       if (at_correction) begin
         rx_correction_d[47:16] = in_data;
+        rx_cf_high_d = 1'b1;
       end
       if (at_correction_end) begin
         rx_correction_d[15:0] = in_data[31:16];
@@ -356,6 +362,7 @@ module tc_rx_tap
       rx_transport <= TRANSPORT_L2;
       rx_base <= '0;
       wr_index <= '0;
+      rx_cf_high <= 1'b0;
       rx_cf_done <= 1'b0;
       time_take <= 1'b0;
     end else begin
@@ -370,6 +377,7 @@ module tc_rx_tap
       rx_transport <= rx_transport_d;
       rx_base <= rx_base_d;
       wr_index <= wr_index_d;
+      rx_cf_high <= rx_cf_high_d;
       rx_cf_done <= rx_cf_done_d;
       time_take <= word_start;
     end
@@ -435,10 +443,9 @@ module tc_rx_tap
   logic [5:0]  p_avail;
   logic [5:0]  p_next;
   logic [5:0]  rd_index;
-  logic [5:0]  p_correction_index;
+  logic        p_high_ready;
   logic        p_desc_ready;
   logic [2:0]  p_desc_count;
-  logic        cls_late;
 
   logic [TIME_W-1:0] p_time;
   logic        p_domain;
@@ -481,6 +488,7 @@ module tc_rx_tap
   logic        source_overlong;
   logic        source_error;
   logic [3:0]  source_end_be;
+  logic        source_cf_high;
   logic        source_cf_done;
   logic [63:0] source_correction;
   assign source_held = switch_now & word_start;
@@ -489,33 +497,46 @@ module tc_rx_tap
   assign source_overlong = source_held ? rx_overlong : rx_overlong_d;
   assign source_error = source_held ? rx_error : rx_error_d;
   assign source_end_be = source_held ? rx_end_be : rx_end_be_d;
+  assign source_cf_high = source_held ? rx_cf_high : rx_cf_high_d;
   assign source_cf_done = source_held ? rx_cf_done : rx_cf_done_d;
   assign source_correction = source_held ? rx_correction : rx_correction_d;
 
-  // offer the descriptor once the correctionField is complete, or at an early end
+  // Offer each descriptor word as soon as it is known: the first two at
+  // classification, the third with the correctionField's high half and the
+  // last once the field is complete. Descriptor words go ahead of frame words,
+  // so that the last one reaches the SRAM ports two cycles after the field.
   logic desc_now;
+  logic high_now;
+  logic desc_word_ready;
   logic desc_avail;
   assign desc_now = p_desc_ready
                   | (p_current & ~word_start & (at_correction_end | (word_more & in_eop)));
-  assign desc_avail = p_active & desc_now & (p_desc_count != 3'd4);
+  assign high_now = desc_now | p_high_ready | (p_current & ~word_start & at_correction);
+  always_comb begin
+    case (p_desc_count)
+      3'd0:    desc_word_ready = 1'b1;
+      3'd1:    desc_word_ready = 1'b1;
+      3'd2:    desc_word_ready = high_now;
+      3'd3:    desc_word_ready = desc_now;
+      default: desc_word_ready = 1'b0;
+    endcase
+  end
+  assign desc_avail = p_active & desc_word_ready;
 
-  // offer frame words in order, the end word and those past the correctionField
-  // only after the descriptor, and hold word 36 until the frame's length is known
+  // offer frame words in order, the end word only after the whole descriptor,
+  // and hold word 36 until the frame's length is known
   logic frame_is_last;
-  logic frame_needs_desc;
   logic frame_hold;
   logic frame_avail;
   assign frame_is_last = p_ended & ((p_next + 6'd1) == p_avail);
-  assign frame_needs_desc = (p_next >= p_correction_index) | frame_is_last;
   assign frame_hold = (p_next == LAST_INDEX) & ~p_ended;
   assign frame_avail = p_active & (p_next != p_avail) & ~frame_hold
-                     & (~frame_needs_desc | (p_desc_count == 3'd4));
+                     & (~frame_is_last | (p_desc_count == 3'd4));
 
-  // offer nothing before cls_valid has gone out for the frame
   logic load_open;
   logic load_desc;
   logic load_frame;
-  assign load_open = (~out_valid | stage_take) & ~drop_now & ~cls_late;
+  assign load_open = (~out_valid | stage_take) & ~drop_now;
   assign load_desc = load_open & desc_avail;
   assign load_frame = load_open & ~desc_avail & frame_avail;
 
@@ -530,7 +551,7 @@ module tc_rx_tap
     desc.transport = p_transport;
     desc.vlan = p_vlan;
     desc.message_length = p_length;
-    desc.correction = p_correction;
+    desc.correction = (p_current & ~p_desc_ready & ~word_start) ? rx_correction_d : p_correction;
     case (p_desc_count[1:0])
       2'd0:    desc_word = desc[127:96];
       2'd1:    desc_word = desc[95:64];
@@ -578,14 +599,14 @@ module tc_rx_tap
       p_avail <= '0;
       p_next <= '0;
       rd_index <= '0;
-      p_correction_index <= '0;
+      p_high_ready <= 1'b0;
       p_desc_ready <= 1'b0;
       p_desc_count <= '0;
-      cls_late <= 1'b0;
       out_valid <= 1'b0;
       cls_valid <= 1'b0;
       cls_domain <= 1'b0;
       frame_drop <= 1'b0;
+      frame_cancel <= 1'b0;
       frame_dropped <= 1'b0;
       frame_overlong <= 1'b0;
     end else begin
@@ -615,7 +636,6 @@ module tc_rx_tap
       if (switch_now) begin
         p_next <= '0;
         rd_index <= rx_base;
-        p_correction_index <= 6'(header_field + 5'd4) + 6'(rx_vlan);
         p_desc_count <= '0;
       end else begin
         if (load_frame) begin
@@ -627,9 +647,15 @@ module tc_rx_tap
         end
       end
       if (switch_now) begin
+        p_high_ready <= source_cf_high | source_cf_done | source_ended;
         p_desc_ready <= source_cf_done | source_ended;
-      end else if (p_active && desc_now) begin
-        p_desc_ready <= 1'b1;
+      end else if (p_active) begin
+        if (high_now) begin
+          p_high_ready <= 1'b1;
+        end
+        if (desc_now) begin
+          p_desc_ready <= 1'b1;
+        end
       end
 
       // hold the offered word until the arbiter takes it
@@ -641,14 +667,15 @@ module tc_rx_tap
         out_valid <= 1'b0;
       end
 
-      // send cls_valid a cycle late when it would meet frame_drop, and forget
-      // quietly a frame dropped before it was announced
-      cls_late <= switch_now & drop_now;
-      cls_valid <= (switch_now | cls_late) & ~drop_now;
-      if (switch_now) begin
+      // Announce every frame at its flags word, also one that waits behind the
+      // present frame, so that the arbiter sees frames in classification order.
+      // A waiting frame that is abandoned is cancelled as the tap's youngest.
+      cls_valid <= cls_now;
+      if (cls_now) begin
         cls_domain <= rx_domain;
       end
-      frame_drop <= drop_now & ~cls_late;
+      frame_drop <= drop_now;
+      frame_cancel <= pending_cut;
       frame_dropped <= conflict_now | push_now;
       frame_overlong <= overlong_now & rx_cls;
     end

@@ -13,6 +13,7 @@ module tc_sram_port
   input  logic [PORTS-1:0][SLOT_W-1:0] push_slot,
   input  logic [PORTS-1:0]             finish_tap,
   input  logic [PORTS-1:0]             finish_drop,
+  input  logic [PORTS-1:0]             cancel_tap,
   input  logic [SLOTS-1:0]             slot_free,
   input  logic                         head_valid,
   input  logic [SLOT_W-1:0]            head_slot,
@@ -43,6 +44,7 @@ module tc_sram_port
   logic [SLOT_W-1:0]                        head_slot_q;
   logic [3:0][31:0]                         desc_word;
   logic [3:0]                               desc_have;
+  logic [SLOT_W-1:0]                        desc_tag;
   logic [3:0]                               fill_pending;
   logic [2:0]                               fill_tag_valid;
   logic [2:0][1:0]                          fill_tag_word;
@@ -67,6 +69,10 @@ module tc_sram_port
   logic [ADDR_W-1:0]                        write_address;
   logic                                     head_desc_done;
   logic                                     head_change;
+  logic [SLOT_W-1:0]                        snoop_slot;
+  logic                                     snoop_fire;
+  logic                                     desc_lost;
+  logic [SLOTS-1:0]                         tag_select;
   logic [3:0]                               fill_need;
   logic                                     fill_fire;
   logic [1:0]                               fill_word;
@@ -92,12 +98,17 @@ module tc_sram_port
     write_address = {write_slot, 5'd0} + {2'd0, write_slot, 3'd0} + {3'd0, bus.offset};
   end
 
-  // release the slot of a dropped frame
+  // release the slot of a dropped frame, and of a cancelled one, the tap's youngest
   always_comb begin
     release_next = '0;
     for (int tap = 0; tap < PORTS; tap++) begin
+      logic       youngest;
+      youngest = tap_count[tap] == 2'd2;
       for (int slot = 0; slot < SLOTS; slot++) begin
         if (finish_drop[tap] && tap_valid[tap][0] && tap_slot[tap][0] == SLOT_W'(slot)) begin
+          release_next[slot] = 1'b1;
+        end
+        if (cancel_tap[tap] && tap_valid[tap][youngest] && tap_slot[tap][youngest] == SLOT_W'(slot)) begin
           release_next[slot] = 1'b1;
         end
       end
@@ -105,7 +116,7 @@ module tc_sram_port
   end
 
   // gate the slot tables
-  assign table_enable = write_fire | (|slot_free) | (|push_tap) | (|finish_tap);
+  assign table_enable = write_fire | (|slot_free) | (|push_tap) | (|finish_tap) | (|cancel_tap);
 
   tc_clock_gate u_table_gate (
     .clk         (clk),
@@ -123,16 +134,21 @@ module tc_sram_port
     end else begin
       for (int tap = 0; tap < PORTS; tap++) begin
         logic                   pop;
+        logic                   cancel;
         logic [1:0]             kept;
         logic [1:0]             valid;
         logic [1:0][SLOT_W-1:0] slot_of;
         pop = finish_tap[tap] & (tap_count[tap] != 2'd0);
-        kept = tap_count[tap] - {1'b0, pop};
+        cancel = cancel_tap[tap] & (tap_count[tap] != {1'b0, pop});
+        kept = tap_count[tap] - {1'b0, pop} - {1'b0, cancel};
         valid = tap_valid[tap];
         slot_of = tap_slot[tap];
         if (pop) begin
           valid = {1'b0, valid[1]};
           slot_of[0] = slot_of[1];
+        end
+        if (cancel) begin
+          valid[kept[0]] = 1'b0;
         end
         if (push_tap[tap]) begin
           valid[kept[0]] = push_here[tap];
@@ -193,8 +209,28 @@ module tc_sram_port
   assign head_desc_done = |(head_select & slot_desc_written);
   assign head_change = (head_valid != head_valid_q) | (head_slot != head_slot_q) | (|(head_select & slot_free));
 
+  // Snoop the descriptor of the head, or with no head yet of the slot that the
+  // scheduler is about to name, since a new frame's first descriptor words are
+  // written before its slot reaches the head registers. The words are kept
+  // while the head is the slot they belong to.
   always_comb begin
-    fill_need = ~desc_have & ~fill_pending & {4{head_valid_q & head_desc_done & ~head_change}};
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      tag_select[slot] = desc_tag == SLOT_W'(slot);
+    end
+    if (head_valid_q) begin
+      snoop_slot = head_slot_q;
+    end else if (head_valid) begin
+      snoop_slot = head_slot;
+    end else begin
+      snoop_slot = write_slot;
+    end
+    snoop_fire = write_fire & (write_slot == snoop_slot) & (bus.offset < OFFSET_W'(DESC_WORDS));
+    desc_lost = (|(tag_select & slot_free))
+              | (head_change & ~(head_valid & (head_slot == desc_tag)));
+  end
+
+  always_comb begin
+    fill_need = ~desc_have & ~fill_pending & {4{head_valid_q & head_desc_done & ~head_change & (desc_tag == head_slot_q)}};
     fill_fire = (|fill_need) & ~write_fire;
     fill_word = 2'd0;
     for (int word = DESC_WORDS - 1; word >= 0; word--) begin
@@ -209,6 +245,7 @@ module tc_sram_port
       head_valid_q <= 1'b0;
       head_slot_q <= '0;
       desc_have <= '0;
+      desc_tag <= '0;
       fill_pending <= '0;
       fill_tag_valid <= '0;
       fill_tag_word <= '0;
@@ -217,8 +254,24 @@ module tc_sram_port
       head_slot_q <= head_slot;
       fill_tag_valid <= {fill_tag_valid[1:0], fill_fire};
       fill_tag_word <= {fill_tag_word[1:0], fill_word};
-      if (head_change) begin
+
+      // follow the snooped slot, and drop its words when the head moves elsewhere
+      if (snoop_fire && (desc_lost || write_slot != desc_tag)) begin
+        desc_tag <= write_slot;
+        desc_have <= 4'b0001 << bus.offset[1:0];
+      end else if (desc_lost) begin
+        desc_tag <= head_slot;
         desc_have <= '0;
+      end else begin
+        if (fill_tag_valid[2] && !head_change) begin
+          desc_have[fill_tag_word[2]] <= 1'b1;
+        end
+        if (snoop_fire) begin
+          desc_have[bus.offset[1:0]] <= 1'b1;
+        end
+      end
+
+      if (head_change) begin
         fill_pending <= '0;
         fill_tag_valid <= '0;
       end else begin
@@ -226,11 +279,7 @@ module tc_sram_port
           fill_pending[fill_word] <= 1'b1;
         end
         if (fill_tag_valid[2]) begin
-          desc_have[fill_tag_word[2]] <= 1'b1;
           fill_pending[fill_tag_word[2]] <= 1'b0;
-        end
-        if (write_fire && head_valid_q && write_slot == head_slot_q && bus.offset < OFFSET_W'(DESC_WORDS)) begin
-          desc_have[bus.offset[1:0]] <= 1'b1;
         end
       end
     end
@@ -242,7 +291,7 @@ module tc_sram_port
       if (fill_tag_valid[2] && fill_tag_word[2] == 2'(word)) begin
         desc_word[word] <= a_read_data;
       end
-      if (write_fire && write_slot == head_slot_q && bus.offset == OFFSET_W'(word)) begin
+      if (snoop_fire && bus.offset == OFFSET_W'(word)) begin
         desc_word[word] <= bus.data;
       end
     end
@@ -317,7 +366,7 @@ module tc_sram_port
         status.end_be = status.end_be | slot_end_be[slot];
       end
     end
-    status.desc_valid = head_valid_q & (&desc_have);
+    status.desc_valid = head_valid_q & (&desc_have) & (desc_tag == head_slot_q);
     status.desc = {desc_word[0], desc_word[1], desc_word[2], desc_word[3]};
   end
 

@@ -12,6 +12,7 @@ module tc_write_arbiter
   input  stage_word_t [PORTS-1:0]                 stage_word,
   output logic [PORTS-1:0]                        stage_take,
   input  logic [PORTS-1:0]                        frame_drop,
+  input  logic [PORTS-1:0]                        frame_cancel,
   input  logic [PORTS-1:0][SLOTS-1:0]             slot_free,
   output logic [PORTS-1:0][SLOTS-1:0]             alloc_new,
   output logic [PORTS-1:0][SLOTS-1:0]             alloc_cut,
@@ -21,6 +22,7 @@ module tc_write_arbiter
   output logic [PORTS-1:0][PORTS-1:0][SLOT_W-1:0] push_slot,
   output logic [PORTS-1:0]                        finish_tap,
   output logic [PORTS-1:0]                        finish_drop,
+  output logic [PORTS-1:0]                        cancel_tap,
   output logic                                    copy_dropped
 );
 
@@ -42,6 +44,9 @@ module tc_write_arbiter
   logic [PORTS-1:0][PORTS-1:0]             waiting_before;
 
   logic [PORTS-1:0]                        finish;
+  logic [PORTS-1:0]                        cancel_wait;
+  logic [PORTS-1:0]                        cancel_held;
+  logic [PORTS-1:0]                        waiting_live;
   logic [PORTS-1:0]                        room;
   logic [PORTS-1:0]                        pick;
   logic [PORTS-1:0]                        pick_domain;
@@ -65,13 +70,18 @@ module tc_write_arbiter
     end
   end
 
+  // a cancel takes the tap's youngest frame: the waiting one, else the one held
+  assign cancel_wait = frame_cancel & waiting;
+  assign cancel_held = frame_cancel & ~waiting & (frame_active | after_active);
+  assign waiting_live = waiting & ~frame_cancel;
+
   // take the oldest waiting frame, else the lowest new one; a frame whose
   // tap holds two frames already waits, and so do all frames after it
   always_comb begin
     pick = '0;
     if (|waiting) begin
       for (int tap = 0; tap < PORTS; tap++) begin
-        pick[tap] = waiting[tap] & room[tap];
+        pick[tap] = waiting_live[tap] & room[tap];
         for (int other = 0; other < PORTS; other++) begin
           if (waiting[other] && waiting_before[other][tap]) begin
             pick[tap] = 1'b0;
@@ -198,7 +208,7 @@ module tc_write_arbiter
               waiting_before[other][tap] <= 1'b1;
             end
           end
-        end else if (pick[tap] || (frame_drop[tap] && !frame_active[tap])) begin
+        end else if (pick[tap] || cancel_wait[tap] || (frame_drop[tap] && !frame_active[tap])) begin
           waiting[tap] <= 1'b0;
         end
       end
@@ -223,6 +233,17 @@ module tc_write_arbiter
           after_active[tap] <= 1'b0;
           after_mask[tap] <= '0;
           after_admit[tap] <= 1'b0;
+        end
+        if (cancel_held[tap]) begin
+          if (after_active[tap] && !finish[tap]) begin
+            after_active[tap] <= 1'b0;
+            after_mask[tap] <= '0;
+            after_admit[tap] <= 1'b0;
+          end else begin
+            frame_active[tap] <= 1'b0;
+            frame_mask[tap] <= '0;
+            frame_admit[tap] <= 1'b0;
+          end
         end
         if (pick[tap]) begin
           if (frame_active[tap] && !(finish[tap] && !after_active[tap])) begin
@@ -258,6 +279,7 @@ module tc_write_arbiter
       push_slot <= '0;
       finish_tap <= '0;
       finish_drop <= '0;
+      cancel_tap <= '0;
       copy_dropped <= 1'b0;
     end else begin
       bus <= bus_next;
@@ -271,6 +293,7 @@ module tc_write_arbiter
       end
       finish_tap <= finish;
       finish_drop <= finish & frame_drop;
+      cancel_tap <= cancel_held;
       copy_dropped <= |(pick_want & ~slot_open);
     end
   end
