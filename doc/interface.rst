@@ -374,8 +374,9 @@ Several copies for one port                    one copy at a time on the port, i
                                                their frames were classified (frames classified in
                                                one cycle: lower ingress port first)
 Copies for different ports                     independent; the order between ports is free
-Several frames on the write bus                the admitted frame first, then round robin; not
-                                               visible at the pins except through cut-through
+Several frames on the write bus                the admitted frame first, then the others in
+                                               classification order; not visible at the pins
+                                               except through cut-through
 An SRAM word written and read                  never in one cycle: a word is read only after it is
                                                written
 A configuration frame and a frame being        a frame whose flags word is on the pins by the
