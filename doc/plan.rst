@@ -212,16 +212,27 @@ transmit crossbar register                        7
 transmit port register, ``txQ_valid`` at the pin  8
 ================================================  =====
 
-Frame word 0 is read long before this, because classification comes at the
-flags word, at least three cycles before the correctionField completes at
-2.5 Gb/s and twelve at 1 Gb/s. The correctionField begins in the sixth word of
-an untagged Layer 2 Sync, five cycles after the start word is accepted. The
-engine learns of the acceptance through the registered ready, and its output
-register and the port register stand between its rewrite and the pin, so the
-scaled residence time and the 64-bit sum must be ready within two cycles of
-learning it. The engine therefore multiplies in every cycle, in a two-stage
-multiplier, the residence that would hold if the start word were accepted in
-that cycle, and keeps the product of the cycle in which it was.
+This table assumes that frame word 0 was read long before, but the frame's
+first words can only cross the write bus after classification at the flags
+word, and an engine must hold six written words before it starts, so that the
+sixth word follows the start word at once through the five-cycle read path.
+Counting from the flags word at cycle F, the first bus slot is at F+3, and
+for the start word to reach the pin by cycle C+8 (C the correctionField word)
+ten words (four descriptor words and six frame words) must cross the bus by
+C+3. At 1 Gb/s, with C at F+8, that leaves nine slots for ten words, one short.
+At 2.5 Gb/s, with C as early as F+3, it leaves four, six short. The bound is
+therefore missed by one cycle at 1 Gb/s ingress and by up to fifteen at
+2.5 Gb/s ingress (bench runs ``formats`` and ``cutthrough``), and is listed as
+open. Meeting it at 2.5 Gb/s needs frame words written before classification or
+a shorter path from the write bus to the pin, which is a change of this plan.
+
+The correctionField begins in the sixth word of an untagged Layer 2 Sync, five
+cycles after the start word is accepted. The engine learns of the acceptance
+through the registered ready, and its output register and the port register
+stand between its rewrite and the pin, so the scaled residence time and the
+64-bit sum must be ready within two cycles of learning it. The engine therefore
+multiplies in every cycle the residence that would hold if the start word were
+accepted in that cycle, and keeps the product of the cycle in which it was.
 
 Throughput
 ----------
