@@ -37,7 +37,16 @@ all: lint synth
 # synthesis
 synth: $(SYNTH_DIR)/$(TOP).v
 
-$(SYNTH_DIR)/$(TOP).v: $(RTL_FILES) constraints/func.sdc tools/synth.tcl
+# Stages follow the content of their inputs, not their dates: the digest file is rewritten only when a
+# digest changes, so a fresh checkout of the same files redoes nothing.
+.PHONY: FORCE
+FORCE:
+digest = mkdir -p $(@D) && sha256sum $(1) > $@.new && { cmp -s $@.new $@ || mv $@.new $@; } && rm -f $@.new
+
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	@$(call digest,$(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk)
+
+$(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sha256
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTH_COMMAND) 2>&1 | tee $(SYNTH_DIR)/synth.log; test $${PIPESTATUS[0]} -eq 0
 	cat $(SYNTH_DIR)/cell_count.txt
