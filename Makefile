@@ -117,7 +117,7 @@ ci-bench:
 
 ci-synth: synth
 
-ci-flow: flow
+ci-flow: flow-place flow-check
 
 ci-early:
 	$(SIGNOFF) run signoff/kutchel_tc.toml --early $(FLOW_BUILD)/3_place.def --out $(CI_DIR)/signoff_early

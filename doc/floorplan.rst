@@ -202,16 +202,60 @@ on the recorded placement, 42 mV a watt at most, so the specification's 3%
 Clock structure
 ---------------
 
-``clk`` enters at the centre of the north edge. The farthest registers stand
-at the core's south corners, 2.1 mm across and 2.6 mm down from the pin, 4.8
-mm of wiring. The tree therefore starts with a trunk of strong buffers from
-the pin to the core centre (2121.8, 1338.1) and on to the centres of the
-four quadrants at x = 1076.0 and 3167.6 um and y = 684.2 and 1992.1 um, and
-the tree builder works below the trunk. Liberty limits every cell to a fanout
-of 8, which sets the leaf cluster size. The 451 clock gates
-(sg13g2_slgcp_1) are not guided. Each SRAM's
-clock pin is fed about 0.8 ns ahead of its wrapper registers (see
-*Kutchel-TC plan*, Timing budgets).
+``clk`` enters at the centre of the north edge. The farthest port registers
+stand at the core's south corners, about 3.6 mm of wiring from the pin, so the
+tree starts with a placed trunk of sg13g2_buf_16 cells and the tree builder
+works below it. The trunk is built by ``flow/trunk.tcl`` from the core's size,
+with a buffer at most every 800 um of Manhattan wire:
+
+==============================  ==================================================
+Part                            Cells
+==============================  ==================================================
+Pin                             one buffer 4 um inside the core under the pin
+Down to the core centre         two buffers, the second at the centre
+                                (1832.9, 1158.6)
+Branch to each quadrant         one buffer 8 um beside the centre, then two along
+                                the path across and then up or down, the last at
+                                the quadrant's centre (931.6 or 2734.2, 594.4 or
+                                1722.7), which drives the quadrant's tap
+==============================  ==================================================
+
+Every register and clock gate is moved to the tap of the quadrant that it
+stands in. The trunk cells are fixed and kept from repair. The tree builder
+then builds a tree behind each of the 447 clock gates first, and below each
+of the four taps after that, so that the tap trees are balanced against the
+delay behind the gates. Leaves drive at most 8 pins, the kit's fanout limit,
+and the builder keeps skew within 150 ps.
+
+The four quadrant trees come out unequal, because each holds different gated
+branches. ``flow/balance.tcl`` therefore times the tree and puts sg13g2_buf_16
+cells between each early tap and its tree until every tap's registers arrive
+with the latest (0 to 3 cells a tap).
+
+The SRAMs' clock pins (A_CLK and B_CLK) are taken off the clock before the
+tree is built, because the tree builder would otherwise balance them with the
+registers. Afterwards each SRAM gets one sg13g2_buf_8 30 um outside its pin
+edge, fed from its quadrant's tap, and ``flow/sram_lead.tcl`` adds
+sg13g2_buf_16 cells ahead of it until the SRAM's clock leads the registers at
+its pins by about 0.8 ns at the slow corner (3 or 4 cells). The lead lets the
+SRAM's 6.9 ns read reach its registers and keeps its input hold (1.04 ns on
+A_DIN) to what the registers' clock-to-output gives.
+
+The figures at the slow corner, on the global routes of the recorded run
+(derates included):
+
+=========================================  ======================
+Figure                                     Value
+=========================================  ======================
+Insertion delay, registers                 2.36 to 2.90 ns
+Port registers (1,309) around their mean   -0.08 to +0.20 ns
+SRAM clock                                 1.60 to 1.87 ns
+SRAM lead over its pin registers           0.91 to 1.05 ns
+=========================================  ======================
+
+The insertion delay must stay at or below 3.0 ns and the port registers
+within 300 ps of their mean. ``build/flow/reports/*_clock.rpt`` gives these
+figures for each stage, SRAM by SRAM.
 
 Scan chains
 -----------
@@ -234,24 +278,56 @@ Running the layout
 
 The stages run through make, with the netlist at ``build/synth/kutchel_tc.v``
 and the functional constraints ``constraints/func.sdc``. Each stage writes its
-database and DEF to ``build/flow/`` and its log to ``build/flow/logs/``.
+database to ``build/flow/``, its log to ``build/flow/logs/`` and its reports to
+``build/flow/reports/``, and adds a line to ``build/flow/progress.txt`` (time,
+stage, setup WNS and TNS at the slow corner, the worse hold slack of the slow
+and fast corners, global route overflow and router violations).
+
+A stage is run again only when the content of one of its inputs changes: make
+keeps the SHA-256 of every input in ``build/flow/stamps/``, so a script or
+netlist saved again unchanged starts nothing, and a changed one starts the
+flow from the first stage that reads it. Synthesis itself runs when the RTL is
+newer than the netlist.
 
 ==========================  =================================================  ==================
 Target                      Does                                               Writes
 ==========================  =================================================  ==================
 ``make flow-floorplan``     outline, SRAMs, halos, blockages, pins             ``1_floorplan``
 ``make flow-scan``          scan swap, then the power grid                     ``2_scan``
-``make flow-place``         global placement, chains, timing-driven global     ``3_place``
-                            placement, repair, detailed placement
+``make flow-place``         global placement, chains, timing- and              ``3_place``
+                            routability-driven global placement, repair,
+                            detailed placement
 ``make flow-report``        densities, slack, trial global route, drop         ``reports/``
-``make flow-image``         the picture above                                  ``doc/layout.png``
+``make flow-cts``           trunk, clock trees, tap balance, SRAM clocks,      ``4_cts``
+                            setup and hold repair at both corners
+``make flow-grt``           global route, repair on the routes, antenna        ``5_grt``
+                            repair, fill cells
+``make flow-route``         detailed route on eight threads                    ``5_route``
+``make flow-eco``           repair on extracted wires of the routed design,    ``5_eco``
+                            incremental route of the touched nets
+``make flow-final``         final database, DEF and netlist, then timing of    ``6_final``
+                            both corners on extracted wires
+``make flow-gds``           GDS merged from the DEF and the kit's layouts      ``6_final.gds``
+``make flow-views``         abstract LEF and a Liberty model for the slow,     ``views/``
+                            typical and fast corners
+``make flow-image``         the picture above, from the final DEF              ``doc/layout.png``
 ``make flow-check``         ``scripts/check_floorplan.py`` on the placement
-``make flow``               placement, report and check
+``make flow``               everything up to the GDS and views, with report
+                            and check
 ==========================  =================================================  ==================
 
 ``FLOW_NETLIST``, ``FLOW_SDC`` and ``FLOW_BUILD`` choose another netlist,
-constraints file or build folder. The settings that the sizes above come from
-are in ``flow/settings.tcl``, grouped by stage.
+constraints file or build folder, and ``FLOW_ROUTED=5_eco`` makes the final
+stage read the ECO stage's database in place of the detailed route's. The
+settings that the sizes above come from are in ``flow/settings.tcl``, grouped
+by stage. Every stage runs on 4 threads, except detailed routing and the ECO
+stage's route, which run on 8.
+
+Signals route on Metal2 to TopMetal1, and the router reaches the cells' pins
+on Metal1. TopMetal2 carries only the supply. The global router sees Metal2
+at 50% and Metal3 at 35% of its tracks cut, and Metal4 to TopMetal1 at 10%.
+The placer plans with 0.65, 0.5 and 0.15, so it leaves room that the router
+can use (with the placer's figures, the config registers overflowed 44 tracks).
 
 ``scripts/check_floorplan.py`` reads both DEFs and the settings and holds the
 layout to this page: utilization within 2 points of 55% at the floorplan, an

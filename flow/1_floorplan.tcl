@@ -235,3 +235,4 @@ if {$unplaced > 0} {
 write_db $build/1_floorplan.odb
 write_def $build/1_floorplan.def
 puts "floorplan: written $build/1_floorplan.odb"
+progress floorplan - - 0

@@ -26,3 +26,4 @@ check_power_grid -net VSS
 write_db $build/2_scan.odb
 write_def $build/2_scan.def
 puts "scan: written $build/2_scan.odb"
+progress scan - - 0

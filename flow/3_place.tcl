@@ -36,11 +36,14 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # place again with the chains in
 set start [clock seconds]
+set options {}
 if {$place_timing_driven} {
-  global_placement -incremental -timing_driven -density $place_density
-} else {
-  global_placement -incremental -density $place_density
+  lappend options -timing_driven
 }
+if {$place_routability_driven} {
+  lappend options -routability_driven
+}
+global_placement -incremental {*}$options -density $place_density
 puts "place: second global placement [expr {[clock seconds] - $start}] s"
 write_db $build/3_global.odb
 
@@ -55,6 +58,8 @@ check_placement -verbose
 puts "place: detailed placement [expr {[clock seconds] - $start}] s"
 global_connect
 report_design_area
+estimate_parasitics -placement
+progress place
 
 # save
 write_db $build/3_place.odb

@@ -212,3 +212,76 @@ proc reset_synchronizer {block map} {
   }
   return $flops
 }
+
+# Read a saved stage with both corners, its constraints and the wire values.
+proc open_stage {database} {
+  foreach lef [list $::tech_lef $::cell_lef $::sram_lef] {
+    read_lef $lef
+  }
+  define_corners slow fast
+  foreach lib $::slow_libs {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::fast_libs {
+    read_liberty -corner fast $lib
+  }
+  read_db $database
+  read_sdc $::func_sdc
+  source $::layer_rc
+  set_dont_use $::dont_use
+  set_routing_layers -signal $::signal_layers
+  foreach {layer adjustment} $::layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  return [ord::get_db_block]
+}
+
+# Append one line of figures to the progress file: setup at the slow corner, hold at the worse corner.
+proc progress {stage {overflow -} {violations -} {timed 1}} {
+  if {$timed} {
+    set figures [format "WNS %7.3f  TNS %10.2f  hold %7.3f" [sta::worst_slack -max] \
+      [sta::total_negative_slack -max] [sta::worst_slack -min]]
+  } else {
+    set figures [format "WNS %7s  TNS %10s  hold %7s" - - -]
+  }
+  set line [format "%s  %-12s %s  overflow %s  DRC %s" \
+    [clock format [clock seconds] -format "%Y-%m-%d %H:%M:%S"] $stage $figures $overflow $violations]
+  set stream [open $::build/progress.txt a]
+  puts $stream $line
+  close $stream
+  puts "progress: $line"
+}
+
+# Count the gcell edges that a global route's congestion report lists over capacity.
+proc overflow_edges {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set stream [open $report]
+  set count [regexp -all -line {^violation type:} [read $stream]]
+  close $stream
+  return $count
+}
+
+# Count the markers of a router's violation report; a missing report counts as none only after a clean route.
+proc drc_markers {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set stream [open $report]
+  set count [regexp -all -line {^\s*violation type:} [read $stream]]
+  close $stream
+  return $count
+}
+
+# Smallest slack in a report of report_checks -format end.
+proc report_minimum {report} {
+  set stream [open $report]
+  set slacks [regexp -all -inline {(-?\d+\.\d+) \((?:MET|VIOLATED)\)} [read $stream]]
+  close $stream
+  set values [lmap {whole value} $slacks {set value}]
+  if {![llength $values]} {
+    error "no slack found in $report"
+  }
+  return [tcl::mathfunc::min {*}$values]
+}

@@ -78,6 +78,7 @@ set scan_lanes 5
 # placement
 set place_density 0.62
 set place_timing_driven 1
+set place_routability_driven 1
 set use_guides 1
 set strip_units {transmit {^g_tx\[(\d+)\]}}
 set strip_min 20.0
@@ -86,3 +87,33 @@ set strip_density 0.5
 # picture
 set image_resolution 3.3
 set image_width 900
+
+# corners: slow for setup, fast for hold, both repaired
+set fast_libs [list \
+  $kit/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $kit/libs.ref/sg13g2_sram/lib/${sram_master}_fast_1p32V_m55C.lib]
+set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_dfrbp_2}
+
+# clock tree: placed trunk to the quadrants, tree builder below
+set clock_port clk
+set trunk_cell sg13g2_buf_16
+set trunk_step 800.0
+set tree_cluster_size 8
+set tree_max_skew 0.15
+set sram_clock_cell sg13g2_buf_8
+set sram_clock_gap 20.0
+set sram_clock_lead 0.8
+set stage_delay 0.13
+
+# timing repair
+set setup_margin 0.0
+set hold_margin 0.1
+
+# routing: more capacity than placement assumed on the crowded layers, where the config registers overflowed
+set route_threads 8
+set route_layer_adjustments {Metal2 0.5 Metal3 0.35 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
+set route_congestion_iterations 200
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules

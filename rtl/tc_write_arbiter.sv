@@ -35,7 +35,18 @@ module tc_write_arbiter
   logic [PORTS-1:0][PORTS-1:0]             after_mask;
   logic [PORTS-1:0]                        after_admit;
   logic [PORTS-1:0][SLOTS-1:0]             slot_used;
-  logic [PORT_W-1:0]                       last_grant;
+
+  // classification order of the held frames, entry tap for the frame being
+  // written and PORTS + tap for the one after it: one bit per pair of
+  // entries, set while the lower entry was picked first
+  localparam int ENTRIES = 2 * PORTS;
+  localparam int PAIRS = ENTRIES * (ENTRIES - 1) / 2;
+  logic [PAIRS-1:0]                        order;
+  logic [PAIRS-1:0]                        order_next;
+  logic [ENTRIES-1:0][ENTRIES-1:0]         older;
+  logic [ENTRIES-1:0][ENTRIES-1:0]         older_next;
+  logic [PORTS-1:0]                        move_up;
+  logic [PORTS-1:0]                        pick_after;
 
   // frames classified in one cycle take their slots one per cycle, lower
   // taps first; those still waiting go before later frames
@@ -58,9 +69,13 @@ module tc_write_arbiter
   logic                                    admit_new;
   logic [PORTS-1:0]                        bus_request;
   logic [PORTS-1:0]                        sink_take;
-  logic [PORTS-1:0]                        upper_request;
+  logic [PORTS-1:0]                        older_request;
   logic [PORTS-1:0]                        grant;
   write_bus_t                              bus_next;
+
+  function automatic int pair_index(int first, int second);
+    return first * (2 * ENTRIES - first - 1) / 2 + second - first - 1;
+  endfunction
 
   // a frame ends when its last word is taken or its tap drops it
   always_comb begin
@@ -146,28 +161,31 @@ module tc_write_arbiter
     end
   end
 
-  // the admitted frame first, then round robin after the last grant
+  // expand the pair bits into both directions
+  always_comb begin
+    older = '0;
+    for (int first = 0; first < ENTRIES; first++) begin
+      for (int second = first + 1; second < ENTRIES; second++) begin
+        older[first][second] = order[pair_index(first, second)];
+        older[second][first] = ~order[pair_index(first, second)];
+      end
+    end
+  end
+
+  // the admitted frame first, then the oldest classified
   always_comb begin
     for (int tap = 0; tap < PORTS; tap++) begin
-      upper_request[tap] = bus_request[tap] & (PORT_W'(tap) > last_grant);
+      older_request[tap] = 1'b0;
+      for (int other = 0; other < PORTS; other++) begin
+        if (other != tap && bus_request[other] && older[other][tap]) begin
+          older_request[tap] = 1'b1;
+        end
+      end
     end
-    grant = '0;
     if (|(bus_request & (frame_admit | after_admit))) begin
       grant = bus_request & (frame_admit | after_admit);
-    end else if (|upper_request) begin
-      for (int tap = PORTS - 1; tap >= 0; tap--) begin
-        if (upper_request[tap]) begin
-          grant = '0;
-          grant[tap] = 1'b1;
-        end
-      end
     end else begin
-      for (int tap = PORTS - 1; tap >= 0; tap--) begin
-        if (bus_request[tap]) begin
-          grant = '0;
-          grant[tap] = 1'b1;
-        end
-      end
+      grant = bus_request & ~older_request;
     end
   end
 
@@ -260,6 +278,57 @@ module tc_write_arbiter
     end
   end
 
+  // A frame moving up from after takes over that entry's order, and a picked
+  // frame is younger than every held one. Only one frame is picked per cycle.
+  always_comb begin
+    for (int tap = 0; tap < PORTS; tap++) begin
+      move_up[tap] = finish[tap] & after_active[tap];
+      pick_after[tap] = pick[tap] & frame_active[tap] & ~(finish[tap] & ~after_active[tap]);
+    end
+    older_next = older;
+    for (int first = 0; first < PORTS; first++) begin
+      for (int second = 0; second < ENTRIES; second++) begin
+        if (move_up[first] && second != first && second != first + PORTS) begin
+          older_next[first][second] = older[first + PORTS][second];
+          older_next[second][first] = older[second][first + PORTS];
+        end
+      end
+    end
+    for (int first = 0; first < PORTS; first++) begin
+      for (int second = 0; second < PORTS; second++) begin
+        if (move_up[first] && move_up[second] && first != second) begin
+          older_next[first][second] = older[first + PORTS][second + PORTS];
+        end
+      end
+    end
+    for (int tap = 0; tap < PORTS; tap++) begin
+      older_next[tap][tap + PORTS] = 1'b1;
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        if (pick[tap] && pick_after[tap] && entry != tap + PORTS) begin
+          older_next[entry][tap + PORTS] = 1'b1;
+          older_next[tap + PORTS][entry] = 1'b0;
+        end
+        if (pick[tap] && !pick_after[tap] && entry != tap) begin
+          older_next[entry][tap] = 1'b1;
+          older_next[tap][entry] = 1'b0;
+        end
+      end
+    end
+    for (int first = 0; first < ENTRIES; first++) begin
+      for (int second = first + 1; second < ENTRIES; second++) begin
+        order_next[pair_index(first, second)] = older_next[first][second];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      order <= '0;
+    end else begin
+      order <= order_next;
+    end
+  end
+
   // track slots in use in every port
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -273,7 +342,6 @@ module tc_write_arbiter
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bus <= '0;
-      last_grant <= '0;
       push_tap <= '0;
       push_mask <= '0;
       push_slot <= '0;
@@ -283,9 +351,6 @@ module tc_write_arbiter
       copy_dropped <= 1'b0;
     end else begin
       bus <= bus_next;
-      if (bus_next.valid) begin
-        last_grant <= bus_next.tap;
-      end
       push_tap <= pick;
       for (int tap = 0; tap < PORTS; tap++) begin
         push_mask[tap] <= pick[tap] ? got : '0;
