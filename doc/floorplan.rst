@@ -8,9 +8,11 @@ and the MAC pins run along the south edge in port order. This page gives the
 outline, the SRAM places, the pins, the power grid, the clock structure and
 the scan chains, with the sizes derived from the netlist. The layout scripts
 in ``flow/`` compute every size below from the netlist each time they run, so
-the figures change with it. The figures given here are those of the first
+the figures change with it. The outline and grid figures given here are those of the first
 placement of the synthesized netlist (295,961 cells, 42,287 registers),
-recorded in ``runs/placement_1.rst``.
+recorded in ``runs/placement_1.rst``, and the clock figures those of the
+first routed layout (173,899 cells), recorded in ``runs/route_1.rst``. The
+picture shows that routed layout.
 
 .. image:: layout.png
    :width: 600
@@ -230,27 +232,27 @@ and the builder keeps skew within 150 ps.
 The four quadrant trees come out unequal, because each holds different gated
 branches. ``flow/balance.tcl`` therefore times the tree and puts sg13g2_buf_16
 cells between each early tap and its tree until every tap's registers arrive
-with the latest (0 to 3 cells a tap).
+with the latest (up to 5 cells a tap).
 
 The SRAMs' clock pins (A_CLK and B_CLK) are taken off the clock before the
 tree is built, because the tree builder would otherwise balance them with the
 registers. Afterwards each SRAM gets one sg13g2_buf_8 30 um outside its pin
 edge, fed from its quadrant's tap, and ``flow/sram_lead.tcl`` adds
 sg13g2_buf_16 cells ahead of it until the SRAM's clock leads the registers at
-its pins by about 0.8 ns at the slow corner (3 or 4 cells). The lead lets the
+its pins by about 0.8 ns at the slow corner (4 to 6 cells). The lead lets the
 SRAM's 6.9 ns read reach its registers and keeps its input hold (1.04 ns on
 A_DIN) to what the registers' clock-to-output gives.
 
-The figures at the slow corner, on the global routes of the recorded run
-(derates included):
+The figures at the slow corner, on the extracted wires of the routed layout
+recorded in ``runs/route_1.rst`` (derates included):
 
 =========================================  ======================
 Figure                                     Value
 =========================================  ======================
-Insertion delay, registers                 2.36 to 2.90 ns
-Port registers (1,309) around their mean   -0.08 to +0.20 ns
-SRAM clock                                 1.60 to 1.87 ns
-SRAM lead over its pin registers           0.91 to 1.05 ns
+Insertion delay, SRAMs and registers       1.67 to 2.94 ns
+Port registers (1,309) around their mean   -0.09 to +0.19 ns
+SRAM clock                                 1.67 to 1.85 ns
+SRAM lead over its pin registers           0.95 to 1.09 ns
 =========================================  ======================
 
 The insertion delay must stay at or below 3.0 ns and the port registers
@@ -322,6 +324,15 @@ stage read the ECO stage's database in place of the detailed route's. The
 settings that the sizes above come from are in ``flow/settings.tcl``, grouped
 by stage. Every stage runs on 4 threads, except detailed routing and the ECO
 stage's route, which run on 8.
+
+The ECO stage works on the routed database. It times the design on
+extracted wires, puts an sg13g2_buf_4 behind every input port whose net
+reaches logic other than buffers and registers, repairs slew, capacitance,
+setup and hold with only new and resized cells moving, takes the wires off
+every net whose pins changed or moved and routes those again. It keeps 10% of
+the slew and capacitance limits and 0.1 ns of setup in hand, because
+sign-off's extraction reads the routed design up to 0.2 ns slower than the
+flow's.
 
 Signals route on Metal2 to TopMetal1, and the router reaches the cells' pins
 on Metal1. TopMetal2 carries only the supply. The global router sees Metal2

@@ -6,10 +6,12 @@ source [file join [file dirname [info script]] clock_report.tcl]
 set_thread_count $route_threads
 set reports $build/reports
 
-# read the routed design and time it on extracted wires
+# read the routed design and time it on its extracted wires
+# The wires come from a SPEF of their own session, because an extraction here would drop the router's
+# patches from every net that the ECO leaves unrouted.
 set ::clock_tree_built 1
 set block [open_stage $build/5_route.odb]
-extract_parasitics -ext_model_file $rcx_rules
+read_spef $build/5_route.spef
 puts "eco: before"
 report_worst_slack -max
 report_worst_slack -min
@@ -41,7 +43,34 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
-repair_timing -setup -setup_margin $setup_margin
+
+# buffer every input port whose net meets logic other than buffers and registers, rst_n under case analysis too
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] eq $clock_port || $net eq "NULL"} {
+    continue
+  }
+  set logic 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![string match sg13g2_buf_* [$master getName]] && [$master findMTerm CLK] eq "NULL"} {
+      set logic 1
+    }
+  }
+  if {!$logic} {
+    continue
+  }
+  insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 -buffer_name port_buffer_$port_buffers \
+    -net_name port_buffer_${port_buffers}_net
+  incr port_buffers
+}
+puts "eco: $port_buffers input ports buffered"
+
+# Repair with 0.1 ns and 10% in hand, because sign-off's extraction read the routed design up to 0.22 ns
+# slower and one load 4 fF over its limit where the flow's own had them met.
+repair_design -cap_margin 10 -slew_margin 10
+repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin $hold_margin
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
@@ -75,5 +104,5 @@ puts "eco: $violations router violations, $antennas antenna nets"
 # save before extraction
 write_db $build/5_eco.odb
 puts "eco: written $build/5_eco.odb"
-extract_parasitics -ext_model_file $rcx_rules
+extract_parasitics -for_timing -ext_model_file $rcx_rules
 progress eco [overflow_edges $reports/5_eco_congestion.rpt] $violations

@@ -18,8 +18,10 @@ puts "route: detailed route [expr {[clock seconds] - $start}] s, $violations vio
 set antennas [check_antennas -report_file $reports/5_route_antenna.rpt]
 puts "route: $antennas antenna nets"
 
-# save before any extraction
+# save before any extraction, then extract for the ECO stage
 write_db $build/5_route.odb
 puts "route: written $build/5_route.odb"
-estimate_parasitics -global_routing
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build/5_route.spef
+read_spef $build/5_route.spef
 progress route 0 $violations

@@ -21,6 +21,7 @@ puts "final: written $build/6_final.odb, .def and .v"
 # time each corner on extracted wires
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $build/6_final.spef
+extract_parasitics -for_timing -ext_model_file $rcx_rules
 clock_report 6_final
 foreach scene {slow fast} {
   report_checks -path_delay max -scenes $scene -group_path_count 20 -format end > $reports/6_final_setup_$scene.rpt
@@ -34,4 +35,5 @@ report_clock_latency -scenes slow
 report_clock_latency -scenes fast
 report_design_area
 set violations [drc_markers $reports/5_route_drc.rpt]
+incr violations [drc_markers $reports/5_eco_drc.rpt]
 progress final 0 $violations

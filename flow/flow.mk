@@ -3,7 +3,7 @@
 FLOW_BUILD ?= build/flow
 FLOW_NETLIST ?= build/synth/kutchel_tc.v
 FLOW_SDC ?= constraints/func.sdc
-FLOW_ROUTED ?= 5_route
+FLOW_ROUTED ?= 5_eco
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
 PYTHON ?= python3
@@ -80,8 +80,10 @@ $(FLOW_BUILD)/5_grt.odb: $(call stamp,flow/5_grt.tcl flow/clock_report.tcl $(FLO
 $(FLOW_BUILD)/5_route.odb: $(call stamp,flow/5_route.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_BUILD)/5_grt.odb)
 	$(FLOW_RUN) -log $(FLOW_BUILD)/logs/5_route.log flow/5_route.tcl
 
+$(FLOW_BUILD)/5_route.spef: $(FLOW_BUILD)/5_route.odb
+
 # scripted repair of the routed design; the final stage reads it when FLOW_ROUTED is 5_eco
-$(FLOW_BUILD)/5_eco.odb: $(call stamp,flow/5_eco.tcl flow/clock_report.tcl $(FLOW_COMMON) $(FLOW_SDC) \
+$(FLOW_BUILD)/5_eco.odb: $(call stamp,flow/5_eco.tcl $(FLOW_BUILD)/5_route.spef flow/clock_report.tcl $(FLOW_COMMON) $(FLOW_SDC) \
                          $(FLOW_BUILD)/5_route.odb)
 	$(FLOW_RUN) -log $(FLOW_BUILD)/logs/5_eco.log flow/5_eco.tcl
 

@@ -2,8 +2,11 @@
 
 # kit
 set kit $::env(PDK_ROOT)/ihp-sg13g2
-set tech_lef $kit/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
-set cell_lef $kit/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+# Take the technology and cell LEF from the flow's platform, which sign-off reads: the kit's names its
+# top via rules differently, and a DEF written with those can't be read there.
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $platform/lef/sg13g2_stdcell.lef
 set sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
 set sram_lef $kit/libs.ref/sg13g2_sram/lef/$sram_master.lef
 set slow_libs [list \
@@ -12,7 +15,7 @@ set slow_libs [list \
 set typical_libs [list \
   $kit/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $kit/libs.ref/sg13g2_sram/lib/${sram_master}_typ_1p20V_25C.lib]
-set layer_rc $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set layer_rc $platform/setRC.tcl
 set site CoreSite
 set top kutchel_tc
 
@@ -116,4 +119,4 @@ set route_congestion_iterations 200
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+set rcx_rules $platform/IHP_rcx_patterns.rules

@@ -37,6 +37,6 @@ close $target
 set ::clock_tree_built 1
 read_sdc $sdc
 source $layer_rc
-extract_parasitics -ext_model_file $rcx_rules
+extract_parasitics -for_timing -ext_model_file $rcx_rules
 write_timing_model -library_name ${top}_$corner $views/${top}_$corner.lib
 puts "views: written $views/${top}_$corner.lib"

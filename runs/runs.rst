@@ -2,10 +2,15 @@ Kutchel-TC layout runs
 ======================
 
 Each row is one run of the layout stages, with its record beside this file.
-Slacks are at the slow corner with ideal clocks until a clock tree is built.
+Slacks are at the slow corner, with ideal clocks until a clock tree is built
+and on extracted wires once the design is routed. Hold is the worse of the
+slow and fast corners. Overflow is that of the last global route, in tracks
+for the first run and in gcell edges after that.
 
-=============  ===========  ===================  ==========  ===========  ==========  ===========  ============  ========================
-Run            Cells        Stage reached        WNS (ns)    TNS (ns)     Overflow    Utilization  South band    Record
-=============  ===========  ===================  ==========  ===========  ==========  ===========  ============  ========================
-placement 1    295,961      detailed placement   -4.15       -2022.26     1,590       63.0%        57.5%         ``placement_1.rst``
-=============  ===========  ===================  ==========  ===========  ==========  ===========  ============  ========================
+=============  ===========  ===================  ==========  ===========  ==========  ==========  ==========  ==============  ============  ========================
+Run            Cells        Stage reached        WNS (ns)    TNS (ns)     Hold (ns)   Overflow    Router      Cell area       Utilization   Record
+                                                                                                  violations  (um2)
+=============  ===========  ===================  ==========  ===========  ==========  ==========  ==========  ==============  ============  ========================
+placement 1    295,961      detailed placement   -4.15       -2022.26                 1,590                                   63.0%         ``placement_1.rst``
+route 1        173,899      final, GDS, views    +0.14       0.00         +0.11       6           0           5,522,188       67%           ``route_1.rst``
+=============  ===========  ===================  ==========  ===========  ==========  ==========  ==========  ==============  ============  ========================
