@@ -29,3 +29,7 @@ EQUIV_REF_COMMAND = $(SYNTH) ref --top $(TOP) --threads 4 --lib $(CELL_LIB) --li
                     --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES)
 EQUIV_JOB = tools/equiv.yaml
 EQUIV_COMMAND = $(EQUIV) --config job.yaml
+
+# equivalence of the routed netlist: scan held off, its chain outputs taken off both sides
+EQUIV_FINAL_REF_COMMAND = $(SYNTH) ref --top $(TOP) --threads 4 --lib $(CELL_LIB) --lib $(SRAM_LIB) --remove-port scan_out \
+                          --findings $(EQUIV_FINAL_DIR)/in/ref.findings -o $(EQUIV_FINAL_DIR)/in/ref.v $(RTL_FILES)
