@@ -28,8 +28,9 @@ export RTL_FILES
 SYNTH_DIR ?= build/synth
 SIM_DIR ?= $(SYNTH_DIR)/sim
 EQUIV_DIR ?= $(SYNTH_DIR)/equiv
+EQUIV_FINAL_DIR ?= build/equiv_final
 
-.PHONY: all synth sim lint equiv clean-synth
+.PHONY: all synth sim lint equiv equiv-final clean-synth
 .DELETE_ON_ERROR:
 
 all: lint synth
@@ -89,10 +90,20 @@ clean-synth:
 include flow/flow.mk
 include scripts/checks.mk
 
+# equivalence of the routed netlist against the RTL, without its filler cells and scan outputs
+equiv-final: $(FLOW_BUILD)/6_final.v $(SYNTH_DIR)/$(TOP).v
+	rm -rf $(EQUIV_FINAL_DIR)
+	mkdir -p $(EQUIV_FINAL_DIR)/in
+	$(EQUIV_FINAL_REF_COMMAND)
+	$(PYTHON) scripts/strip_netlist.py $(FLOW_BUILD)/6_final.v $(EQUIV_FINAL_DIR)/in/$(TOP).v --drop-output scan_out
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_FINAL_DIR)/in/stages
+	sed -e 's|@CELL_LIB@|$(CELL_LIB)|' -e 's|@SRAM_LIB@|$(SRAM_LIB)|' $(EQUIV_JOB) > $(EQUIV_FINAL_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_FINAL_DIR)) && $(EQUIV_COMMAND)
+
 # continuous integration: every step runs, and the summary line counts them
 SIGNOFF ?= signoff
 CI_DIR ?= build/ci
-CI_STEPS = ci-lint ci-bench ci-synth ci-flow ci-early ci-floorplan ci-xcheck
+CI_STEPS = ci-lint ci-bench ci-synth ci-flow ci-gate ci-equiv ci-early ci-floorplan ci-selftest ci-xcheck
 
 .PHONY: ci $(CI_STEPS)
 
@@ -113,11 +124,17 @@ ci:
 ci-lint: lint
 
 ci-bench:
-	$(SIGNOFF) run signoff/kutchel_tc.toml --only lock,design,bench --out $(CI_DIR)/signoff_bench
+	$(SIGNOFF) run signoff/kutchel_tc.toml --only lock,design,bench,coverage --out $(CI_DIR)/signoff_bench
 
 ci-synth: synth
 
-ci-flow: flow-place flow-check
+ci-flow: flow
+
+ci-gate: flow-gate
+
+ci-equiv: equiv-final
+
+ci-selftest: check-selftest-gate check-selftest-tm2 check-selftest-xcheck
 
 ci-early:
 	$(SIGNOFF) run signoff/kutchel_tc.toml --early $(FLOW_BUILD)/3_place.def --out $(CI_DIR)/signoff_early

@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
+source [file join [file dirname [info script]] integrity.tcl]
 set_thread_count $threads
 set reports $build/reports
 
@@ -37,3 +38,17 @@ report_design_area
 set violations [drc_markers $reports/5_route_drc.rpt]
 incr violations [drc_markers $reports/5_eco_drc.rpt]
 progress final 0 $violations
+
+# stop on a cell off its site, an unconstrained endpoint, a loose supply pin or an unrouted net
+check_placement -verbose
+set faults 0
+foreach {name count} [list \
+    "unconstrained endpoints" [unconstrained_endpoints $reports/6_final_unconstrained.rpt] \
+    "unconnected supply pins" [unconnected_supplies $block $reports/6_final_supplies.rpt] \
+    "unrouted nets" [unrouted_nets $block $reports/6_final_unrouted.rpt]] {
+  puts "final: $count $name"
+  incr faults $count
+}
+if {$faults} {
+  error "final: $faults integrity faults, see $reports/6_final_*.rpt"
+}

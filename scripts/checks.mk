@@ -9,7 +9,7 @@ CHECKS_RUN = $(PNR) -exit -no_splash
 CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
               $(if $(shell grep -s 'scripts/checks.mk' $(firstword $(MAKEFILE_LIST))),,-f scripts/checks.mk)
 
-.PHONY: checks check-clock check-clock-trial check-tm2 check-tm2-sample check-xcheck check-scan \
+.PHONY: flow-gate check-selftest-gate checks check-clock check-clock-trial check-tm2 check-tm2-sample check-xcheck check-scan \
         check-selftest check-selftest-clock check-selftest-tm2 check-selftest-xcheck check-selftest-scan
 
 checks: check-clock check-tm2 check-xcheck check-scan
@@ -117,7 +117,7 @@ check-scan: $(CHECKS_DIR)/scan_cells.v
 
 # Each check must fail on a bad input: a database without a tree, the sample with two pairs too close,
 # a missing reset and a chain with one scan input moved.
-check-selftest: check-selftest-clock check-selftest-tm2 check-selftest-xcheck check-selftest-scan
+check-selftest: check-selftest-clock check-selftest-tm2 check-selftest-xcheck check-selftest-scan check-selftest-gate
 
 check-selftest-clock:
 	@if $(CHECKS_MAKE) check-clock CLOCK_DB=$(CHECKS_FLOW)/3_place.odb \
@@ -144,3 +144,22 @@ check-selftest-scan:
 	  echo "check-selftest-scan: FAIL, a broken chain passed"; exit 1; fi
 	@grep -q 'MISS chain 5' $(CHECKS_DIR)/selftest/scan_broken/scan_shift.log
 	@echo "check-selftest-scan: PASS, the broken chain failed"
+
+# router violations and slack of the final stage against the open items, and constraint names that matched nothing
+GATE_PROGRESS ?= $(CHECKS_FLOW)/progress.txt
+GATE_LOGS ?= $(CHECKS_FLOW)/logs
+
+flow-gate:
+	$(CHECKS_PYTHON) scripts/flow_gate.py --progress $(GATE_PROGRESS) --logs $(GATE_LOGS) --pending signoff/pending
+
+check-selftest-gate:
+	@mkdir -p $(CHECKS_DIR)/selftest/gate_logs
+	@printf '2026-01-01 00:00:00  final        WNS  -0.100  TNS      -1.00  hold   0.010  overflow 0  DRC 3\n' \
+	  > $(CHECKS_DIR)/selftest/gate_progress.txt
+	@printf '[WARNING STA-0366] port '"'"'no_such_port'"'"' not found.\n' > $(CHECKS_DIR)/selftest/gate_logs/1_floorplan.log
+	@if $(CHECKS_MAKE) flow-gate GATE_PROGRESS=$(CHECKS_DIR)/selftest/gate_progress.txt \
+	      GATE_LOGS=$(CHECKS_DIR)/selftest/gate_logs > $(CHECKS_DIR)/selftest/gate.log 2>&1; then \
+	  echo "check-selftest-gate: FAIL, a stage with negative slack, violations and an unmatched name passed"; exit 1; fi
+	@grep -q 'MISS 3 router violations' $(CHECKS_DIR)/selftest/gate.log
+	@grep -q 'MISS 1 constraint names matched nothing' $(CHECKS_DIR)/selftest/gate.log
+	@echo "check-selftest-gate: PASS, the bad stage failed"

@@ -37,5 +37,10 @@ from = ["rst_n"]
 modes = ["shift"]
 reason = "in test mode the tester drives the reset directly, bypassing the synchronizer"
 
+[[allow]]
+what = "unread_input"
+names = ["ptp_time[48]", "ptp_time[49]", "ptp_time[50]", "ptp_time[51]", "ptp_time[52]", "ptp_time[53]", "ptp_time[54]", "ptp_time[55]", "ptp_time[56]", "ptp_time[57]", "ptp_time[58]", "ptp_time[59]", "ptp_time[60]", "ptp_time[61]", "ptp_time[62]", "ptp_time[63]"]
+reason = "the block keeps the low 48 bits of the time bus (2^32 ns), since every residence time is a difference of two samples far shorter than that"
+
 [decks]
 extra_rules = false
