@@ -100,6 +100,12 @@ equiv-final: $(FLOW_BUILD)/6_final.v $(SYNTH_DIR)/$(TOP).v
 	sed -e 's|@CELL_LIB@|$(CELL_LIB)|' -e 's|@SRAM_LIB@|$(SRAM_LIB)|' $(EQUIV_JOB) > $(EQUIV_FINAL_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_FINAL_DIR)) && $(EQUIV_COMMAND)
 
+# the whole sign-off: every stage rebuilt as its inputs changed, the hand-off views, the own checks and the command
+.PHONY: signoff
+signoff: synth flow flow-handoff
+	$(MAKE) --no-print-directory checks
+	$(SIGNOFF) run signoff/kutchel_tc.toml
+
 # continuous integration: every step runs, and the summary line counts them
 SIGNOFF ?= signoff
 CI_DIR ?= build/ci

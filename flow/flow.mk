@@ -26,7 +26,7 @@ $(FLOW_STAMPS)/%.sha256: % flow-always
 flow-always:
 
 .PHONY: flow flow-floorplan flow-scan flow-place flow-report flow-cts flow-grt flow-route flow-eco flow-final \
-        flow-gds flow-views flow-image flow-check flow-clean flow-always
+        flow-gds flow-views flow-image flow-handoff flow-check flow-clean flow-always
 .SECONDARY:
 
 flow: flow-gds flow-views flow-report flow-check
@@ -43,6 +43,7 @@ flow-final: $(FLOW_BUILD)/6_final.odb
 flow-gds: $(FLOW_BUILD)/6_final.gds
 flow-views: $(FLOW_BUILD)/views/kutchel_tc.lef $(foreach corner,slow typ fast,$(FLOW_BUILD)/views/kutchel_tc_$(corner).lib)
 flow-image: doc/layout.png
+flow-handoff: $(FLOW_BUILD)/handoff/manifest.txt
 
 # outline, SRAMs, keep-outs and pins
 $(FLOW_BUILD)/1_floorplan.odb: $(call stamp,flow/1_floorplan.tcl $(FLOW_COMMON) $(FLOW_NETLIST))
@@ -109,6 +110,18 @@ $(FLOW_BUILD)/views/kutchel_tc.lef: $(call stamp,flow/views.tcl $(FLOW_COMMON) $
 $(FLOW_BUILD)/views/kutchel_tc_%.lib: $(call stamp,flow/views.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_BUILD)/6_final.odb)
 	mkdir -p $(FLOW_BUILD)/views
 	FLOW_CORNER=$* $(FLOW_RUN) -log $(FLOW_BUILD)/logs/6_views_$*.log flow/views.tcl
+
+# views for the switch top: GDS, abstract, timing models, netlist, parasitics and the constraints of each mode
+HANDOFF_FILES = $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/views/kutchel_tc.lef \
+                $(foreach corner,slow typ fast,$(FLOW_BUILD)/views/kutchel_tc_$(corner).lib) \
+                $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/6_final.spef constraints/func.sdc constraints/shift.sdc
+
+$(FLOW_BUILD)/handoff/manifest.txt: $(HANDOFF_FILES)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp $^ $(@D)/
+	cd $(@D) && sha256sum $(notdir $^) > manifest.txt
+	cat $@
 
 # The place-and-route tool draws no picture, so the open tools draw it from the DEF and scale it down.
 doc/layout.png: $(call stamp,flow/picture.tcl flow/shrink_image.py flow/settings.tcl $(FLOW_BUILD)/6_final.def)

@@ -18,8 +18,10 @@ checks: check-clock check-tm2 check-xcheck check-scan
 CLOCK_DB ?= $(firstword $(wildcard $(CHECKS_FLOW)/*final*.odb $(CHECKS_FLOW)/*route*.odb $(CHECKS_FLOW)/*cts*.odb))
 CLOCK_MODES = func shift
 CLOCK_CORNERS = slow fast
-CLOCK_SPEF_slow ?=
-CLOCK_SPEF_fast ?=
+# On the final database the flow's extracted wires are read at both corners; earlier ones are estimated.
+CLOCK_SPEF ?= $(if $(findstring final,$(CLOCK_DB)),$(wildcard $(CHECKS_FLOW)/6_final.spef))
+CLOCK_SPEF_slow ?= $(CLOCK_SPEF)
+CLOCK_SPEF_fast ?= $(CLOCK_SPEF)
 
 check-clock:
 	@test -n "$(CLOCK_DB)" || { echo "check-clock: no database with a clock tree in $(CHECKS_FLOW); give CLOCK_DB"; exit 1; }
