@@ -16,7 +16,7 @@ Check        Verdict  Figure or cause
 lock         pass
 design       pass
 size         pass     173,889 synthesized cells
-bench        open     4 of 15 items; 11 runs fail on the misses of ``tb/pending``
+bench        open     4 of 15 items; 11 runs fail on the listed misses
 coverage     error    can't run while a bench run fails
 mutants      error    can't run while a bench run fails
 gatesim      fail     the same 10 runs fail on both netlists as on the RTL
