@@ -67,10 +67,12 @@ foreach bterm [$block getBTerms] {
 }
 puts "eco: $port_buffers input ports buffered"
 
-# Repair with 0.3 ns and 10% in hand, because sign-off's slow corner takes the extraction about 11% above
-# nominal: after a repair to 0.1 ns, sign-off still read one engine-to-crossbar path at -0.06 ns.
+# Repair with 10% of load and slew in hand, and setup first to 0.1 ns and then to 0.25 ns, because sign-off's
+# slow corner takes the extraction about 11% above nominal: after a repair to 0.1 ns, sign-off still read
+# one engine-to-crossbar path at -0.06 ns. A single repair to 0.3 ns judged every step too costly and made none.
 repair_design -cap_margin 10 -slew_margin 10
-repair_timing -setup -setup_margin 0.3
+repair_timing -setup -setup_margin 0.1
+repair_timing -setup -setup_margin 0.25
 repair_timing -hold -hold_margin $hold_margin
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
