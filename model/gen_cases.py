@@ -589,6 +589,10 @@ def write_case(scenario, model, path):
              "END %x" % scenario.end]
     for cycle, count in sorted(scenario.resets):
         lines.append("RST %x %x" % (cycle, count))
+    for cycle, count in sorted(scenario.test_modes):
+        lines.append("TM %x %x" % (cycle, count))
+    for cycle, count in sorted(scenario.scan_shifts):
+        lines.append("SE %x %x" % (cycle, count))
     for cycle, mask in sorted(scenario.port_states):
         lines.append("PS %x %03x" % (cycle, mask))
     ready = sorted((cycle, port, pattern, length)
@@ -638,9 +642,28 @@ def write_case(scenario, model, path):
             raise ValueError("%s: irq at cycle %d is not fixed"
                              % (scenario.name, cycle))
         lines.append("IRQ %x %x" % (cycle, value))
+    for first, count, value in irq_spans(scenario, model):
+        lines.append("IRQS %x %x %x" % (first, count, value))
     lines.append("DONE")
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
+
+
+def irq_spans(scenario, model):
+    """Stretches of cycles in which the model fixes irq, from the end of the
+    first reset on."""
+    spans = []
+    first = model.reset_windows[0][2] + 1
+    for cycle in range(first, scenario.end + 1):
+        value = model.irq_at(cycle)
+        if value is None:
+            continue
+        if spans and spans[-1][0] + spans[-1][1] == cycle \
+                and spans[-1][2] == value:
+            spans[-1][1] += 1
+        else:
+            spans.append([cycle, 1, value])
+    return spans
 
 
 def summary(scenario, model):

@@ -93,6 +93,8 @@ class Scenario:
     base: int = 0
     step: int = 8 << 16
     resets: list = field(default_factory=list)
+    test_modes: list = field(default_factory=list)
+    scan_shifts: list = field(default_factory=list)
     port_states: list = field(default_factory=list)
     ready: dict = field(default_factory=dict)
     frames: list = field(default_factory=list)
@@ -108,6 +110,24 @@ class Scenario:
         if count < 4:
             raise ValueError("rst_n must stay low for four cycles")
         self.resets.append((cycle, count))
+
+    def test_mode(self, cycle, count):
+        """test_mode high in cycles cycle to cycle + count - 1, which must lie
+        in a reset after the synchronizer has cleared the logic and before
+        rst_n rises, so that the pins see an ordinary reset."""
+        if not any(low + 4 <= cycle and cycle + count <= low + length
+                   for low, length in self.resets):
+            raise ValueError("test_mode outside a reset")
+        self.test_modes.append((cycle, count))
+
+    def scan_shift(self, cycle, count):
+        """scan_en high in cycles cycle to cycle + count - 1, inside a test
+        mode window and ending five cycles before it, so that the flops of
+        the reset synchronizer reload rst_n before test_mode falls."""
+        if not any(first < cycle and cycle + count + 5 <= first + length
+                   for first, length in self.test_modes):
+            raise ValueError("scan_en outside test mode")
+        self.scan_shifts.append((cycle, count))
 
     def set_ports(self, cycle, mask):
         self.port_states.append((cycle, mask & 0x3FF))

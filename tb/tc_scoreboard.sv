@@ -16,11 +16,13 @@ module tc_scoreboard (
   int     cut_before;
   int     unknown_before;
   int     irq_next;
+  int     span_next;
   bit     time_noted;
 
   initial begin
     now = 0;
     irq_next = 0;
+    span_next = 0;
     copies_checked = 0;
     copies_cut = 0;
     copies_unknown = 0;
@@ -253,6 +255,13 @@ module tc_scoreboard (
         fail("irq", $sformatf("cycle %0d: irq is %b, expected %b", now, irq, irq_plan[irq_next].value));
       irq_next++;
     end
+
+    // irq in every cycle in which the model fixes it
+    while (span_next < irq_span_plan.size() && irq_span_plan[span_next].to < now)
+      span_next++;
+    if (span_next < irq_span_plan.size() && irq_span_plan[span_next].from <= now && irq !== irq_span_plan[span_next].value)
+      fail("irq", $sformatf("cycle %0d: irq is %b, expected %b in cycles %0d to %0d", now, irq,
+                            irq_span_plan[span_next].value, irq_span_plan[span_next].from, irq_span_plan[span_next].to));
   end
 
   // take the copies of the cycle that ends at this edge

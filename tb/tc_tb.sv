@@ -167,6 +167,8 @@ module tc_tb;
   always @(negedge clk) begin
     if (cases.size() > 0) begin
       rst_n = !reset_low(now);
+      test_mode = in_windows(test_mode_plan, now);
+      scan_en = in_windows(scan_en_plan, now);
       ptp_time = time_at(now);
       port_state = port_state_at(now);
     end

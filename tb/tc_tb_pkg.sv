@@ -146,6 +146,13 @@ package tc_tb_pkg;
     bit          quiet;
   } irq_t;
 
+  typedef struct {
+    int          case_index;
+    longint      from;
+    longint      to;
+    logic        value;
+  } irq_span_t;
+
   // clock and cycle, owned by the top and the scoreboard
   real         period_ns;
   longint      now;
@@ -164,7 +171,10 @@ package tc_tb_pkg;
   tc_port      port_plan[PORTS];
   port_state_t port_state_plan[$];
   reset_t      reset_plan[$];
+  reset_t      test_mode_plan[$];
+  reset_t      scan_en_plan[$];
   irq_t        irq_plan[$];
+  irq_span_t   irq_span_plan[$];
   longint      run_last;
   bit          jitter;
   string       case_folder;
@@ -368,6 +378,21 @@ package tc_tb_pkg;
     return 1'b0;
   endfunction
 
+  function automatic bit in_windows(reset_t windows[$], longint cycle);
+    foreach (windows[i])
+      if (cycle >= windows[i].from && cycle < windows[i].from + windows[i].length)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // cycles in which every transmit output is cleared: fourth edge of reset to its last edge
+  function automatic bit reset_cleared(longint cycle);
+    foreach (reset_plan[i])
+      if (cycle >= reset_plan[i].from + 4 && cycle <= reset_plan[i].from + reset_plan[i].length + 3)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   // cycles in which every txP_valid must be low: third edge of reset to its last edge
   function automatic bit reset_quiet(longint cycle);
     foreach (reset_plan[i])
@@ -509,6 +534,18 @@ package tc_tb_pkg;
           r.length = int'(read_hex(fd, path, keyword));
           reset_plan.push_back(r);
         end
+        "TM": begin
+          reset_t r;
+          r.from = offset + longint'(read_hex(fd, path, keyword));
+          r.length = int'(read_hex(fd, path, keyword));
+          test_mode_plan.push_back(r);
+        end
+        "SE": begin
+          reset_t r;
+          r.from = offset + longint'(read_hex(fd, path, keyword));
+          r.length = int'(read_hex(fd, path, keyword));
+          scan_en_plan.push_back(r);
+        end
         "PS": begin
           port_state_t s;
           s.from = offset + longint'(read_hex(fd, path, keyword));
@@ -607,6 +644,14 @@ package tc_tb_pkg;
           r.quiet = 1'b0;
           irq_plan.push_back(r);
         end
+        "IRQS": begin
+          irq_span_t r;
+          r.case_index = case_index;
+          r.from = offset + longint'(read_hex(fd, path, keyword));
+          r.to = r.from + longint'(read_hex(fd, path, keyword)) - 1;
+          r.value = read_hex(fd, path, keyword) != 0;
+          irq_span_plan.push_back(r);
+        end
         "QUIET": begin
           irq_t r;
           r.cycle = offset + longint'(read_hex(fd, path, keyword));
@@ -675,7 +720,10 @@ package tc_tb_pkg;
     tc_port      plan;
     port_state_t states[$];
     reset_t      resets[$];
+    reset_t      tests[$];
+    reset_t      shifts[$];
     irq_t        checks[$];
+    irq_span_t   spans[$];
 
     for (int p = 0; p < PORTS; p++) begin
       ready_t kept[$];
@@ -703,6 +751,22 @@ package tc_tb_pkg;
       if (reset_plan[i].from < cut)
         resets.push_back(reset_plan[i]);
     reset_plan = resets;
+    foreach (test_mode_plan[i])
+      if (test_mode_plan[i].from < cut)
+        tests.push_back(test_mode_plan[i]);
+    test_mode_plan = tests;
+    foreach (scan_en_plan[i])
+      if (scan_en_plan[i].from < cut)
+        shifts.push_back(scan_en_plan[i]);
+    scan_en_plan = shifts;
+    foreach (irq_span_plan[i])
+      if (irq_span_plan[i].from < cut) begin
+        irq_span_t span = irq_span_plan[i];
+        if (span.to >= cut)
+          span.to = cut - 1;
+        spans.push_back(span);
+      end
+    irq_span_plan = spans;
     foreach (irq_plan[i])
       if (irq_plan[i].cycle < cut)
         checks.push_back(irq_plan[i]);
@@ -714,6 +778,18 @@ package tc_tb_pkg;
   // The case that follows starts with a reset of the minimum length at cycle cut, which
   // ends so that its first frame arrives in the first cycle after reset.
   function automatic void start_after_cut(int k, longint cut);
+    irq_span_t spans[$];
+    // irq is the cut case's until the shortened reset has cleared it
+    foreach (irq_span_plan[i]) begin
+      irq_span_t span = irq_span_plan[i];
+      if (span.case_index == k && span.from < cut + 8) begin
+        if (span.to < cut + 8)
+          continue;
+        span.from = cut + 8;
+      end
+      spans.push_back(span);
+    end
+    irq_span_plan = spans;
     foreach (reset_plan[i])
       if (reset_plan[i].from == cases[k].offset) begin
         reset_plan[i].from = cut;

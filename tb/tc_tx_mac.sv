@@ -86,6 +86,15 @@ module tc_tx_mac #(
                                   PORT, cycle, word_text(last_data, last_sop, last_eop, last_be), valid,
                                   word_text(data, sop, eop, be)));
 
+      // outputs cleared in reset, and held while no word is offered
+      if (reset_cleared(cycle) && (valid !== 1'b0 || data !== '0 || sop !== 1'b0 || eop !== 1'b0 || be !== '0))
+        fail("reset-clear", $sformatf("port %0d cycle %0d: transmit outputs not cleared in reset: valid=%b %s", PORT,
+                                      cycle, valid, word_text(data, sop, eop, be)));
+      else if (!reset_entry(cycle) && valid === 1'b0
+               && (data !== last_data || sop !== last_sop || eop !== last_eop || be !== last_be))
+        fail("tx-idle", $sformatf("port %0d cycle %0d: outputs changed with no word offered: %s, then %s", PORT, cycle,
+                                  word_text(last_data, last_sop, last_eop, last_be), word_text(data, sop, eop, be)));
+
       if (valid === 1'b1 && !quiet) begin
         // word format
         if (abort && data !== '0)
