@@ -211,6 +211,21 @@ def case_formats(rng, engines):
     frame = scenario.add(9, cycle, ptp(tc.TRANSPORT_IPV4, 0x0123, AS_SYNC, 0x2A),
                          error=True, label="received bad, uplink")
     kats.append(frame.ident)
+    # messageLength of 45 to 47: the IPv6 trailer in every byte lane, split
+    # over two words for 45
+    cycle = frame.last + 60
+    for number, (port, transport, vlan, tlv) in enumerate((
+            (3, tc.TRANSPORT_IPV6, None, 1), (9, tc.TRANSPORT_IPV6, None, 2),
+            (4, tc.TRANSPORT_IPV6, None, 3), (8, tc.TRANSPORT_IPV6, 0x0777, 1),
+            (6, tc.TRANSPORT_IPV6, 0x0778, 2), (9, tc.TRANSPORT_IPV6, 0x0779, 3),
+            (5, tc.TRANSPORT_L2, None, 1), (8, tc.TRANSPORT_IPV4, 0x077A, 3))):
+        frame = scenario.add(port, max(cycle, scenario.port_free(port)),
+                             ptp(transport, vlan, (E2E_SYNC, E2E_REQ)[number % 2],
+                                 0, tlv=tlv),
+                             label="messageLength %d" % (44 + tlv))
+        if number < 4:
+            kats.append(frame.ident)
+        cycle = frame.last + 100
     for ident in kats:
         for residence_time, ratio in ((0, 0), (1, 0xFFFFFF),
                                       (tc.TIME_MASK, 0x800000),
@@ -259,6 +274,15 @@ def case_config(rng, engines):
                (0x0051, 0x1F), (0x004A, 0x3FF), (0xFFFF, 1)]
     configure(scenario, entries, start=scenario.after(30))
     probe("probe, later entries win")
+    # the FCS in an address position: six entries fit, a seventh does not
+    scenario.add(0, scenario.after(40),
+                 lambda ident: frames.config_frame(
+                     wide + [(0x0043, 0x3FF)] * 3, ident, count=7),
+                 label="configuration of 17 words counting an entry in its FCS")
+    probe("probe after an entry counted in the FCS")
+    configure(scenario, [(0x0042, 0x0F5)] + [(0x0060, 0)] * 5,
+              start=scenario.after(30))
+    probe("probe, six entries before the FCS, mask 0F5")
 
     # a status bit, then its clear
     configure(scenario, [(0x0042, 0x3FF)], start=scenario.after(30))
@@ -496,7 +520,23 @@ def case_portstate(rng, engines):
     scenario.set_ports(frame.word_cycle(60), 0x3FF & ~(1 << 8))
     scenario.set_ports(frame.last + 200, 0x3FF)
     scenario.set_ready(8, frame.last + 200, 1, 1)
-    scenario.add(1, frame.last + 240, ptp(), label="after the uplink rises")
+    frame = scenario.add(1, frame.last + 240, ptp(),
+                         label="after the uplink rises")
+    # Every engine holds a copy to a slow port, so the copy to port 6 waits on
+    # an engine behind one of them, and port 6 falls while it waits there.
+    entries = domain_entries(0, 0, False, 0x000300, 0x03C) \
+        + domain_entries(1, 5, False, 0x000300, 0x040)
+    last = configure(scenario, entries, start=frame.last + 60)
+    cycle = last.last + 40
+    for port in (2, 3, 4, 5):
+        scenario.set_ready(port, cycle - 10, 0x1, 16)
+    held = scenario.add(1, cycle, ptp(), label="four slow copies")
+    waiting = scenario.add(7, held.last + 8, ptp(domain=5),
+                           label="second copy on an engine")
+    scenario.set_ports(waiting.last + 60, 0x3FF & ~(1 << 6))
+    scenario.set_ports(waiting.last + 400, 0x3FF)
+    for port in (2, 3, 4, 5):
+        scenario.set_ready(port, waiting.last + 400, 1, 1)
     return finish(scenario)
 
 
@@ -512,8 +552,12 @@ def case_reset(rng, engines):
     scenario.set_ready(5, 0, 0x1, 4)
     frame = scenario.add(9, cycle, ptp(pad_to=140), label="reset in mid-copy")
     low = frame.last + 20
-    scenario.reset(low, 6)
-    leave = low + 6 + 3
+    scenario.reset(low, 16)
+    # test mode and a scan shift while the block is held in reset change
+    # nothing at the pins
+    scenario.test_mode(low + 4, 10)
+    scenario.scan_shift(low + 5, 4)
+    leave = low + 16 + 3
     scenario.irq_checks.append(leave + 30)
     # settings are gone; a frame right after reset is seen but goes nowhere
     scenario.add(8, leave + 1, ptp(), label="first cycle after reset, "
