@@ -451,6 +451,21 @@ def case_overload(rng, engines):
             begin = frame.last + (6 if port < 8 else 3)
     scenario.add(9, scenario.port_free(9, 4), ptp(pad_to=240),
                          label="over-long under saturation")
+    # Port 3 abandons a frame that waits behind its own earlier frame while
+    # the write bus is saturated. A long frame from port 2 holds admission, so
+    # the abandoned frame is never admitted and has no copy.
+    start = scenario.after(300)
+    frame = scenario.add(2, start, ptp(pad_to=140), label="long, admitted")
+    for port in range(tc.PORTS):
+        if port == 2:
+            continue
+        begin = start + 3 + port % 4
+        for number in range(3 if port < 8 else 6):
+            abandoned = port == 3 and number == 1
+            frame = scenario.add(port, begin, ptp(), ended=not abandoned,
+                                 label="saturation, abandoned" if abandoned
+                                 else "second saturation")
+            begin = frame.last + (6 if port < 8 else 3)
     return finish(scenario)
 
 

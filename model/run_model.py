@@ -442,9 +442,6 @@ class RunModel:
             if not self.state_at(domain_cycle) >> frame.port & 1:
                 expect.verdict = "not event: port state"
                 continue
-            if not frame.ended:
-                raise ValueError("%s: abandoned event frame %d has no defined "
-                                 "outcome" % (self.scenario.name, frame.ident))
             event = verdict.event
             expect.event = event
             # a mask that a change of settings may or may not reach
@@ -594,6 +591,17 @@ class RunModel:
                 # reset frees every engine
                 self.engine_pool = [0] * self.engines
                 epoch = info["epoch"]
+            if not frame.ended:
+                # Copies of a frame that is not admitted start after its end
+                # word, which an abandoned frame never has.
+                if info["admit_may"]:
+                    raise ValueError("%s: abandoned event frame %d may be "
+                                     "admitted, so its copies have no defined "
+                                     "outcome" % (self.scenario.name,
+                                                  frame.ident))
+                expect.notes.append("abandoned before its end word, never "
+                                    "admitted: no copy starts")
+                continue
             engine_late = self.engine_bounds(info)
             for port in range(tc.PORTS):
                 if not info["mask_may"] >> port & 1:
