@@ -57,7 +57,7 @@
       "+test=reset +cases=reset +engines=4",
       "+test=wrap +cases=wrap +engines=4",
       "+test=twostep +cases=twostep +engines=4",
-      "+test=resets +cases=workload,reset,concurrent,overload,portstate,wrap +chop +seed=7 +engines=4"
+      "+test=resets +cases=workload,reset,config,concurrent,overload,ready,portstate,cutthrough,wrap +chop +seed=7 +engines=4"
     ]
   },
   "spec": "doc/interface.rst",
