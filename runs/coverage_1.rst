@@ -21,8 +21,8 @@ Results
 ==========================  ====================  ====================
 Figure                      Before                After
 ==========================  ====================  ====================
-Source lines                740 of 751 (98.5%)    748 of 751 (99.6%)
-Line points                 289 of 296 (97.6%)    295 of 296 (99.7%)
+Source lines                740 of 751 (98.5%)    751 of 751 (100%)
+Line points                 289 of 296 (97.6%)    296 of 296 (100%)
 Branches                    463 of 480 (96.5%)    475 of 480 (99.0%)
 Clock gate wrapper toggles  6 of 8                8 of 8
 SRAM wrapper toggles        238 of 238            238 of 238
@@ -48,7 +48,11 @@ arbiter's cancel and its move of two frames in one cycle: four branches.
 ``config`` gains two configuration frames of 17 words, whose FCS sits where
 an entry's address would be, one counting a seventh entry and one with six.
 They reach no new point but check the parser's entry count at that position.
-No run fails on a new kind of mismatch. The added cases take 2,400 cycles.
+Last, the ``resets`` run chops ``config``, ``ready`` and ``cutthrough`` as
+well, and one of its cuts reaches the SRAM port's snoop of a descriptor word
+into a new tag (three source lines). No run fails on a new kind of mismatch.
+The added cases take 2,400 cycles and the longer ``resets`` run 7,000 more.
+All twelve runs of the coverage build took 16.3 s together.
 
 Not reached
 -----------
@@ -67,15 +71,11 @@ Point                           Why it stays unreached
 ``tc_sram_port.sv:111``         The release of a cancelled frame's slot. The abandoned frame
                                 of ``overload`` took no slot, because the saturated ports
                                 were full when it was classified.
-``tc_sram_port.sv:259``         A descriptor word snooped into a new tag. The new frame's
-                                first descriptor word must be written within a cycle or two
-                                after the port's last copy freed its slot, before the head
-                                registers show the new slot.
 ``tc_write_arbiter.sv:256``     The cancel of a held frame in the cycle in which the port's
 (else)                          earlier frame takes its last bus word.
 ==============================  =============================================================
 
-The last three can be reached by timing and are left to a later run.
+The last two can be reached by timing and are left to a later run.
 
 Notes
 -----
@@ -83,7 +83,7 @@ Notes
 The mutant check was not run, since it needs every run to pass first. For it,
 the bench now checks ``irq`` at every edge at which the model fixes it
 (31,720 edges of the cases against 19 before) and the transmit outputs in
-every cycle (see the testbench's own README, Checks).
+every cycle (Kutchel-TC testbench, Checks).
 
 A first version of the abandoned-frame stimulus, with the long admitted frame
 on uplink 8 instead of port 2, ended with three copies of a saturation frame
