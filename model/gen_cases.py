@@ -453,8 +453,12 @@ def case_overload(rng, engines):
                          label="over-long under saturation")
     # Port 3 abandons a frame that waits behind its own earlier frame while
     # the write bus is saturated. A long frame from port 2 holds admission, so
-    # the abandoned frame is never admitted and has no copy.
-    start = scenario.after(300)
+    # the abandoned frame is never admitted and has no copy. Its domain sends
+    # to port 1 alone, which the saturation leaves free, so it holds a slot.
+    last = configure(scenario, domain_entries(0, 0, False, 0x000200, 0x3FD)
+                     + domain_entries(1, 7, False, 0x000200, 0x002),
+                     start=scenario.after(200))
+    start = last.last + 100
     frame = scenario.add(2, start, ptp(pad_to=140), label="long, admitted")
     for port in range(tc.PORTS):
         if port == 2:
@@ -462,7 +466,9 @@ def case_overload(rng, engines):
         begin = start + 3 + port % 4
         for number in range(3 if port < 8 else 6):
             abandoned = port == 3 and number == 1
-            frame = scenario.add(port, begin, ptp(), ended=not abandoned,
+            frame = scenario.add(port, begin,
+                                 ptp(domain=7 if abandoned else 0),
+                                 ended=not abandoned,
                                  label="saturation, abandoned" if abandoned
                                  else "second saturation")
             begin = frame.last + (6 if port < 8 else 3)

@@ -23,7 +23,7 @@ Figure                      Before                After
 ==========================  ====================  ====================
 Source lines                740 of 751 (98.5%)    751 of 751 (100%)
 Line points                 289 of 296 (97.6%)    296 of 296 (100%)
-Branches                    463 of 480 (96.5%)    475 of 480 (99.0%)
+Branches                    463 of 480 (96.5%)    476 of 480 (99.2%)
 Clock gate wrapper toggles  6 of 8                8 of 8
 SRAM wrapper toggles        238 of 238            238 of 238
 ==========================  ====================  ====================
@@ -43,8 +43,11 @@ which reaches the engine's cancel of its second copy: four branches and two
 line points. ``reset`` raises ``test_mode`` and then ``scan_en`` while
 ``rst_n`` is low, for both arms of the reset synchronizer and the clock gate
 toggles. ``overload`` abandons an event frame while it waits behind its
-port's earlier frame on a saturated write bus, which reaches the write
-arbiter's cancel and its move of two frames in one cycle: four branches.
+port's earlier frame on a saturated write bus. The frame's domain sends to
+port 1 alone, which the saturation leaves free, so the frame holds a slot when
+it is cancelled. This reaches the write arbiter's cancel, its move of two
+frames in one cycle and the SRAM ports' release of the cancelled slot: five
+branches.
 ``config`` gains two configuration frames of 17 words, whose FCS sits where
 an entry's address would be, one counting a seventh entry and one with six.
 They reach no new point but check the parser's entry count at that position.
@@ -52,30 +55,30 @@ Last, the ``resets`` run chops ``config``, ``ready`` and ``cutthrough`` as
 well, and one of its cuts reaches the SRAM port's snoop of a descriptor word
 into a new tag (three source lines). No run fails on a new kind of mismatch.
 The added cases take 2,400 cycles and the longer ``resets`` run 7,000 more.
-All twelve runs of the coverage build took 16.3 s together.
+All twelve runs of the coverage build took 16 to 22 s together, as the
+machine's load varied.
 
 Not reached
 -----------
 
 No point below is unreachable from the pins, so none is excluded.
 
-==============================  =============================================================
-Point                           Why it stays unreached
-==============================  =============================================================
-``tc_config.sv:109``,           A start word that is also the end word. Only a one-word frame
-``tc_rx_tap.sv:299`` (then)     has one, and the receive contract requires at least 16 words
-                                per frame (Kutchel-TC interface, Receive streams).
-``tc_config.sv:126`` (else)     The entry counter at 65,535. This needs a configuration frame
-                                of 65,535 entries, 524 KB or about 524,000 cycles at port 0's
-                                line rate, far beyond the 40 s that all runs may take.
-``tc_sram_port.sv:111``         The release of a cancelled frame's slot. The abandoned frame
-                                of ``overload`` took no slot, because the saturated ports
-                                were full when it was classified.
-``tc_write_arbiter.sv:256``     The cancel of a held frame in the cycle in which the port's
-(else)                          earlier frame takes its last bus word.
-==============================  =============================================================
+==========================================  =====================================================
+Point                                       Why it stays unreached
+==========================================  =====================================================
+``tc_config.sv:109``, ``tc_rx_tap.sv:299``  A start word that is also the end word. Only a
+                                            one-word frame has one, and the receive contract
+                                            requires at least 16 words per frame (Kutchel-TC
+                                            interface, Receive streams).
+``tc_config.sv:126``, else arm              The entry counter at 65,535. This needs a
+                                            configuration frame of 65,535 entries, 524 KB or
+                                            about 524,000 cycles at port 0's line rate, far
+                                            beyond the 40 s that all runs may take.
+``tc_write_arbiter.sv:256``, else arm       The cancel of a held frame in the cycle in which
+                                            the port's earlier frame takes its last bus word.
+==========================================  =====================================================
 
-The last two can be reached by timing and are left to a later run.
+The last can be reached by timing and is left to a later run.
 
 Notes
 -----
