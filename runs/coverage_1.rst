@@ -8,12 +8,14 @@ itself gives no figure yet, because it stops at the first run that fails::
    error run: run test=formats,cases=formats,engines=4 of tc_tb does not pass:
    BENCH FAIL, after: MISMATCH tx-gap: formats frame 16 copy on port 0 ...
 
-Eleven of the twelve runs fail on the design misses in ``tb/pending``, so
-``coverage/uncovered.txt`` is not written either. The figures below are read
-from the per-run coverage data of that same build with
-``scripts/coverage_summary.py``, which merges the instances of a module as
-the check does. Branches are both arms of every ``if`` and ``?:`` and every
-case item. Lines are the source lines of the executed blocks.
+Eleven of the twelve runs then failed on the design misses listed in
+``signoff/pending``, so ``coverage/uncovered.txt`` was not written either.
+The figures below were read from the per-run coverage data of that same
+build by a short script that merged each module's instances. The script is
+not kept in the project, because coverage is the sign-off command's to judge:
+these figures are no sign-off result, and the check gives its own once every
+run passes. Branches are both arms of every ``if`` and ``?:`` and every case
+item. Lines are the source lines of the executed blocks.
 
 Results
 -------
