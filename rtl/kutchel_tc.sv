@@ -213,6 +213,8 @@ module kutchel_tc
   slot_status_t [PORTS-1:0]                 port_status;
   logic [PORTS-1:0]                         port_status_valid;
   logic [PORTS-1:0][SLOT_W-1:0]             port_status_slot;
+  logic [PORTS-1:0]                         write_fire;
+  logic [PORTS-1:0][SLOT_W-1:0]             write_slot;
   logic                                     copy_cut;
 
   // scheduler and read crossbar to the engines
@@ -514,7 +516,9 @@ module kutchel_tc
       .slot_desc_written (slot_desc_written[port]),
       .status            (port_status[port]),
       .status_valid      (port_status_valid[port]),
-      .status_slot       (port_status_slot[port])
+      .status_slot       (port_status_slot[port]),
+      .write_fire        (write_fire[port]),
+      .write_slot        (write_slot[port])
     );
   end
 
@@ -590,6 +594,9 @@ module kutchel_tc
       .status_port   (status_port[engine]),
       .status_slot   (status_slot[engine]),
       .status        (status[engine]),
+      .write_bus     (write_bus),
+      .write_fire    (write_fire),
+      .write_slot    (write_slot),
       .tx_valid      (engine_valid[engine]),
       .tx_abort      (engine_abort[engine]),
       .tx_port       (engine_port[engine]),

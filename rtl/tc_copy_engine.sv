@@ -38,6 +38,13 @@ module tc_copy_engine
   output logic [SLOT_W-1:0]        status_slot,
   input  slot_status_t             status,
 
+  // write bus and the slot each SRAM port writes in this cycle
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  write_bus_t               write_bus,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [PORTS-1:0]         write_fire,
+  input  logic [PORTS-1:0][SLOT_W-1:0] write_slot,
+
   // transmit crossbar
   output logic                     tx_valid,
   output logic                     tx_abort,
@@ -56,9 +63,11 @@ module tc_copy_engine
   // rewrite positions before the descriptor is in; no word index reaches it or the two after it
   localparam logic [5:0] NO_WORD = 6'd40;
   localparam logic [31:0] CRC_POLY = 32'hEDB8_8320;
-  // frame words written before a cut-through copy starts: a word read at the start is in the
-  // read-ahead buffer five cycles later, so the next words keep pace with the start word
-  localparam logic [5:0] LEAD = 6'd6;
+  // a frame holds at least 16 words, so no word below this one carries FCS bytes
+  localparam logic [5:0] FIRST_FCS = 6'd14;
+  // words held before a copy read from the SRAM starts ahead of its end word: the status shows a
+  // descriptor write as a pause, and up to two such pauses may still be on their way
+  localparam logic [3:0] READ_LEAD = 4'd3;
   // words left to send when a second copy is taken, enough to read its first words in time
   localparam logic [5:0] NEXT_ROOM = 6'd12;
 
@@ -85,12 +94,13 @@ module tc_copy_engine
     logic                error;
     logic                overlong;
     logic                desc_have;
+    logic [1:0]          cf_have;
+    logic                follow;
     logic                params_due;
     logic                params_have;
     logic [TIME_W-1:0]   offset;
     logic [RATIO_W-1:0]  ratio;
     logic [63:0]         cf_in;
-    logic [15:0]         cf_sum;
     layout_t             layout;
   } copy_t;
 
@@ -129,7 +139,7 @@ module tc_copy_engine
   // take in what the slot status shows for a copy, and the terms taken from its descriptor
   function automatic copy_t observe(input copy_t copy, input logic [5:0] written, input logic ended,
                                     input logic error, input logic overlong, input logic [3:0] end_be,
-                                    input logic desc_valid, input logic [TIME_W-1:0] offset,
+                                    input logic desc_valid, input logic cf_valid, input logic [TIME_W-1:0] offset,
                                     input logic [RATIO_W-1:0] ratio, input logic [63:0] cf_in,
                                     input layout_t layout);
     copy_t next;
@@ -147,16 +157,49 @@ module tc_copy_engine
       next.params_due = 1'b1;
       next.offset = offset;
       next.ratio = ratio;
-      next.cf_in = cf_in;
       next.layout = layout;
+    end
+    if (cf_valid && copy.cf_have != 2'b11) begin
+      next.cf_have = 2'b11;
+      next.cf_in = cf_in;
+    end
+    return next;
+  endfunction
+
+  // take the received correctionField of a copy from the write bus, half by half
+  function automatic copy_t snoop_field(input copy_t copy, input logic hit, input logic [OFFSET_W-1:0] offset,
+                                        input logic [31:0] data);
+    copy_t next;
+    next = copy;
+    if (hit && offset == OFFSET_W'(2)) begin
+      next.cf_in[63:32] = data;
+      next.cf_have[1] = 1'b1;
+    end
+    if (hit && offset == OFFSET_W'(3)) begin
+      next.cf_in[31:0] = data;
+      next.cf_have[0] = 1'b1;
+    end
+    return next;
+  endfunction
+
+  // take the end of a frame from the bus word that ends it
+  function automatic copy_t snoop_end(input copy_t copy, input logic [5:0] word, input logic error,
+                                      input logic overlong, input logic [3:0] end_be);
+    copy_t next;
+    next = copy;
+    if (!copy.end_have) begin
+      next.end_have = 1'b1;
+      next.last = word;
+      next.end_be = overlong ? 4'b1111 : end_be;
+      next.error = error | overlong;
+      next.overlong = overlong;
     end
     return next;
   endfunction
 
   // frame bytes of a word with the UDP checksum, correctionField and IPv6 trailer rewritten
   function automatic logic [31:0] edit_word(input logic [31:0] word, input logic [5:0] index, input layout_t copy,
-                                            input logic [63:0] cf, input logic [15:0] trailer_out,
-                                            input logic [7:0] trailer_low);
+                                            input logic [63:0] cf, input logic [15:0] trailer_out);
     logic [3:0][7:0] lane;
     lane = word;
     if (copy.ipv4 && index == copy.udp_word) begin
@@ -179,17 +222,19 @@ module tc_copy_engine
         2'd0: {lane[3], lane[2]} = trailer_out;
         2'd1: {lane[2], lane[1]} = trailer_out;
         2'd2: {lane[1], lane[0]} = trailer_out;
-        default: ;
+        default: lane[0] = trailer_out[15:8];
       endcase
     end
     if (copy.ipv6 && copy.trailer_lane == 2'd3 && index == copy.trailer_word + 6'd1) begin
-      lane[3] = trailer_low;
+      lane[3] = trailer_out[7:0];
     end
     return lane;
   endfunction
 
   logic              gclk;
   logic              busy;
+  logic              head_bus_hit;
+  logic              next_bus_hit;
 
   copy_t             head;
   copy_t             next;
@@ -217,10 +262,11 @@ module tc_copy_engine
   logic [95:0]       product_sum;
   logic [95:0]       product_carry;
   logic [63:0]       cf_held;
+  logic [15:0]       cf_in_sum;
   logic [15:0]       cf_out_sum;
   logic [15:0]       trailer_key;
   logic [15:0]       trailer_ahead;
-  logic [7:0]        trailer_low;
+  logic [7:0]        trailer_high;
   logic [31:0]       crc;
   logic [31:8]       fcs_held;
 
@@ -230,7 +276,7 @@ module tc_copy_engine
   logic              status_take;
 
   always_comb begin
-    status_on_next = head.end_have & head.desc_have & next.valid;
+    status_on_next = head.end_have & head.desc_have & (&head.cf_have) & next.valid;
     status_port = status_on_next ? next.port : head.port;
     status_slot = status_on_next ? next.slot : head.slot;
     select = {status_on_next | head.valid, status_port, status_slot};
@@ -260,7 +306,6 @@ module tc_copy_engine
   logic [RATIO_W-1:0] taken_ratio;
   layout_t            taken_layout;
   logic [TIME_W-1:0]  prepared_offset;
-  logic [15:0]        prepared_sum;
 
   always_comb begin
     logic [31:0] egress;
@@ -303,7 +348,6 @@ module tc_copy_engine
       link = '0;
     end
     prepared_offset = (head.params_due ? head.offset : next.offset) + {16'd0, ingress} + {16'd0, link};
-    prepared_sum = field_sum(head.params_due ? head.cf_in : next.cf_in);
   end
 
   // residence and scaled residence, multiplied in every cycle until the start word is accepted
@@ -390,19 +434,22 @@ module tc_copy_engine
   always_ff @(posedge gclk) begin
     if (head.params_have) begin
       cf_held <= cf_out;
+      cf_in_sum <= field_sum(head.cf_in);
       cf_out_sum <= field_sum(cf_held);
-      trailer_key <= ones_add(head.cf_sum, ~cf_out_sum);
+      trailer_key <= ones_add(cf_in_sum, ~cf_out_sum);
     end
   end
 
   // rewrite stage
   logic        is_last;
+  logic        next_on_bus;
+  logic        end_on_bus;
+  logic [3:0]  end_be;
+  logic        end_error;
   logic [1:0]  fcs_lanes;
   logic [5:0]  fcs_word;
   logic        fcs_here;
   logic [31:0] word;
-  logic [15:0] trailer_next;
-  logic [15:0] trailer_split;
   logic [31:0] crc_base;
   logic [31:0] crc_partial;
   logic [31:0] fcs;
@@ -420,23 +467,20 @@ module tc_copy_engine
     logic [31:0]     crc_three;
     word = fifo[0];
     is_last = head.end_have & (index == head.last);
-    fcs_lanes = head.end_be[0] ? 2'd0 : (head.end_be[1] ? 2'd3 : (head.end_be[2] ? 2'd2 : 2'd1));
-    fcs_word = (fcs_lanes == 2'd0) ? head.last : head.last - 6'd1;
-    fcs_here = head.end_have & (index == fcs_word);
 
-    // A trailer inside one word is added a word early from the look-ahead entry. One that runs
-    // into the next word is added here, and its low byte is kept for that word.
-    lane = fifo[1];
-    case (head.layout.trailer_lane)
-      2'd0: trailer_next = ones_add({lane[3], lane[2]}, trailer_key);
-      2'd1: trailer_next = ones_add({lane[2], lane[1]}, trailer_key);
-      default: trailer_next = ones_add({lane[1], lane[0]}, trailer_key);
-    endcase
-    trailer_split = ones_add({word[7:0], lane[3]}, trailer_key);
+    // The end word may be on the bus while the word before it is here. Its byte enables then
+    // place the FCS at once, so a copy that follows its frame loses no cycle at the end.
+    next_on_bus = head_bus_hit & (write_bus.offset == index + OFFSET_W'(DESC_WORDS + 1));
+    end_on_bus = next_on_bus & write_bus.last & ~head.end_have;
+    end_be = end_on_bus ? (write_bus.overlong ? 4'b1111 : write_bus.be) : head.end_be;
+    end_error = end_on_bus ? (write_bus.error | write_bus.overlong) : head.error;
+    fcs_lanes = end_be[0] ? 2'd0 : (end_be[1] ? 2'd3 : (end_be[2] ? 2'd2 : 2'd1));
+    fcs_word = (fcs_lanes == 2'd0) ? head.last : head.last - 6'd1;
+    fcs_here = (head.end_have & (index == fcs_word)) | (end_on_bus & (fcs_lanes != 2'd0));
 
     // CRC up to this word's first FCS byte; the word in the output register is not yet in crc
     crc_base = (tx_valid & ~tx_abort) ? crc_word(tx_sop ? CRC_INIT : crc, tx_data) : crc;
-    word_edit = edit_word(word, index, head.layout, cf_held, trailer_ahead, trailer_low);
+    word_edit = edit_word(word, index, head.layout, cf_held, trailer_ahead);
     crc_one = crc_byte(crc_base, word_edit[31:24]);
     crc_two = crc_byte(crc_one, word_edit[23:16]);
     crc_three = crc_byte(crc_two, word_edit[15:8]);
@@ -446,16 +490,13 @@ module tc_copy_engine
       2'd3: crc_partial = crc_three;
       default: crc_partial = crc_base;
     endcase
-    fcs = head.error ? crc_partial : ~crc_partial;
+    fcs = end_error ? crc_partial : ~crc_partial;
 
     // The first corrected word may leave in the cycle after the acceptance is known, so it takes
     // the sum straight from the adder. Every later one takes the held sum.
     lane = word_edit;
     if (index == head.layout.cf_word && !fcs_here) begin
       {lane[1], lane[0]} = cf_out[63:48];
-    end
-    if (head.layout.ipv6 && head.layout.trailer_lane == 2'd3 && index == head.layout.trailer_word && !fcs_here) begin
-      lane[0] = trailer_split[15:8];
     end
 
     // FCS bytes go least significant first
@@ -484,7 +525,6 @@ module tc_copy_engine
   logic cancel_head;
   logic cancel_next;
   logic room;
-  logic [5:0] head_written;
   logic desc_ready;
   logic ahead_data;
   logic ahead;
@@ -518,21 +558,19 @@ module tc_copy_engine
            + {3'd0, push_prev & (push_prev_port == head.port)};
     room = queued < {1'b0, TX_ROOM};
 
-    // The start word waits for the descriptor and for a lead of written words. An admitted frame
-    // is written at one word per cycle until it catches up with its receive stream, so the
-    // words after the lead arrive before the copy needs them.
-    head_written = (status_ok & ~status_on_next) ? status.written : head.avail;
+    // The start word waits for the whole descriptor. A copy that took its first word from the bus
+    // then follows an admitted frame, which has written every descriptor word and keeps the bus at
+    // one word per cycle until it catches up with its receive stream. A copy read from the SRAM
+    // holds a few words first, since descriptor writes still show up as pauses in its reads.
     desc_ready = (index != 6'd0)
-               | (head.desc_have & (head.end_have | (head_written >= LEAD)))
-               | (~status_on_next & status_take & (status.ended | (status.written >= LEAD)));
+               | (head.desc_have & (&head.cf_have) & (head.follow | head.end_have | (fifo_count >= READ_LEAD)));
 
     // A word waits until the next one is known not to end the frame, since the FCS may start in
-    // it. The status tells that before the next word's data is here. The start word and the words
-    // that take the IPv6 trailer from the next entry wait for its data instead.
-    ahead_data = (index == 6'd0)
-               | (head.layout.ipv6 & ((index == head.layout.trailer_word - 6'd1)
-                                      | ((index == head.layout.trailer_word) & (head.layout.trailer_lane == 2'd3))));
-    ahead = (fifo_count >= 4'd2) | is_last | (~ahead_data & (head.avail > index + 6'd1));
+    // it. The status, or the next word on the bus, tells that before the next word's data is here.
+    // A trailer that runs into the next word waits for that word's data instead.
+    ahead_data = head.layout.ipv6 & (index == head.layout.trailer_word) & (head.layout.trailer_lane == 2'd3);
+    ahead = (fifo_count >= 4'd2) | is_last
+          | (~ahead_data & ((index < FIRST_FCS) | (head.avail > index + 6'd1) | next_on_bus));
     go = head.valid & ~cancel_head & (skip == 7'd0) & (fifo_count != 4'd0) & ahead & desc_ready & room;
     finish = go & is_last;
     cancel_next = ~cancel_head & ~finish & next.valid & (next.aborted | next.overlong);
@@ -546,7 +584,10 @@ module tc_copy_engine
   logic [PORT_W-1:0] reader_port;
   logic [SLOT_W-1:0] reader_slot;
   logic [5:0]  written;
+  logic        reader_live;
   logic        read_go;
+  logic        capture;
+  logic        advance;
   logic        read_done;
   logic [6:0]  head_reads;
 
@@ -555,11 +596,38 @@ module tc_copy_engine
     reader_port = read_next ? next.port : head.port;
     reader_slot = read_next ? next.slot : head.slot;
     written = (status_ok & (status_on_next == read_next)) ? status.written : (read_next ? next.avail : head.avail);
-    read_go = reader_valid & ~(cancel_head & ~read_next) & ~(cancel_next & read_next)
-            & (read_index < written) & ({28'd0, held} < READ_DEPTH);
+    reader_live = reader_valid & ~(cancel_head & ~read_next) & ~(cancel_next & read_next)
+                & ({28'd0, held} < READ_DEPTH);
+    read_go = reader_live & (read_index < written);
+
+    // Take the word being written into the reader's slot straight from the bus when it is the
+    // next word and no read is in flight, so that a copy following its frame skips the SRAM.
+    capture = 1'b0;
+    for (int port = 0; port < PORTS; port++) begin
+      if (reader_port == PORT_W'(port)) begin
+        capture = write_fire[port] & (write_slot[port] == reader_slot);
+      end
+    end
+    capture = capture & reader_live & (held == fifo_count)
+            & (write_bus.offset == read_index + OFFSET_W'(DESC_WORDS));
+    advance = read_go | capture;
     read_done = ~read_next & head.valid & head.end_have
-              & ((read_go & (read_index == head.last)) | (read_index == head.last + 6'd1));
+              & ((advance & (read_index == head.last)) | (read_index == head.last + 6'd1));
     head_reads = read_next ? {1'b0, head.last} + 7'd1 : {1'b0, read_index};
+  end
+
+  // find the copies whose slot takes a bus word in this cycle
+  always_comb begin
+    head_bus_hit = 1'b0;
+    next_bus_hit = 1'b0;
+    for (int port = 0; port < PORTS; port++) begin
+      if (head.port == PORT_W'(port)) begin
+        head_bus_hit = head.valid & write_fire[port] & (write_slot[port] == head.slot);
+      end
+      if (next.port == PORT_W'(port)) begin
+        next_bus_hit = next.valid & write_fire[port] & (write_slot[port] == next.slot);
+      end
+    end
   end
 
   // next state of the two copies
@@ -570,20 +638,41 @@ module tc_copy_engine
 
     if (status_ok && status_on_next) begin
       next_d = observe(next_d, status.written, status.ended, status.error, status.overlong, status.end_be,
-                       status.desc_valid, taken_offset, taken_ratio, status.desc.correction, taken_layout);
+                       status.desc_valid, status.cf_valid, taken_offset, taken_ratio, status.desc.correction,
+                       taken_layout);
     end else if (status_ok && head.valid) begin
       head_d = observe(head_d, status.written, status.ended, status.error, status.overlong, status.end_be,
-                       status.desc_valid, taken_offset, taken_ratio, status.desc.correction, taken_layout);
+                       status.desc_valid, status.cf_valid, taken_offset, taken_ratio, status.desc.correction,
+                       taken_layout);
+    end
+
+    // take the correctionField, the end and the first word from the bus, ahead of the status
+    head_d = snoop_field(head_d, head_bus_hit, write_bus.offset, write_bus.data);
+    next_d = snoop_field(next_d, next_bus_hit, write_bus.offset, write_bus.data);
+    if (end_on_bus) begin
+      head_d = snoop_end(head_d, index + 6'd1, write_bus.error, write_bus.overlong, write_bus.be);
+    end
+    if (capture && read_index == 6'd0) begin
+      if (read_next) begin
+        next_d.follow = 1'b1;
+      end else begin
+        head_d.follow = 1'b1;
+      end
+    end
+    if (capture && write_bus.last) begin
+      if (read_next) begin
+        next_d = snoop_end(next_d, read_index, write_bus.error, write_bus.overlong, write_bus.be);
+      end else begin
+        head_d = snoop_end(head_d, read_index, write_bus.error, write_bus.overlong, write_bus.be);
+      end
     end
 
     if (head.params_due) begin
       head_d.offset = prepared_offset;
-      head_d.cf_sum = prepared_sum;
       head_d.params_due = 1'b0;
       head_d.params_have = 1'b1;
     end else if (next.params_due) begin
       next_d.offset = prepared_offset;
-      next_d.cf_sum = prepared_sum;
       next_d.params_due = 1'b0;
       next_d.params_have = 1'b1;
     end
@@ -661,7 +750,7 @@ module tc_copy_engine
         rd_slot <= reader_slot;
         rd_word <= read_index;
       end
-      held <= held + {3'd0, read_go} - {3'd0, pop};
+      held <= held + {3'd0, advance} - {3'd0, pop};
 
       if (cancel_head) begin
         skip <= skip + head_reads - {1'b0, index} + skip_next;
@@ -680,7 +769,7 @@ module tc_copy_engine
         if (!read_next) begin
           read_index <= '0;
         end else begin
-          read_index <= read_index + {5'd0, read_go};
+          read_index <= read_index + {5'd0, advance};
         end
       end else if (cancel_next && read_next) begin
         read_index <= '0;
@@ -688,7 +777,7 @@ module tc_copy_engine
         read_next <= 1'b1;
         read_index <= '0;
       end else begin
-        read_index <= read_index + {5'd0, read_go};
+        read_index <= read_index + {5'd0, advance};
       end
     end
   end
@@ -698,14 +787,14 @@ module tc_copy_engine
     if (!rst_int_n) begin
       fifo_count <= '0;
     end else begin
-      fifo_count <= fifo_count + {3'd0, rd_data_valid} - {3'd0, pop};
+      fifo_count <= fifo_count + {3'd0, rd_data_valid | capture} - {3'd0, pop};
     end
   end
 
   always_ff @(posedge gclk) begin
     for (int entry = 0; entry < READ_DEPTH; entry++) begin
-      if (rd_data_valid && 4'(entry) == fifo_count - {3'd0, pop}) begin
-        fifo[entry] <= rd_data;
+      if ((rd_data_valid || capture) && 4'(entry) == fifo_count - {3'd0, pop}) begin
+        fifo[entry] <= capture ? write_bus.data : rd_data;
       end else if (pop && entry + 1 < READ_DEPTH) begin
         fifo[entry] <= fifo[(entry + 1) % READ_DEPTH];
       end
@@ -762,19 +851,63 @@ module tc_copy_engine
     end
   end
 
-  // CRC of the words sent, the FCS for the end word, and the trailer's low byte
+  // CRC of the words sent and the FCS for the end word
   always_ff @(posedge gclk) begin
     if (tx_valid && !tx_abort) begin
       crc <= crc_word(tx_sop ? CRC_INIT : crc, tx_data);
     end
-    if (go && index == fcs_word) begin
+    if (go && fcs_here) begin
       fcs_held <= fcs[31:8];
     end
-    if (go && index == head.layout.trailer_word - 6'd1) begin
-      trailer_ahead <= trailer_next;
+  end
+
+  // Add the key to the received trailer as its bytes enter the read-ahead buffer, so that the
+  // trailer word leaves as soon as it is there. Both sources are summed, and the select comes last.
+  logic [5:0]  enter_index;
+  logic        enter_first;
+  logic        enter_second;
+  logic [15:0] trailer_read;
+  logic [15:0] trailer_bus;
+  logic [15:0] trailer_read_split;
+  logic [15:0] trailer_bus_split;
+
+  always_comb begin
+    logic [3:0][7:0] read_lane;
+    logic [3:0][7:0] bus_lane;
+    read_lane = rd_data;
+    bus_lane = write_bus.data;
+    enter_index = index + {2'd0, fifo_count};
+    enter_first = (rd_data_valid | capture) & (skip == 7'd0) & head.layout.ipv6
+                & (enter_index == head.layout.trailer_word);
+    enter_second = (rd_data_valid | capture) & (skip == 7'd0) & head.layout.ipv6
+                 & (head.layout.trailer_lane == 2'd3) & (enter_index == head.layout.trailer_word + 6'd1);
+    case (head.layout.trailer_lane)
+      2'd0: begin
+        trailer_read = ones_add({read_lane[3], read_lane[2]}, trailer_key);
+        trailer_bus = ones_add({bus_lane[3], bus_lane[2]}, trailer_key);
+      end
+      2'd1: begin
+        trailer_read = ones_add({read_lane[2], read_lane[1]}, trailer_key);
+        trailer_bus = ones_add({bus_lane[2], bus_lane[1]}, trailer_key);
+      end
+      default: begin
+        trailer_read = ones_add({read_lane[1], read_lane[0]}, trailer_key);
+        trailer_bus = ones_add({bus_lane[1], bus_lane[0]}, trailer_key);
+      end
+    endcase
+    trailer_read_split = ones_add({trailer_high, read_lane[3]}, trailer_key);
+    trailer_bus_split = ones_add({trailer_high, bus_lane[3]}, trailer_key);
+  end
+
+  always_ff @(posedge gclk) begin
+    if (enter_first && head.layout.trailer_lane != 2'd3) begin
+      trailer_ahead <= capture ? trailer_bus : trailer_read;
     end
-    if (go && index == head.layout.trailer_word) begin
-      trailer_low <= trailer_split[7:0];
+    if (enter_first) begin
+      trailer_high <= capture ? write_bus.data[7:0] : rd_data[7:0];
+    end
+    if (enter_second) begin
+      trailer_ahead <= capture ? trailer_bus_split : trailer_read_split;
     end
   end
 

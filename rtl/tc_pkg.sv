@@ -74,6 +74,7 @@ package tc_pkg;
     logic        overlong;
     logic [3:0]  end_be;
     logic        desc_valid;
+    logic        cf_valid;
     descriptor_t desc;
   } slot_status_t;
 

@@ -26,7 +26,9 @@ module tc_sram_port
   output logic [SLOTS-1:0]             slot_desc_written,
   output slot_status_t                 status,
   output logic                         status_valid,
-  output logic [SLOT_W-1:0]            status_slot
+  output logic [SLOT_W-1:0]            status_slot,
+  output logic                         write_fire,
+  output logic [SLOT_W-1:0]            write_slot
 );
 
   // slots held here by each tap's classified frames, oldest first
@@ -62,10 +64,8 @@ module tc_sram_port
   logic [31:0]                              b_dout;
 
   logic                                     write_hit;
-  logic [SLOT_W-1:0]                        write_slot;
   logic [SLOTS-1:0]                         write_select;
   logic [SLOTS-1:0]                         head_select;
-  logic                                     write_fire;
   logic [ADDR_W-1:0]                        write_address;
   logic                                     head_desc_done;
   logic                                     head_change;
@@ -366,7 +366,8 @@ module tc_sram_port
         status.end_be = status.end_be | slot_end_be[slot];
       end
     end
-    status.desc_valid = head_valid_q & (&desc_have) & (desc_tag == head_slot_q);
+    status.desc_valid = head_valid_q & (&desc_have[1:0]) & (desc_tag == head_slot_q);
+    status.cf_valid = head_valid_q & (&desc_have[3:2]) & (desc_tag == head_slot_q);
     status.desc = {desc_word[0], desc_word[1], desc_word[2], desc_word[3]};
   end
 
