@@ -104,15 +104,46 @@ module tc_copy_engine
     layout_t             layout;
   } copy_t;
 
-  // ones'-complement sum with the carry folded back in
+  // Add in ones' complement with the carry folded back in. A prefix tree forms the carries, and
+  // the carry out enters every position at once instead of rippling through a second add.
   function automatic logic [15:0] ones_add(input logic [15:0] a, input logic [15:0] b);
-    logic [16:0] sum;
-    sum = {1'b0, a} + {1'b0, b};
-    return sum[15:0] + {15'd0, sum[16]};
+    logic [15:0] g;
+    logic [15:0] p;
+    logic [15:0] group_g;
+    logic [15:0] group_p;
+    logic [15:0] carry;
+    g = a & b;
+    p = a ^ b;
+    group_g = g;
+    group_p = p;
+    for (int span = 1; span < 16; span = span * 2) begin
+      for (int bit_index = 15; bit_index >= span; bit_index--) begin
+        group_g[bit_index] = group_g[bit_index] | (group_p[bit_index] & group_g[bit_index - span]);
+        group_p[bit_index] = group_p[bit_index] & group_p[bit_index - span];
+      end
+    end
+    carry[0] = group_g[15];
+    for (int bit_index = 1; bit_index < 16; bit_index++) begin
+      carry[bit_index] = group_g[bit_index - 1] | (group_p[bit_index - 1] & group_g[15]);
+    end
+    return p ^ carry;
   endfunction
 
+  // Sum the four 16-bit words of a field in ones' complement. Two carry-save levels whose carry
+  // out of bit 15 wraps into bit 0 leave two rows, so only one carry-propagate add remains.
   function automatic logic [15:0] field_sum(input logic [63:0] value);
-    return ones_add(ones_add(value[63:48], value[47:32]), ones_add(value[31:16], value[15:0]));
+    logic [15:0] sum_one;
+    logic [15:0] carry_one;
+    logic [15:0] sum_two;
+    logic [15:0] carry_two;
+    logic [15:0] majority;
+    sum_one = value[63:48] ^ value[47:32] ^ value[31:16];
+    majority = (value[63:48] & value[47:32]) | (value[63:48] & value[31:16]) | (value[47:32] & value[31:16]);
+    carry_one = {majority[14:0], majority[15]};
+    sum_two = sum_one ^ carry_one ^ value[15:0];
+    majority = (sum_one & carry_one) | (sum_one & value[15:0]) | (carry_one & value[15:0]);
+    carry_two = {majority[14:0], majority[15]};
+    return ones_add(sum_two, carry_two);
   endfunction
 
   // reflected CRC-32, one byte, least significant bit first
@@ -235,6 +266,14 @@ module tc_copy_engine
   logic              busy;
   logic              head_bus_hit;
   logic              next_bus_hit;
+  logic              ahead_data;
+  logic              next_entering;
+  logic [31:0]       enter_word;
+  logic [5:0]        enter_index;
+  logic              enter_first;
+  logic              enter_second;
+  logic [15:0]       trailer_in;
+  logic [15:0]       trailer_sum;
 
   copy_t             head;
   copy_t             next;
@@ -480,7 +519,9 @@ module tc_copy_engine
 
     // CRC up to this word's first FCS byte; the word in the output register is not yet in crc
     crc_base = (tx_valid & ~tx_abort) ? crc_word(tx_sop ? CRC_INIT : crc, tx_data) : crc;
-    word_edit = edit_word(word, index, head.layout, cf_held, trailer_ahead);
+    // a trailer that runs into the next word takes its sum straight from that word as it enters
+    word_edit = edit_word(word, index, head.layout, cf_held,
+                          (ahead_data & (fifo_count < 4'd2)) ? trailer_sum : trailer_ahead);
     crc_one = crc_byte(crc_base, word_edit[31:24]);
     crc_two = crc_byte(crc_one, word_edit[23:16]);
     crc_three = crc_byte(crc_two, word_edit[15:8]);
@@ -526,7 +567,6 @@ module tc_copy_engine
   logic cancel_next;
   logic room;
   logic desc_ready;
-  logic ahead_data;
   logic ahead;
   logic go;
   logic skip_pop;
@@ -567,10 +607,11 @@ module tc_copy_engine
 
     // A word waits until the next one is known not to end the frame, since the FCS may start in
     // it. The status, or the next word on the bus, tells that before the next word's data is here.
-    // A trailer that runs into the next word waits for that word's data instead.
+    // A trailer that runs into the next word waits until that word enters the buffer.
     ahead_data = head.layout.ipv6 & (index == head.layout.trailer_word) & (head.layout.trailer_lane == 2'd3);
     ahead = (fifo_count >= 4'd2) | is_last
-          | (~ahead_data & ((index < FIRST_FCS) | (head.avail > index + 6'd1) | next_on_bus));
+          | (~ahead_data & ((index < FIRST_FCS) | (head.avail > index + 6'd1) | next_on_bus))
+          | (ahead_data & next_entering);
     go = head.valid & ~cancel_head & (skip == 7'd0) & (fifo_count != 4'd0) & ahead & desc_ready & room;
     finish = go & is_last;
     cancel_next = ~cancel_head & ~finish & next.valid & (next.aborted | next.overlong);
@@ -782,7 +823,11 @@ module tc_copy_engine
     end
   end
 
-  // read-ahead buffer; the rewrite stage works on its first two entries
+  // Select the entering word by the read data valid, which is known early, and leave the late
+  // capture to the enables. The two never come in one cycle.
+  assign enter_word = rd_data_valid ? rd_data : write_bus.data;
+
+  // read-ahead buffer; the rewrite stage works on its first entry
   always_ff @(posedge gclk or negedge rst_int_n) begin
     if (!rst_int_n) begin
       fifo_count <= '0;
@@ -794,7 +839,7 @@ module tc_copy_engine
   always_ff @(posedge gclk) begin
     for (int entry = 0; entry < READ_DEPTH; entry++) begin
       if ((rd_data_valid || capture) && 4'(entry) == fifo_count - {3'd0, pop}) begin
-        fifo[entry] <= capture ? write_bus.data : rd_data;
+        fifo[entry] <= enter_word;
       end else if (pop && entry + 1 < READ_DEPTH) begin
         fifo[entry] <= fifo[(entry + 1) % READ_DEPTH];
       end
@@ -862,52 +907,35 @@ module tc_copy_engine
   end
 
   // Add the key to the received trailer as its bytes enter the read-ahead buffer, so that the
-  // trailer word leaves as soon as it is there. Both sources are summed, and the select comes last.
-  logic [5:0]  enter_index;
-  logic        enter_first;
-  logic        enter_second;
-  logic [15:0] trailer_read;
-  logic [15:0] trailer_bus;
-  logic [15:0] trailer_read_split;
-  logic [15:0] trailer_bus_split;
-
+  // trailer word leaves as soon as it is there
   always_comb begin
-    logic [3:0][7:0] read_lane;
-    logic [3:0][7:0] bus_lane;
-    read_lane = rd_data;
-    bus_lane = write_bus.data;
+    logic [3:0][7:0] lane;
+    lane = enter_word;
     enter_index = index + {2'd0, fifo_count};
+
+    // A word enters behind the only one held when the bus writes it or its read returns. The
+    // bus word cannot be missed then, since no read can be in flight before it.
+    next_entering = (fifo_count == 4'd1) & (next_on_bus | (rd_data_valid & (skip == 7'd0)));
+
     enter_first = (rd_data_valid | capture) & (skip == 7'd0) & head.layout.ipv6
                 & (enter_index == head.layout.trailer_word);
     enter_second = (rd_data_valid | capture) & (skip == 7'd0) & head.layout.ipv6
                  & (head.layout.trailer_lane == 2'd3) & (enter_index == head.layout.trailer_word + 6'd1);
     case (head.layout.trailer_lane)
-      2'd0: begin
-        trailer_read = ones_add({read_lane[3], read_lane[2]}, trailer_key);
-        trailer_bus = ones_add({bus_lane[3], bus_lane[2]}, trailer_key);
-      end
-      2'd1: begin
-        trailer_read = ones_add({read_lane[2], read_lane[1]}, trailer_key);
-        trailer_bus = ones_add({bus_lane[2], bus_lane[1]}, trailer_key);
-      end
-      default: begin
-        trailer_read = ones_add({read_lane[1], read_lane[0]}, trailer_key);
-        trailer_bus = ones_add({bus_lane[1], bus_lane[0]}, trailer_key);
-      end
+      2'd0: trailer_in = {lane[3], lane[2]};
+      2'd1: trailer_in = {lane[2], lane[1]};
+      2'd2: trailer_in = {lane[1], lane[0]};
+      default: trailer_in = {trailer_high, lane[3]};
     endcase
-    trailer_read_split = ones_add({trailer_high, read_lane[3]}, trailer_key);
-    trailer_bus_split = ones_add({trailer_high, bus_lane[3]}, trailer_key);
+    trailer_sum = ones_add(trailer_in, trailer_key);
   end
 
   always_ff @(posedge gclk) begin
-    if (enter_first && head.layout.trailer_lane != 2'd3) begin
-      trailer_ahead <= capture ? trailer_bus : trailer_read;
+    if ((enter_first && head.layout.trailer_lane != 2'd3) || enter_second) begin
+      trailer_ahead <= trailer_sum;
     end
     if (enter_first) begin
-      trailer_high <= capture ? write_bus.data[7:0] : rd_data[7:0];
-    end
-    if (enter_second) begin
-      trailer_ahead <= capture ? trailer_bus_split : trailer_read_split;
+      trailer_high <= enter_word[7:0];
     end
   end
 
