@@ -107,10 +107,12 @@ module tc_rx_tap
 
   logic [3:0]  rx_sdo;
   logic [3:0]  rx_type;
-  logic [15:0] rx_udp_length;
+  logic [15:0] rx_udp_room;
+  logic        rx_udp_short;
   logic [6:0]  rx_length;
   logic        rx_domain;
   logic        rx_profile_as;
+  logic        rx_length_pass;
   logic [63:0] rx_correction;
   logic [TIME_W-1:0] rx_time;
 
@@ -202,19 +204,21 @@ module tc_rx_tap
   // check messageLength, the UDP length, the domain and the profile
   logic [15:0] message_length;
   logic [7:0]  domain_number;
-  logic [16:0] udp_needed;
+  logic [16:0] udp_room;
   logic        length_ok;
   logic        udp_ok;
   logic        fits_as;
   logic        fits_e2e;
   logic [1:0]  domain_hit;
-  logic        length_bad;
+  logic        length_pass;
   assign message_length = in_data[31:16];
   assign domain_number = in_data[15:8];
-  assign udp_needed = {1'b0, message_length} + ((rx_transport == TRANSPORT_IPV6) ? 17'd10 : 17'd8);
+  // The UDP length less the bytes around the message is taken at the UDP word, so that the
+  // length word only compares. Its sign marks a UDP length too short for any message.
+  assign udp_room = {1'b0, in_data[15:0]} - ((rx_transport == TRANSPORT_IPV6) ? 17'd10 : 17'd8);
   assign length_ok = (message_length >= 16'd44)
                    & (on_ip | (message_length <= (rx_vlan ? 16'd122 : 16'd126)));
-  assign udp_ok = ~on_ip | ({1'b0, rx_udp_length} >= udp_needed);
+  assign udp_ok = ~on_ip | (~rx_udp_short & (rx_udp_room >= message_length));
   assign fits_as = (rx_sdo == 4'd1) & (rx_type == 4'd0);
   assign fits_e2e = (rx_sdo == 4'd0) & ((rx_type == 4'd0) | (rx_type == 4'd1));
   for (genvar d = 0; d < 2; d++) begin : g_domain
@@ -222,19 +226,20 @@ module tc_rx_tap
                          & (domain_number == cfg.domain_number[d])
                          & (cfg.profile_as[d] ? fits_as : fits_e2e);
   end
-  assign length_bad = at_length & ~(length_ok & udp_ok & (|domain_hit) & port_state[PORT]);
+  assign length_pass = length_ok & udp_ok & (|domain_hit) & port_state[PORT];
 
-  // classify at the flags word once twoStepFlag is known
+  // Classify at the flags word once twoStepFlag is known. The checks of the length word are
+  // registered and applied here too, which keeps their compares away from the staging index.
   logic cls_now;
   logic flags_bad;
-  assign cls_now = at_flags & rx_keep & ~rx_cls & ~in_data[25];
-  assign flags_bad = at_flags & in_data[25];
+  assign cls_now = at_flags & rx_keep & ~rx_cls & ~in_data[25] & rx_length_pass;
+  assign flags_bad = at_flags & (in_data[25] | ~rx_length_pass);
 
   // drop the words of a frame that fails a check or ends unclassified
   logic reject_now;
   assign reject_now = word_more & rx_keep & ~rx_cls
                     & (type_bad | version_bad | ip_length_bad | ip_protocol_bad | udp_bad
-                       | length_bad | flags_bad | (in_eop & ~cls_now));
+                       | flags_bad | (in_eop & ~cls_now));
 
   // stage every kept word up to the 36th
   logic       write_now;
@@ -393,12 +398,14 @@ module tc_rx_tap
       rx_type <= in_data[11:8];
     end
     if (at_udp) begin
-      rx_udp_length <= in_data[15:0];
+      rx_udp_room <= udp_room[15:0];
+      rx_udp_short <= udp_room[16];
     end
     if (at_length) begin
       rx_length <= (message_length > 16'd127) ? 7'd127 : message_length[6:0];
       rx_domain <= ~domain_hit[0];
       rx_profile_as <= domain_hit[0] ? cfg.profile_as[0] : cfg.profile_as[1];
+      rx_length_pass <= length_pass;
     end
   end
 
