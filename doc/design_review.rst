@@ -207,3 +207,45 @@ Second review
        length covers both.
      - Bench run ``test=reset``: transmit outputs change only at clock edges,
        ``txP_valid`` is low from the third edge after ``rst_n`` falls.
+
+Bench runs
+----------
+
+The cases below were shown by bench runs that failed once the RTL was
+complete. The fix of each is in the RTL and the plan, and the specification
+is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - B1
+     - An uncontended cut-through copy offers its start word 15 cycles
+       after the receive word that completes the correctionField at
+       2.5 Gb/s ingress and 9 cycles after it at 1 Gb/s. The frame's words
+       cross the write bus only after classification, the engine waits for
+       six written words, and every word takes nine cycles from the bus to
+       the pin through the slot status and an SRAM read.
+     - serious
+     - The SRAM port tells the engines which slot the bus word writes, and
+       an engine takes the next word of its copy straight from the bus,
+       three cycles from the bus to the pin. The start word waits for the
+       whole descriptor instead of a lead of written words, since the
+       admitted frame then keeps the bus until it catches up with its
+       receive stream.
+     - Bench runs ``test=cutthrough`` and ``test=formats`` (request bound at
+       both ingress rates), ``test=config``, ``test=portstate``,
+       ``test=reset`` and ``test=wrap``.
+   * - B2
+     - A cut-through copy of an IPv6 Sync leaves its trailer word up to 3
+       cycles past the 16-cycle word latency, because the trailer is summed
+       at the word before it, which waits for the trailer word's data.
+     - serious
+     - The trailer is summed with its key as its bytes enter the engine's
+       read-ahead buffer, and the word before it no longer waits.
+     - Bench runs ``test=overload``, ``test=ready`` and ``test=twostep``.

@@ -66,10 +66,12 @@ always waits, because the uplink would take words faster than they arrive.
 
 The scheduler keeps a FIFO of slots for every port in classification order
 and grants the head of each idle port to a free engine, several in one cycle.
-An engine reads frame words through port B of the SRAM. The descriptor
-reaches it from the SRAM port's own registers, which are filled by snooping
-the write bus or by reading through port A in cycles when the bus does not
-write that SRAM. Engine read cycles therefore carry only frame words.
+An engine that follows an admitted frame takes each frame word from the write
+bus as it is written into the copy's slot, and reads through port B of the
+SRAM only the words that it has not taken. The descriptor reaches it from the
+SRAM port's own registers, which are filled by snooping the write bus or by
+reading through port A in cycles when the bus does not write that SRAM.
+Engine read cycles therefore carry only frame words.
 
 Receive taps
 ------------
@@ -91,18 +93,23 @@ a check gives its words back at once.
 
 Parsing counts words as if the frame were untagged, so every field has one word
 position for each transport. Each check is made while its word is in the input
-register, and its result is registered. The domain word compares the domain
-number with both domains at once, domain 0 first, and samples the port's
-``port_state`` bit. At the flags word, once ``twoStepFlag`` is known, the
-classification is registered and ``cls_valid`` rises.
+register, and its result is registered. The UDP word already subtracts the
+bytes around the message from the UDP length, so the domain word only compares.
+The domain word checks the lengths, compares the domain number with both
+domains at once, domain 0 first, and samples the port's ``port_state`` bit. Its
+verdict is registered and applied at the flags word, which keeps these compares
+away from the staging index. At the flags word, once ``twoStepFlag`` is known,
+the classification is registered and ``cls_valid`` rises.
 
 Descriptor words 0 and 1 (ingress time, port, domain, profile, transport, tag
 and message length) are fixed at classification, and words 2 and 3 hold the
-received correctionField. As soon as the word that completes the
-correctionField is in the input register, descriptor word 0 is chosen for the
-output register, ahead of any frame word not yet offered. The ingress time is
-taken from ``time_now`` one cycle after the start word is in the input
-register, which matches the start word's cycle at the pins.
+received correctionField. Words 0 and 1 are offered from classification on,
+word 2 as soon as the high half of the correctionField is in the input
+register, and word 3 once the field is complete. A descriptor word that is
+ready goes to the output register ahead of any frame word not yet offered,
+and the end word waits for all four. The ingress time is taken from
+``time_now`` one cycle after the start word is in the input register, which
+matches the start word's cycle at the pins.
 
 Word 36 of a frame with no end yet is held back until the next word shows
 whether the frame is over-long. If it is, word 36 is offered as the last word
@@ -139,8 +146,9 @@ Each SRAM port keeps the slot that each tap's frames hold in it. In the cycle
 after the bus register it computes slot*40 + offset and loads the port A write
 registers at the SRAM pins, and the SRAM writes at the next edge. The per-slot
 status (words written, end, error, over-long, end byte enables, descriptor
-written) is updated as the write registers load. A freed slot takes no further
-words.
+written) is updated as the write registers load. In the bus cycle itself, the
+port also tells the engines which slot the bus word writes. A freed slot takes
+no further words.
 
 Copy scheduling
 ---------------
@@ -163,7 +171,8 @@ write. Port B serves the engine reading the port's copy. The read crossbar
 steers each engine's registered request to its port's address register and
 returns the data register to the engine's read buffer, three cycles after the
 request. Slot status and the descriptor reach the engines through one register
-at the engine end.
+at the engine end. The status marks descriptor words 0 and 1 apart from words 2
+and 3, so an engine can prepare a copy before its correctionField is written.
 
 Copy engines and transmit ports
 -------------------------------
@@ -171,10 +180,24 @@ Copy engines and transmit ports
 Each copy engine holds a current copy and a next one, so the next copy's
 status, descriptor and first reads are ready when the current copy ends, and
 the engine moves one word per cycle with no idle cycle between copies, also
-when they go to different ports. The engine reads frame words as the slot
-status shows them written into a read-ahead buffer of 10 words. The rewrite
-stage zeroes the UDP/IPv4 checksum, puts in the corrected field and the IPv6
-trailer, and inserts the FCS from a CRC register that follows the words sent.
+when they go to different ports. Frame words enter a read-ahead buffer of 10
+words. When the bus writes the next word of the copy being read and no read is
+in flight, that word goes straight into the buffer, six cycles sooner than a
+read would bring it. Otherwise the engine reads the words that the slot status
+shows written. The received correctionField and the end of the frame are also
+taken from the bus, ahead of the status.
+
+A word leaves only once the next word is known not to end the frame, because
+the FCS may start in it. No word below word 14 can, since a frame holds at
+least 16 words. For a later word, the next word in the buffer, on the bus or
+in the status tells, and an end word on the bus places the FCS in the word
+before it at once. The rewrite stage zeroes the UDP/IPv4 checksum, puts in the
+corrected field and the IPv6 trailer, and inserts the FCS from a CRC register
+that follows the words sent. The trailer is summed with its key as its bytes
+enter the buffer, so the trailer word leaves as soon as it reaches the rewrite
+stage. A trailer that runs into the next word takes its sum from that word as
+it enters, so the word holding the trailer's first byte leaves in the same
+cycle.
 
 The correction is computed in two stages. In every cycle from the start word
 on, the first stage adds ``time_now`` to the copy's offset (delays less the
@@ -187,44 +210,64 @@ the first corrected word, and a register keeps it for every later word, the
 trailer and the FCS.
 
 The transmit port drives the pins from its output register, backed by a
-three-entry skid ring, and holds at most four words. ``txP_ready`` reaches only
-the load enables and the ring's read pointer. A fallen port or an abort token
-empties the ring and drops the copy's stray words. An abort word is then
+three-entry skid ring, and holds at most four words. ``txP_ready`` reaches the
+load enable of the output register, the ring's read pointer, and the state
+that follows an acceptance (the MAC's open frame, a due abort word, a stale
+word and the start pulse). A fallen port or an abort token empties the ring and
+drops the copy's stray words. An abort word is then
 offered if the MAC has the frame open, and one is always offered after reset.
 
 Latency
 -------
 
 The specification asks for a copy's start word at the pins at most 8 cycles
-after the receive word that completes the correctionField, without
-contention. Counting register edges from that word:
+after the receive word that completes the correctionField (cycle C), without
+contention. The flags word, two words before C, classifies the frame, and the
+admitted frame then has the write bus at one word per cycle. Its descriptor
+words go ahead of its frame words as soon as each is known (see `Receive
+taps`_). An engine granted one of its copies takes every word that the bus
+writes into the copy's slot straight into its read-ahead buffer, and offers
+the start word once it holds the whole descriptor and frame word 0.
 
-================================================  =====
-Step                                              Edges
-================================================  =====
-tap input register                                1
-descriptor word presented to the write arbiter    2
-write bus register                                3
-descriptor captured by the SRAM port              4
-slot status register in the read crossbar         5
-engine decides and registers the start word       6
-transmit crossbar register                        7
-transmit port register, ``txQ_valid`` at the pin  8
-================================================  =====
+The table gives the cycle in which each step holds for an uncontended copy of
+an untagged Layer 2 Sync, with the flags word as early as the ingress rate
+allows: three cycles before C at 2.5 Gb/s and eight at 1 Gb/s (bench runs
+``test=cutthrough`` and ``test=config``).
 
-This table assumes that frame word 0 was read long before, but the frame's
-first words can only cross the write bus after classification at the flags
-word, and an engine must hold six written words before it starts, so that the
-sixth word follows the start word at once through the five-cycle read path.
-Counting from the flags word at cycle F, the first bus slot is at F+3, and
-for the start word to reach the pin by cycle C+8 (C the correctionField word)
-ten words (four descriptor words and six frame words) must cross the bus by
-C+3. At 1 Gb/s, with C at F+8, that leaves nine slots for ten words, one short.
-At 2.5 Gb/s, with C as early as F+3, it leaves four, six short. The bound is
-therefore missed by one cycle at 1 Gb/s ingress and by up to fifteen at
-2.5 Gb/s ingress (bench runs ``formats`` and ``cutthrough``), and is listed as
-open. Meeting it at 2.5 Gb/s needs frame words written before classification or
-a shorter path from the write bus to the pin, which is a change of this plan.
+=====================================================  ==========  ==========
+Step                                                   2.5 Gb/s    1 Gb/s
+=====================================================  ==========  ==========
+flags word on the receive pins                         C-3         C-8
+``cls_valid``, slots allocated in the write arbiter    C-1         C-6
+descriptor word 0 on the write bus                     C+1         C-4
+descriptor word 1 on the write bus                     C+2         C-3
+descriptor word 2 on the write bus                     C+3         C-1
+descriptor word 3 on the write bus                     C+4         C+3
+frame word 0 on the write bus                          C+5         C-2
+frame word 0 in the read-ahead buffer, start decided   C+6         C+4
+start word in the engine's output register             C+7         C+5
+start word in the transmit port register, at the pin   C+8         C+6
+=====================================================  ==========  ==========
+
+The bound is met with no cycle to spare at 2.5 Gb/s and with two at 1 Gb/s.
+At 2.5 Gb/s the four descriptor words are all known before the bus reaches
+the frame, so the first bus slot after classification decides the bound. At
+1 Gb/s descriptor word 3 decides it, because the engine takes the received
+correctionField from the bus one cycle after the word is written.
+
+The start word needs no lead of written words. Once descriptor word 3 is
+written, the admitted frame's words follow at one per cycle until they catch
+up with the receive stream, so each word reaches the buffer in the cycle
+before it is needed, and the sixth word follows the start word five cycles
+later. After that, a word is on the bus four cycles after it is received and
+at the pin three cycles later, well within the 16 cycles that the
+specification allows.
+
+A copy whose engine is granted after frame word 0 has crossed the bus reads
+its words through port B, nine cycles from the bus to the pin. Its reads
+follow the status, where descriptor writes still show as pauses, so it starts
+only with three words in its buffer or with its end word written. Such a copy
+is not owed the bound, because its engine was busy.
 
 The correctionField begins in the sixth word of an untagged Layer 2 Sync, five
 cycles after the start word is accepted. The engine learns of the acceptance
@@ -278,6 +321,11 @@ otherwise lose one frame. A copy engine holds a current and a next copy, ten
 words of read-ahead and a 48 by 24 bit multiplier, so that it moves a word in
 every cycle. The configuration keeps a shadow of every register so that a
 frame is applied whole.
+
+Taking frame words from the write bus (see `Latency`_), the faster
+ones'-complement sums and the registered length checks of the taps add about
+1,900 cells. Synthesis of this revision (``make synth``) counts 175,840 cells
+with four engines, against 173,899 before, and 34,042 flops.
 
 
 Each port SRAM holds twelve 40-word slots (480 of its 512 words). A tap
