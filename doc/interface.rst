@@ -91,8 +91,11 @@ offers the next word in every cycle until the end word, so the copy moves one
 word per cycle unless ``txP_ready`` drops. The one exception is a cut-through
 copy (see `Admission and cut-through`_) whose MAC takes words faster than the
 port's line rate: its ``txP_valid`` can then fall while the copy waits for its
-frame's next word to be received. Each word of such a copy is offered at most
-16 cycles after the same word of the frame was on the receive pins. A MAC that
+frame's next word to be received. A word that such a copy waits for is offered
+at most 16 cycles after the same word of the frame was on the receive pins.
+Words that were received before the copy reached them go at one per cycle, so
+a late word of a copy that started at the request bound can leave more than
+16 cycles after its receipt. A MAC that
 takes words at most at its line rate never sees such a gap.
 
 The egress time of a copy is the value on ``ptp_time`` in the cycle in which
