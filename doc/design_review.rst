@@ -32,7 +32,7 @@ First review
        precedence on the write bus. Copies of every other frame start after
        its end word is written (Kutchel-TC interface, Admission and
        cut-through).
-     - Bench run ``test=contention``: both uplinks and eight edge ports
+     - Bench run ``test=concurrent``: both uplinks and eight edge ports
        receive event frames together under MACs paced at line rate, with no
        gap inside any copy and the request bound for the admitted frame.
    * - 2
@@ -52,7 +52,7 @@ First review
        register directly, and every destination of a new admitted frame is
        granted in one cycle.
      - Bench assertion on every uncontended copy of a nine-destination Sync
-       on each uplink (run ``test=formats``).
+       on each uplink (run ``test=cutthrough``).
    * - 4
      - Two descriptor reads per copy and a restart gap cap eight engines
        below 32 Gb/s.
@@ -69,17 +69,17 @@ First review
      - Lengths are checked from the headers before classification, staging
        holds a whole 36-word frame, and only frames with no started copy can
        be dropped.
-     - Bench run ``test=errors``: an over-long frame and staging overflow
-       under saturation, no partial copy leaves.
+     - Bench run ``test=overload``: over-long frames and a saturated write
+       bus, with an over-long frame under saturation; no partial copy leaves.
    * - 6
      - With ready held low on one port, its slots fill and every frame is
        dropped for all ports, and a dead port keeps its engine.
      - serious
      - Slots are allocated per destination, and a falling ``port_state`` bit
        discards the port's waiting copies and releases its engine.
-     - Bench run ``test=portstate``: ready held low on one port while the
-       others copy, and ``port_state`` falling with copies in flight and
-       waiting.
+     - Bench runs ``test=ready`` (ready held low on one port while the
+       others copy) and ``test=portstate`` (``port_state`` falling with
+       copies in flight and waiting).
    * - 7
      - A Sync starting in the first cycle after reset is stamped with a
        cleared time register, giving a residence of up to 2^48 ns.
@@ -129,7 +129,7 @@ First review
      - minor
      - Classification waits for the flags word, so no frame is cancelled
        after a grant.
-     - Bench run ``test=errors``: two-step Syncs at 1 and 2.5 Gb/s, no copy
+     - Bench run ``test=twostep``: two-step Syncs at 1 and 2.5 Gb/s, no copy
        leaves.
    * - 14
      - A profile change between classification and a copy's start changed
@@ -175,21 +175,24 @@ Second review
      - Words after the 36th are not written; started copies end at word 36
        with an inverted FCS, waiting copies are discarded, and
        ``frame_overlong`` is set.
-     - Bench run ``test=errors``.
+     - Bench runs ``test=overload`` (over-long frames from an uplink and an
+       edge port, and one under saturation) and ``test=config``
+       (``frame_overlong`` and its clear).
    * - S3
      - Four edge ports admitted together need 80 bus words, so copies run dry
        at the egress MAC.
      - serious
      - At most one frame is admitted at a time, and it has bus precedence for
        its staged words and descriptor.
-     - Bench run ``test=contention``: four edge ports in step under paced
-       MACs.
+     - Bench run ``test=concurrent``: four edge ports in step, each copying
+       to the others at line rate.
    * - S4
      - Two UDP/IPv4 Syncs arriving together on both uplinks overflow an
        18-word staging buffer, and one frame is lost.
      - serious
      - Each tap's staging buffer holds a whole 36-word frame.
-     - Bench run ``test=contention``: both frames are forwarded.
+     - Bench run ``test=concurrent``: two UDP/IPv4 Syncs together on the
+       uplinks, both forwarded.
    * - S5
      - Four descriptor reads per copy through the read crossbar limit an
        engine to 3.2 Gb/s.
