@@ -6,6 +6,37 @@ source [file join [file dirname [info script]] clock_report.tcl]
 set_thread_count $route_threads
 set reports $build/reports
 
+# Put a buffer between every switching port and its logic: inputs whose net meets cells other than buffers
+# and registers, rst_n under case analysis too, and outputs driven by anything but a buffer. This runs after
+# the setup repair, which takes out buffers that it finds in the way.
+proc buffer_switching_ports {block clock_port} {
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getName] eq $clock_port || $net eq "NULL"} {
+      continue
+    }
+    set logic 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      set buffer [string match sg13g2_buf_* [$master getName]]
+      if {[$bterm getIoType] eq "INPUT" && !$buffer && [$master findMTerm CLK] eq "NULL"} {
+        set logic 1
+      }
+      if {[$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal] && !$buffer} {
+        set logic 1
+      }
+    }
+    if {!$logic} {
+      continue
+    }
+    insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 -buffer_name port_buffer_$count \
+      -net_name port_buffer_${count}_net
+    incr count
+  }
+  return $count
+}
+
 # read the routed design and time it on its extracted wires
 # The wires come from a SPEF of their own session, because an extraction here would drop the router's
 # patches from every net that the ECO leaves unrouted.
@@ -44,35 +75,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-# buffer every input port whose net meets logic other than buffers and registers, rst_n under case analysis too
-set port_buffers 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] eq $clock_port || $net eq "NULL"} {
-    continue
-  }
-  set logic 0
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {![string match sg13g2_buf_* [$master getName]] && [$master findMTerm CLK] eq "NULL"} {
-      set logic 1
-    }
-  }
-  if {!$logic} {
-    continue
-  }
-  insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 -buffer_name port_buffer_$port_buffers \
-    -net_name port_buffer_${port_buffers}_net
-  incr port_buffers
-}
-puts "eco: $port_buffers input ports buffered"
-
 # Repair with 10% of load and slew in hand, and setup first to 0.1 ns and then to 0.25 ns, because sign-off's
 # slow corner takes the extraction about 11% above nominal: after a repair to 0.1 ns, sign-off still read
 # one engine-to-crossbar path at -0.06 ns. A single repair to 0.3 ns judged every step too costly and made none.
 repair_design -cap_margin 10 -slew_margin 10
 repair_timing -setup -setup_margin 0.1
 repair_timing -setup -setup_margin 0.25
+puts "eco: [buffer_switching_ports $block $clock_port] ports buffered"
 repair_timing -hold -hold_margin $hold_margin
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
