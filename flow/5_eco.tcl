@@ -82,6 +82,9 @@ repair_design -cap_margin 10 -slew_margin 10
 repair_timing -setup -setup_margin 0.1
 repair_timing -setup -setup_margin 0.25
 puts "eco: [buffer_switching_ports $block $clock_port] ports buffered"
+
+# mend the port paths that the new buffers lengthened, transmit ready above all
+repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin $hold_margin
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
