@@ -206,13 +206,13 @@ module kutchel_tc
   logic [PORTS-1:0][SLOTS-1:0]              slot_ended;
   logic [PORTS-1:0][SLOTS-1:0]              slot_overlong;
   logic [PORTS-1:0][SLOTS-1:0]              slot_release;
-  logic [PORTS-1:0][SLOTS-1:0]              slot_desc_written;
   logic [PORTS-1:0]                         read_enable;
   logic [PORTS-1:0][ADDR_W-1:0]             read_address;
   logic [PORTS-1:0][31:0]                   read_data;
   slot_status_t [PORTS-1:0]                 port_status;
   logic [PORTS-1:0]                         port_status_valid;
   logic [PORTS-1:0][SLOT_W-1:0]             port_status_slot;
+  logic [PORTS-1:0]                         port_desc_valid;
   logic [PORTS-1:0]                         write_fire;
   logic [PORTS-1:0][SLOT_W-1:0]             write_slot;
   logic                                     copy_cut;
@@ -513,13 +513,14 @@ module kutchel_tc
       .slot_ended        (slot_ended[port]),
       .slot_overlong     (slot_overlong[port]),
       .slot_release      (slot_release[port]),
-      .slot_desc_written (slot_desc_written[port]),
       .status            (port_status[port]),
       .status_valid      (port_status_valid[port]),
       .status_slot       (port_status_slot[port]),
       .write_fire        (write_fire[port]),
       .write_slot        (write_slot[port])
     );
+
+    assign port_desc_valid[port] = port_status[port].desc_valid & port_status[port].cf_valid;
   end
 
   tc_scheduler u_scheduler (
@@ -531,7 +532,8 @@ module kutchel_tc
     .slot_ended        (slot_ended),
     .slot_overlong     (slot_overlong),
     .slot_release      (slot_release),
-    .slot_desc_written (slot_desc_written),
+    .desc_valid        (port_desc_valid),
+    .desc_slot         (port_status_slot),
     .head_valid        (head_valid),
     .head_slot         (head_slot),
     .slot_free         (slot_free),

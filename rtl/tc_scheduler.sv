@@ -10,7 +10,8 @@ module tc_scheduler
   input  logic [PORTS-1:0][SLOTS-1:0]             slot_ended,
   input  logic [PORTS-1:0][SLOTS-1:0]             slot_overlong,
   input  logic [PORTS-1:0][SLOTS-1:0]             slot_release,
-  input  logic [PORTS-1:0][SLOTS-1:0]             slot_desc_written,
+  input  logic [PORTS-1:0]                        desc_valid,
+  input  logic [PORTS-1:0][SLOT_W-1:0]            desc_slot,
   output logic [PORTS-1:0]                        head_valid,
   output logic [PORTS-1:0][SLOT_W-1:0]            head_slot,
   output logic [PORTS-1:0][SLOTS-1:0]             slot_free,
@@ -148,8 +149,9 @@ module tc_scheduler
     end
   end
 
-  // A head may start when cut through, or ended with its descriptor
-  // written; the SRAM port fetches the descriptor as the grant goes out.
+  // A head may start when cut through, or ended with its descriptor in the
+  // SRAM port's registers. An engine granted a head whose descriptor is
+  // still being fetched would wait for it, while another port's head is ready.
   // The decision is registered to keep the grant path short; a new copy
   // into an empty port is taken at once, so cut-through grants lose no
   // cycle, and the registered choice is checked again before its grant.
@@ -163,7 +165,7 @@ module tc_scheduler
       head_ended = |(head_onehot[port] & slot_ended[port]);
       head_overlong = |(head_onehot[port] & slot_overlong[port]);
       head_cut = |(head_onehot[port] & cut_through[port]);
-      head_described = |(head_onehot[port] & slot_desc_written[port]);
+      head_described = desc_valid[port] & (desc_slot[port] == head_index[port]);
       fresh = ~head_any[port] & (|alloc_new[port]);
       if (fresh) begin
         candidate_next[port] = alloc_new[port];

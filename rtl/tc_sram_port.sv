@@ -23,7 +23,6 @@ module tc_sram_port
   output logic [SLOTS-1:0]             slot_ended,
   output logic [SLOTS-1:0]             slot_overlong,
   output logic [SLOTS-1:0]             slot_release,
-  output logic [SLOTS-1:0]             slot_desc_written,
   output slot_status_t                 status,
   output logic                         status_valid,
   output logic [SLOT_W-1:0]            status_slot,
@@ -40,6 +39,7 @@ module tc_sram_port
   logic [SLOTS-1:0][5:0]                    slot_written;
   logic [SLOTS-1:0]                         slot_error;
   logic [SLOTS-1:0][3:0]                    slot_end_be;
+  logic [SLOTS-1:0]                         slot_desc_written;
 
   // head copy and its descriptor
   logic                                     head_valid_q;
@@ -49,6 +49,7 @@ module tc_sram_port
   logic [SLOT_W-1:0]                        desc_tag;
   logic [3:0]                               fill_pending;
   logic [2:0]                               fill_tag_valid;
+  logic [2:0]                               fill_tag_b;
   logic [2:0][1:0]                          fill_tag_word;
 
   // SRAM pin registers
@@ -75,7 +76,9 @@ module tc_sram_port
   logic [SLOTS-1:0]                         tag_select;
   logic [3:0]                               fill_need;
   logic                                     fill_fire;
+  logic                                     fill_b;
   logic [1:0]                               fill_word;
+  logic [ADDR_W-1:0]                        fill_address;
   logic [SLOTS-1:0]                         release_next;
   logic                                     table_enable;
   logic                                     table_clk;
@@ -205,7 +208,7 @@ module tc_sram_port
     end
   end
 
-  // fetch descriptor words of the head that the snoop missed through port A
+  // fetch descriptor words of the head that the snoop missed
   assign head_desc_done = |(head_select & slot_desc_written);
   assign head_change = (head_valid != head_valid_q) | (head_slot != head_slot_q) | (|(head_select & slot_free));
 
@@ -229,15 +232,21 @@ module tc_sram_port
               | (head_change & ~(head_valid & (head_slot == desc_tag)));
   end
 
+  // A saturated write bus can keep port A busy for hundreds of cycles, so a
+  // missed word is also read through port B in a cycle without an engine
+  // read. Engine reads keep port B, because the crossbar returns their data
+  // at a fixed delay.
   always_comb begin
     fill_need = ~desc_have & ~fill_pending & {4{head_valid_q & head_desc_done & ~head_change & (desc_tag == head_slot_q)}};
-    fill_fire = (|fill_need) & ~write_fire;
+    fill_fire = (|fill_need) & (~write_fire | ~read_enable);
+    fill_b = write_fire;
     fill_word = 2'd0;
     for (int word = DESC_WORDS - 1; word >= 0; word--) begin
       if (fill_need[word]) begin
         fill_word = 2'(word);
       end
     end
+    fill_address = {head_slot_q, 5'd0} + {2'd0, head_slot_q, 3'd0} + {7'd0, fill_word};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -248,11 +257,13 @@ module tc_sram_port
       desc_tag <= '0;
       fill_pending <= '0;
       fill_tag_valid <= '0;
+      fill_tag_b <= '0;
       fill_tag_word <= '0;
     end else begin
       head_valid_q <= head_valid;
       head_slot_q <= head_slot;
       fill_tag_valid <= {fill_tag_valid[1:0], fill_fire};
+      fill_tag_b <= {fill_tag_b[1:0], fill_b};
       fill_tag_word <= {fill_tag_word[1:0], fill_word};
 
       // follow the snooped slot, and drop its words when the head moves elsewhere
@@ -285,11 +296,11 @@ module tc_sram_port
     end
   end
 
-  // descriptor words, from a snooped write or a port A read
+  // descriptor words, from a snooped write or a read through either port
   always_ff @(posedge clk) begin
     for (int word = 0; word < DESC_WORDS; word++) begin
       if (fill_tag_valid[2] && fill_tag_word[2] == 2'(word)) begin
-        desc_word[word] <= a_read_data;
+        desc_word[word] <= fill_tag_b[2] ? read_data : a_read_data;
       end
       if (snoop_fire && bus.offset == OFFSET_W'(word)) begin
         desc_word[word] <= bus.data;
@@ -297,7 +308,8 @@ module tc_sram_port
     end
   end
 
-  // port A: bus writes first, descriptor reads in free cycles
+  // port A: bus writes first, descriptor reads in free cycles; port B: engine
+  // reads first, descriptor reads while port A writes
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       a_enable <= 1'b0;
@@ -307,8 +319,8 @@ module tc_sram_port
     end else begin
       a_enable <= write_fire | fill_fire;
       a_write <= write_fire;
-      a_read <= fill_fire;
-      b_enable <= read_enable;
+      a_read <= fill_fire & ~fill_b;
+      b_enable <= read_enable | (fill_fire & fill_b);
     end
   end
 
@@ -316,10 +328,14 @@ module tc_sram_port
     if (write_fire) begin
       a_address <= write_address;
     end else begin
-      a_address <= {head_slot_q, 5'd0} + {2'd0, head_slot_q, 3'd0} + {7'd0, fill_word};
+      a_address <= fill_address;
     end
     a_write_data <= bus.data;
-    b_address <= read_address;
+    if (read_enable) begin
+      b_address <= read_address;
+    end else begin
+      b_address <= fill_address;
+    end
   end
 
   // read data registers take the SRAM outputs with no logic between
