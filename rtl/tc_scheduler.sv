@@ -76,6 +76,11 @@ module tc_scheduler
   logic [PORTS-1:0]                         eligible;
   logic [PORTS-1:0]                         eligible_next;
   logic [PORTS-1:0]                         eligible_q;
+  logic [PORTS-1:0]                         receiving_next;
+  logic [PORTS-1:0]                         receiving_q;
+  logic [PORTS-1:0]                         receiving;
+  logic [PORTS-1:0]                         ready;
+  logic                                     streaming;
   logic [PORTS-1:0][SLOTS-1:0]              candidate_next;
   logic [PORTS-1:0][SLOTS-1:0]              candidate;
   logic [PORTS-1:0][SLOT_W-1:0]             candidate_index_next;
@@ -170,10 +175,12 @@ module tc_scheduler
       if (fresh) begin
         candidate_next[port] = alloc_new[port];
         eligible_next[port] = |alloc_cut[port];
+        receiving_next[port] = 1'b1;
       end else begin
         candidate_next[port] = head_onehot[port];
         eligible_next[port] = head_any[port] & ~(head_ended & head_overlong)
                             & (head_cut | (head_ended & head_described));
+        receiving_next[port] = ~head_ended;
       end
       candidate_index_next[port] = '0;
       for (int slot = 0; slot < SLOTS; slot++) begin
@@ -181,9 +188,18 @@ module tc_scheduler
           candidate_index_next[port] = candidate_index_next[port] | SLOT_W'(slot);
         end
       end
-      eligible[port] = eligible_q[port] & ~granted[port] & port_state[port]
-                     & (|(candidate[port] & busy[port]))
-                     & ~(|(candidate[port] & slot_ended[port] & slot_overlong[port]));
+      ready[port] = eligible_q[port] & ~granted[port] & port_state[port]
+                  & (|(candidate[port] & busy[port]))
+                  & ~(|(candidate[port] & slot_ended[port] & slot_overlong[port]));
+      receiving[port] = receiving_q[port] & ~(|(candidate[port] & slot_ended[port]));
+    end
+
+    // A copy whose frame is still arriving holds its engine at the ingress
+    // line rate, so it is granted only while no copy that can move a word
+    // per cycle waits for an engine, and only to an idle engine.
+    streaming = |(ready & ~receiving);
+    for (int port = 0; port < PORTS; port++) begin
+      eligible[port] = ready[port] & ~(receiving[port] & streaming);
     end
     for (int engine = 0; engine < ENGINES; engine++) begin
       available[engine] = grant_ready[engine] & ~grant_valid[engine];
@@ -193,10 +209,12 @@ module tc_scheduler
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       eligible_q <= '0;
+      receiving_q <= '0;
       candidate <= '0;
       candidate_index <= '0;
     end else begin
       eligible_q <= eligible_next;
+      receiving_q <= receiving_next;
       candidate <= candidate_next;
       candidate_index <= candidate_index_next;
     end
@@ -241,7 +259,8 @@ module tc_scheduler
     end
     for (int port = 0; port < PORTS; port++) begin
       for (int engine = 0; engine < ENGINES; engine++) begin
-        match[port][engine] = eligible[port] & available[engine] & (port_rank[port] == engine_rank[engine]);
+        match[port][engine] = eligible[port] & available[engine] & (streaming | (engine_load[engine] == 2'd0))
+                            & (port_rank[port] == engine_rank[engine]);
       end
     end
   end
