@@ -212,8 +212,9 @@ Bench runs
 ----------
 
 The cases below were shown by bench runs that failed once the RTL was
-complete. The fix of each is in the RTL and the plan, and the specification
-is unchanged.
+complete, B3 and B4 by counting what every copy engine did in every cycle of
+an instrumented simulation of the run. The fix of each is in the RTL and the
+plan. Where the specification changed, the row names its section.
 
 .. list-table::
    :header-rows: 1
@@ -249,3 +250,23 @@ is unchanged.
      - The trailer is summed with its key as its bytes enter the engine's
        read-ahead buffer, and the word before it no longer waits.
      - Bench runs ``test=overload``, ``test=ready`` and ``test=twostep``.
+   * - B3
+     - While every tap receives event frames, the write bus writes nearly
+       every SRAM in every cycle, so the port A read of a new head's
+       descriptor waits for hundreds of cycles. Engines granted such a head
+       sat idle in 26% of their cycles, and four engines moved 11.6 Gb/s.
+     - serious
+     - A descriptor word the snoop missed is also read through port B in a
+       cycle without an engine read, and a stored head is eligible only once
+       its SRAM port holds the descriptor (refines S5 and 4).
+     - Bench run ``test=workload``, ``copy_gbps``.
+   * - B4
+     - Copies of a 1 Gb/s frame still arriving were taken by engines as
+       their next copy and ahead of stored copies, and then moved 0.25 words
+       per cycle while full-rate copies waited.
+     - serious
+     - A copy of a frame still being received goes only to an engine that
+       holds no copy, and only while no copy whose frame's end word is
+       written waits for an engine (Kutchel-TC interface, Admission and
+       cut-through).
+     - Bench run ``test=workload``, rate of every round's backlogged stretch.

@@ -287,6 +287,13 @@ copies from a 1 Gb/s port to an uplink, which start after the frame's end word
 is written. The copies of every other frame start after its end word is
 written.
 
+An engine is free when it holds no copy. A copy whose frame is still being
+received moves at most at its ingress port's line rate (a quarter of a word per
+cycle from a 1 Gb/s port) until the frame ends, so it would hold an engine from
+copies that move a word per cycle. Such a copy is therefore given only a free
+engine, and only while no copy whose frame's end word is written waits for an
+engine.
+
 A frame that is not admitted waits in its tap's staging buffer, which holds 36
 words, so a whole event frame always fits. A frame is dropped whole, and sets
 ``frame_dropped``, only if its tap's buffer still holds a frame when the next
@@ -347,8 +354,8 @@ Bit  Name                Set when
 Latencies and throughput
 ------------------------
 
-Without contention (a free engine, the write bus idle and the destination port
-idle), the start word of a copy of an admitted frame is offered
+Without contention (a free engine, no other copy waiting for an engine, the
+write bus idle and the destination port idle), the start word of a copy of an admitted frame is offered
 (``txQ_valid`` with ``txQ_sop``) at most 8 cycles after the receive word that
 completes the correctionField was on the receive pins. This bound is not owed
 to copies that wait for their frame's end word. A frame with more destinations
@@ -386,6 +393,9 @@ classified                                     config end word uses the old sett
 A configuration frame and a waiting copy       the delays and ratio are taken between the copy's
                                                grant and its start word's acceptance; a frame applied
                                                in that window may or may not count (order free)
+A copy of a frame still being received and     the copy whose frame's end word is written gets the
+a copy whose frame's end word is written,      engine first; the other takes only a free engine
+both waiting for an engine                     (see `Admission and cut-through`_)
 ``port_state`` falls as a copy is granted      the copy is discarded
 A status bit set and cleared in one cycle      it stays set
 =============================================  =====================================================

@@ -70,8 +70,8 @@ An engine that follows an admitted frame takes each frame word from the write
 bus as it is written into the copy's slot, and reads through port B of the
 SRAM only the words that it has not taken. The descriptor reaches it from the
 SRAM port's own registers, which are filled by snooping the write bus or by
-reading through port A in cycles when the bus does not write that SRAM.
-Engine read cycles therefore carry only frame words.
+reading the SRAM in a cycle that neither the bus nor an engine uses. Engine
+read cycles therefore carry only frame words.
 
 Receive taps
 ------------
@@ -161,13 +161,32 @@ first, several grants per cycle, and a port has one granted copy at a time. A
 copy is freed on ``done``. A falling ``port_state`` discards the port's waiting
 copies, withdraws a grant not yet taken and aborts a taken one.
 
+A head becomes eligible in one of two ways:
+
+* Its frame has ended and the SRAM port holds its descriptor (the port's
+  ``desc_valid`` for that slot). A head whose descriptor is still being read
+  would make its engine wait while another port's head is ready.
+* It is a cut-through copy. While its frame is still arriving, such a head
+  moves at the ingress line rate, so it is eligible only in a cycle in which
+  no head of the first kind is eligible, and it is matched only to an engine
+  that holds no copy.
+
+A cut-through head whose frame has ended counts as the first kind. A new copy
+into an empty port is taken in the cycle of its allocation, so the request
+bound loses no cycle to the registered eligibility.
+
 Descriptor and read paths
 -------------------------
 
 Each SRAM port holds the descriptor of its head copy in flops. Descriptor words
-written to the head slot are snooped from the bus, and words written before
-the slot became the head are read through port A in cycles without a bus
-write. Port B serves the engine reading the port's copy. The read crossbar
+written to the head slot are snooped from the bus. Words written before the
+slot became the head are read one per cycle, through port A in a cycle without
+a bus write and otherwise through port B in a cycle without an engine read.
+Engine reads always keep port B, because the crossbar expects their data a
+fixed three cycles later. The fetch of a new head starts about four cycles
+after the previous copy's ``done`` and takes four reads. No engine reads the
+port in that time, because a stored head is granted only once its descriptor
+is in, so the fetch never waits for the write bus. The read crossbar
 steers each engine's registered request to its port's address register and
 returns the data register to the engine's read buffer, three cycles after the
 request. Slot status and the descriptor reach the engines through one register
@@ -289,6 +308,45 @@ its current copy drains, the next start word follows the last end word at
 once. With ten ports and at most eight granted at a time, two SRAM ports are
 always free to fill their descriptor registers. MACs paced at their line
 rates take at most 13 Gb/s between them.
+
+The descriptor of a new head used to be read through port A only, in cycles
+without a bus write. While all ten taps receive event frames together, the bus
+writes nearly every SRAM in every cycle, so that read waited for hundreds of
+cycles and the engine granted the copy waited with it. Reading through port B
+as well, and granting a stored copy only once its descriptor is in, removed
+that loss. The table counts each engine cycle of bench run ``test=workload``
+in the window the testbench reports, by what the engine did, from an
+instrumented simulation of the run.
+
+=============================================  ===================  ===================
+Engine cycle                                   port A fetch only    ports A and B
+=============================================  ===================  ===================
+window (cycles)                                1202 to 5706         1923 to 2536
+a word moved                                   13,017 (72.2%)       2,291 (93.3%)
+descriptor not yet in                          4,769                6
+cut-through copy waits for its frame's words   0                    125
+first reads of a copy taken by an idle engine  0                    13
+other                                          234                  21
+``copy_gbps``                                  11.560               14.925
+=============================================  ===================  ===================
+
+The testbench reports the longest stretch in which every port has a copy to
+send. With the fetch fixed, the backlog drains within each round of the run,
+so there is one such stretch per round. Their rates per engine, in Gb/s, are
+3.843, 3.949, 3.731, 3.730, 3.871, 3.879 and 3.757 for rounds 0 to 6 (round
+7 is cut short by the end of the run). The remaining loss has three causes:
+
+* Copies leave each port in classification order. A port whose oldest copy
+  belongs to a frame still arriving, or still waiting for the write bus, has
+  nothing to offer, and when every port not granted is in that state the free
+  engines wait. This is most of the loss in rounds 0, 4 and 6.
+* A 1 Gb/s frame admitted while engines are free has its copies started at
+  once, as the request bound asks, and each holds its engine at 0.25 words per
+  cycle until the frame ends (rounds 2 and 3). Further copies of a frame still
+  arriving go only to an engine that holds no copy, and only while no copy
+  that can move a word per cycle waits, so no engine takes such a copy as its
+  next one.
+* An engine that was idle needs five cycles from its grant to its first word.
 
 Sizes
 -----
