@@ -385,6 +385,12 @@ ones'-complement sums and the registered length checks of the taps add about
 1,900 cells. Synthesis of this revision (``make synth``) counts 175,840 cells
 with four engines, against 173,899 before, and 34,042 flops.
 
+The descriptor fetch through port B and the scheduler's eligibility rules
+(see `Throughput`_) add about 800 cells and 40 flops: ``make synth`` counts
+176,629 cells with four engines, against 175,840 without them. Counted with
+the hierarchy kept, each SRAM port grows by about 95 cells and the scheduler
+by 71.
+
 
 Each port SRAM holds twelve 40-word slots (480 of its 512 words). A tap
 stages up to 36 words, enough for the longest event frame (a tagged UDP/IPv6
