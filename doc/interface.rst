@@ -355,12 +355,13 @@ Latencies and throughput
 ------------------------
 
 Without contention (a free engine, no other copy waiting for an engine, the
-write bus idle and the destination port idle), the start word of a copy of an admitted frame is offered
-(``txQ_valid`` with ``txQ_sop``) at most 8 cycles after the receive word that
-completes the correctionField was on the receive pins. This bound is not owed
-to copies that wait for their frame's end word. A frame with more destinations
-than free engines is owed the bound on as many of its copies as there are free
-engines, and its other copies start as engines become free.
+write bus idle and the destination port idle), the start word of a copy of an
+admitted frame is offered (``txQ_valid`` with ``txQ_sop``) at most 8 cycles
+after the receive word that completes the correctionField was on the receive
+pins. This bound is not owed to copies that wait for their frame's end word.
+A frame with more destinations than free engines is owed the bound on as many
+of its copies as there are free engines, and its other copies start as engines
+become free.
 
 Once the start word is accepted, the copy's words follow one per cycle while
 ``txQ_ready`` stays high, so the rewritten correctionField of an untagged

@@ -163,8 +163,8 @@ copies, withdraws a grant not yet taken and aborts a taken one.
 
 A head becomes eligible in one of two ways:
 
-* Its frame has ended and the SRAM port holds its descriptor (the port's
-  ``desc_valid`` for that slot). A head whose descriptor is still being read
+* Its frame has ended and the SRAM port holds its whole descriptor (the
+  status shows ``desc_valid`` and ``cf_valid`` for that slot). A head whose descriptor is still being read
   would make its engine wait while another port's head is ready.
 * It is a cut-through copy. While its frame is still arriving, such a head
   moves at the ingress line rate, so it is eligible only in a cycle in which
