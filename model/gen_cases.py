@@ -424,7 +424,9 @@ def case_workload(rng, engines):
                          ptp(transport, vlan, kind, 3 if kind == AS_SYNC else 0,
                              pad_to=pad),
                          gaps=None, label="workload round %d" % round_number)
-    return finish(scenario, irq=False)
+
+    # end once the last round has drained, since no copy is dropped
+    return finish(scenario, tail=period + 300, irq=False)
 
 
 def case_overload(rng, engines):
