@@ -78,6 +78,9 @@ foreach inst [$block getInsts] {
 # Repair with 10% of load and slew in hand, and setup first to 0.1 ns and then to 0.25 ns, because sign-off's
 # slow corner takes the extraction about 11% above nominal: after a repair to 0.1 ns, sign-off still read
 # one engine-to-crossbar path at -0.06 ns. A single repair to 0.3 ns judged every step too costly and made none.
+# The wires are also taken 16% slow for the setup passes (the SDC's 5% late derate and the 11%), and the
+# SDC's derate is restored before the hold repair.
+set_timing_derate -late -net_delay 1.16
 repair_design -cap_margin 10 -slew_margin 10
 repair_timing -setup -setup_margin 0.1
 repair_timing -setup -setup_margin 0.25
@@ -85,6 +88,7 @@ puts "eco: [buffer_switching_ports $block $clock_port] ports buffered"
 
 # mend the port paths that the new buffers lengthened, transmit ready above all
 repair_timing -setup -setup_margin 0.1
+set_timing_derate -late -net_delay 1.05
 repair_timing -hold -hold_margin $hold_margin
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
