@@ -396,6 +396,27 @@ Each port SRAM holds twelve 40-word slots (480 of its 512 words). A tap
 stages up to 36 words, enough for the longest event frame (a tagged UDP/IPv6
 Sync of 29 words) and any frame that passes the length check.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 44db80c, the revision that raised the copy
+throughput. Every later RTL change needs a reason from a report, a review
+finding or a failing test, and is recorded with that reason in ``runs/``.
+
+The first placement of the frozen RTL, at 55% starting utilization and an
+aspect ratio of 1.6, gave this outline (floorplan stage of the layout run
+``freeze 1`` in ``runs/``):
+
+===============  =================
+Figure           Value
+===============  =================
+Die width        3,696.96 um
+Die height       2,336.04 um
+Die area         8.636 mm2
+Core             3,636.48 x 2,275.56 um
+Utilization      54.9%
+===============  =================
+
 Timing budgets
 --------------
 
