@@ -14,4 +14,7 @@ Run            Cells        Stage reached        WNS (ns)    TNS (ns)     Hold (
 placement 1    295,961      detailed placement   -4.15       -2022.26                 1,590                                   63.0%         ``placement_1.rst``
 route 1        173,899      final, GDS, views    +0.14       0.00         +0.11       6           0           5,522,188       67%           ``route_1.rst``
 signoff 1      173,889      full sign-off        -0.061      -0.10        +0.111      0           0           5,522,180       67%           ``signoff_1.rst``
+signoff 2      175,840      stopped, no memory   -0.079      -0.08                                                                          ``signoff_2.rst``
+freeze 1       176,629      final, GDS, views    -0.06       -0.27        +0.10       1           0           5,578,695       67%           ``freeze_1.rst``
+signoff 3      176,629      full sign-off        -0.244      -3.83        +0.118      0           0           5,578,695       67%           ``signoff_3.rst``
 =============  ===========  ===================  ==========  ===========  ==========  ==========  ==========  ==============  ============  ========================
