@@ -217,7 +217,8 @@ Bench runs
 The cases below were shown by bench runs that failed once the RTL was
 complete, B3 and B4 by counting what every copy engine did in every cycle of
 an instrumented simulation of the run. The fix of each is in the RTL and the
-plan. Where the specification changed, the row names its section.
+plan, except for B5, whose fault lay in the workload case. Where the
+specification changed, the row names its section.
 
 .. list-table::
    :header-rows: 1
@@ -273,3 +274,16 @@ plan. Where the specification changed, the row names its section.
        written waits for an engine (Kutchel-TC interface, Admission and
        cut-through).
      - Bench run ``test=workload``, rate of every round's backlogged stretch.
+   * - B5
+     - The workload's rounds were spaced so that the engines drained each
+       one, so every round began with idle engines, which took 1 Gb/s
+       cut-through copies as the request bound asks and were then held at
+       line rate inside the measured stretch (3.73 Gb/s per engine). Such a
+       run does not keep every port backlogged, as the specification's
+       workload does.
+     - minor
+     - The case keeps its eight draining rounds up to the quiet check and
+       adds twelve rounds that come a tenth faster than the engines move
+       them. The quiet check covers only the frames that start before it,
+       since the later rounds fill slots (plan, Throughput).
+     - Bench run ``test=workload``, 4.000 Gb/s per engine.

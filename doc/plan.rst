@@ -314,9 +314,9 @@ without a bus write. While all ten taps receive event frames together, the bus
 writes nearly every SRAM in every cycle, so that read waited for hundreds of
 cycles and the engine granted the copy waited with it. Reading through port B
 as well, and granting a stored copy only once its descriptor is in, removed
-that loss. The table counts each engine cycle of bench run ``test=workload``
-in the window the testbench reports, by what the engine did, from an
-instrumented simulation of the run.
+that loss. The table counts each engine cycle of bench run ``test=workload``,
+when its rounds all drained, in the window the testbench reported, by what the
+engine did, from an instrumented simulation of the run.
 
 =============================================  ===================  ===================
 Engine cycle                                   port A fetch only    ports A and B
@@ -331,22 +331,47 @@ other                                          234                  21
 =============================================  ===================  ===================
 
 The testbench reports the longest stretch in which every port has a copy to
-send. With the fetch fixed, the backlog drains within each round of the run,
-so there is one such stretch per round. Their rates per engine, in Gb/s, are
-3.843, 3.949, 3.731, 3.730, 3.871, 3.879 and 3.757 for rounds 0 to 6 (round
-7 is cut short by the end of the run). The remaining loss has three causes:
+send. In rounds that the engines drain, as the workload case first had them,
+there is one such stretch per round, and each round starts with idle engines.
+The rates per engine of those stretches, in Gb/s, were 3.843, 3.949, 3.731,
+3.730, 3.871, 3.879 and 3.757 for rounds 0 to 6 (the column "ports A and B"
+above). The loss had three causes, which are the price of the request bound
+and of per-port order, not of the engines:
 
 * Copies leave each port in classification order. A port whose oldest copy
   belongs to a frame still arriving, or still waiting for the write bus, has
   nothing to offer, and when every port not granted is in that state the free
-  engines wait. This is most of the loss in rounds 0, 4 and 6.
-* A 1 Gb/s frame admitted while engines are free has its copies started at
+  engines wait.
+* A 1 Gb/s frame admitted while engines are idle has its copies started at
   once, as the request bound asks, and each holds its engine at 0.25 words per
-  cycle until the frame ends (rounds 2 and 3). Further copies of a frame still
-  arriving go only to an engine that holds no copy, and only while no copy
-  that can move a word per cycle waits, so no engine takes such a copy as its
-  next one.
+  cycle until the frame ends. Further copies of a frame still arriving go only
+  to an engine that holds no copy, and only while no copy that can move a
+  word per cycle waits.
 * An engine that was idle needs five cycles from its grant to its first word.
+
+The specification's workload keeps every port backlogged, which rounds that
+drain do not. The case therefore follows its eight draining rounds with twelve
+rounds that come a tenth faster than the engines move them. The backlog then
+carries over from round to round, some port always has a stored copy with its
+descriptor in, and no cut-through copy is granted, because one goes only to an
+idle engine. Slots fill and copies are dropped, which the status bits report.
+
+===========================================  ==============================
+Bench run ``test=workload``                  Sustained rounds
+===========================================  ==============================
+stretch with every port backlogged           cycles 7087 to 13240
+copy words moved in it                       24,616
+``copy_gbps``                                16.000
+per engine                                   4.000
+===========================================  ==============================
+
+A trial with the later rounds only 7% faster than the engines (not kept in the
+case) left one engine cycle idle in 25,228, which the testbench prints as
+15.999 Gb/s. Four ports had ended their copies together, and while their next
+descriptors were fetched no other port was eligible, so one engine was
+granted its next copy six words before its current one ended and started it a
+cycle late. The figure of 4.0 per engine therefore holds while the backlog is
+deep enough that some port always has its next descriptor in.
 
 Sizes
 -----

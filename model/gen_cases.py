@@ -409,23 +409,34 @@ def case_workload(rng, engines):
         + domain_entries(1, 3, True, 0xFFF000, 0x3FF) + standard_delays(rng)
     configure(scenario, setup, start=20)
     start = scenario.port_free(0) + 40
-    # A round holds about 2,400 copy words, which the engines move at one
-    # word per cycle each, so the backlog drains before the next round.
-    period = max(330, 2800 // engines)
-    for round_number in range(8):
-        for port in range(tc.PORTS):
-            kind = rng.choice(KINDS)
-            transport = rng.choice(TRANSPORTS)
-            vlan = rng.choice((None, 0x0100 + port))
-            pad = rng.choice((60, 80, 100, 120))
-            begin = start + round_number * period + rng.randrange(0, 12)
-            begin = max(begin, scenario.port_free(port))
-            scenario.add(port, begin,
-                         ptp(transport, vlan, kind, 3 if kind == AS_SYNC else 0,
-                             pad_to=pad),
-                         gaps=None, label="workload round %d" % round_number)
 
-    # end once the last round has drained, since no copy is dropped
+    def rounds(first, count, period, label):
+        for round_number in range(count):
+            for port in range(tc.PORTS):
+                kind = rng.choice(KINDS)
+                transport = rng.choice(TRANSPORTS)
+                vlan = rng.choice((None, 0x0100 + port))
+                pad = rng.choice((60, 80, 100, 120))
+                begin = first + round_number * period + rng.randrange(0, 12)
+                begin = max(begin, scenario.port_free(port))
+                scenario.add(port, begin,
+                             ptp(transport, vlan, kind,
+                                 3 if kind == AS_SYNC else 0, pad_to=pad),
+                             gaps=None, label="%s round %d" % (label, round_number))
+
+    # A round holds about 2,400 copy words, which the engines move at one
+    # word per cycle each. The first rounds are spaced so that the engines
+    # drain each one, and no copy may be dropped up to the quiet check.
+    period = max(330, 2800 // engines)
+    rounds(start, 8, period, "draining")
+    last = max(frame.last for frame in scenario.frames)
+    scenario.quiet_at = last + period + 300
+
+    # The later rounds come a tenth faster than the engines move them, so
+    # the backlog carries over from round to round and every port stays
+    # backlogged. Slots then fill and copies are dropped, which the status
+    # bits show.
+    rounds(scenario.quiet_at + 10, 12, 2160 // engines, "sustained")
     return finish(scenario, tail=period + 300, irq=False)
 
 
@@ -702,7 +713,7 @@ def write_case(scenario, model, path):
         lines.append("KAT %x %012x %06x" % (ident, residence_time, ratio))
         lines += ["%08x" % word for word in words]
     if scenario.quiet:
-        lines.append("QUIET %x" % (scenario.end - 2))
+        lines.append("QUIET %x" % model.quiet_cycle())
     for cycle in sorted(scenario.irq_checks):
         value = model.irq_at(cycle)
         if value is None:

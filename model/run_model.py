@@ -103,6 +103,7 @@ class Scenario:
     slack: int = 16
     engines: int = ENGINES
     quiet: bool = False
+    quiet_at: int = 0
     notes: list = field(default_factory=list)
     next_ident: int = 1
 
@@ -866,11 +867,17 @@ class RunModel:
                 expect.due_count = min(self.engines,
                                        bin(expect.due_mask).count("1"))
 
+    def quiet_cycle(self):
+        """Edge of the quiet check, which judges the frames that start before it."""
+        return self.scenario.quiet_at or self.scenario.end - 2
+
     def check_quiet(self):
         """A quiet run may leave a copy out only where a status bit tells."""
         if len(self.reset_windows) > 1 or len(self.state_changes) > 1:
             raise ValueError("quiet run with resets or port_state changes")
         for expect in self.expect.values():
+            if expect.frame.start >= self.quiet_cycle():
+                continue
             if expect.overlong:
                 raise ValueError("quiet run with an over-long frame")
             for note in expect.notes:

@@ -224,7 +224,7 @@ module tc_scoreboard (
       count++;
       check_latency(f);
       for (int q = 0; q < PORTS; q++)
-        if ((f.must[q] || cases[index].quiet && f.may[q]) && !f.sent[q]) begin
+        if ((f.must[q] || cases[index].quiet && f.may[q] && f.start < cases[index].quiet_at) && !f.sent[q]) begin
           string how = "";
           if (!f.must[q])
             how = ", irq low at the quiet check";
@@ -241,7 +241,7 @@ module tc_scoreboard (
     unknown_before = copies_unknown;
   endfunction
 
-  // interrupt as the model expects; with irq low at a QUIET edge nothing was dropped
+  // interrupt as the model expects; with irq low at a QUIET edge nothing was dropped before it
   always @(negedge clk) begin
     int index;
     while (irq_next < irq_plan.size() && irq_plan[irq_next].cycle < now)
@@ -250,6 +250,7 @@ module tc_scoreboard (
       if (irq_plan[irq_next].quiet) begin
         index = case_at(now);
         cases[index].quiet = irq === 1'b0;
+        cases[index].quiet_at = now;
         $display("case %s: irq is %b at the quiet check, cycle %0d", cases[index].name, irq, now);
       end else if (irq !== irq_plan[irq_next].value)
         fail("irq", $sformatf("cycle %0d: irq is %b, expected %b", now, irq, irq_plan[irq_next].value));

@@ -138,6 +138,7 @@ package tc_tb_pkg;
     logic [63:0] step;
     int          engines;
     bit          quiet;
+    longint      quiet_at;
   } case_t;
 
   typedef struct {
@@ -499,6 +500,7 @@ package tc_tb_pkg;
     entry.step = 64'h8_0000;
     entry.engines = 0;
     entry.quiet = 1'b0;
+    entry.quiet_at = 0;
 
     // every MAC is ready unless the case says otherwise
     for (int p = 0; p < PORTS; p++) begin
