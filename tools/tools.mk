@@ -2,6 +2,7 @@
 
 SYNTH ?= gatesyn
 PNR ?= laypnr
+FLOW_REPAIR_SETTINGS ?= tools/repair.tcl
 SIM ?= poppy
 EQUIV ?= eqcheck
 
