@@ -680,7 +680,7 @@ class RunModel:
                     free_late = min(free_late, max(overflow + 8, end_late))
 
                 # port_state falls
-                exists = must
+                copy_exists = must
                 cut_at = INF
                 dropped = False
                 for fall in self.falls[port]:
@@ -724,7 +724,7 @@ class RunModel:
                 copy = CopyPlan(port, must, start_early, end_early, offer_early,
                                 start_late, end_late, free_late,
                                 info["class_early"], info["class_late"],
-                                exists, cut_at)
+                                copy_exists, cut_at)
                 copy.params = self.copy_params(info, port, start_late)
                 self.port_copies[port].append(copy)
                 expect.copies[port] = copy
