@@ -607,7 +607,26 @@ def case_reset(rng, engines):
     leave = low + 4 + 3
     configure(scenario, setup, start=leave + 1)
     cycle = scenario.port_free(0) + 40
-    scenario.add(3, cycle, ptp(tc.TRANSPORT_IPV4), label="after second reset")
+    frame = scenario.add(3, cycle, ptp(tc.TRANSPORT_IPV4),
+                         label="after second reset")
+
+    # reset once more and enable both domains only, so that every copy takes
+    # the reset value of every delay and ratio register
+    low = frame.last + 200
+    scenario.reset(low, 4)
+    leave = low + 4 + 3
+    enable = domain_entries(0, 0, False, 0, 0x3FF)[0::2] \
+        + domain_entries(1, 5, True, 0, 0x3FF)[0::2]
+    configure(scenario, enable, start=leave + 1)
+    cycle = scenario.port_free(0) + 40
+    for number, port in enumerate((1, 8, 2, 9, 3, 4, 5, 6, 7, 0) * 2):
+        kind = AS_SYNC if number >= 10 else E2E_SYNC
+        frame = scenario.add(port, max(cycle, scenario.port_free(port)),
+                             ptp(TRANSPORTS[number % 3] if kind == E2E_SYNC
+                                 else tc.TRANSPORT_L2, None, kind,
+                                 5 if kind == AS_SYNC else 0),
+                             label="registers at their reset values")
+        cycle = frame.start + 60
     return finish(scenario)
 
 
