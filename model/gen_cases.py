@@ -464,27 +464,50 @@ def case_overload(rng, engines):
             begin = frame.last + (6 if port < 8 else 3)
     scenario.add(9, scenario.port_free(9, 4), ptp(pad_to=240),
                          label="over-long under saturation")
-    # Port 3 abandons a frame that waits behind its own earlier frame while
-    # the write bus is saturated. A long frame from port 2 holds admission, so
-    # the abandoned frame is never admitted and has no copy. Its domain sends
-    # to port 1 alone, which the saturation leaves free, so it holds a slot.
-    last = configure(scenario, domain_entries(0, 0, False, 0x000200, 0x3FD)
-                     + domain_entries(1, 7, False, 0x000200, 0x002),
-                     start=scenario.after(200))
-    start = last.last + 100
-    frame = scenario.add(2, start, ptp(pad_to=140), label="long, admitted")
-    for port in range(tc.PORTS):
-        if port == 2:
-            continue
-        begin = start + 3 + port % 4
-        for number in range(3 if port < 8 else 6):
-            abandoned = port == 3 and number == 1
-            frame = scenario.add(port, begin,
-                                 ptp(domain=7 if abandoned else 0),
-                                 ended=not abandoned,
-                                 label="saturation, abandoned" if abandoned
-                                 else "second saturation")
-            begin = frame.last + (6 if port < 8 else 3)
+    # Taps abandon a frame that waits behind their own earlier frame while
+    # the write bus is saturated. A long frame from port 2 holds admission,
+    # so the abandoned frames are never admitted and have no copy. Their
+    # domain sends to ports 1, 2 and 7, which the saturation leaves free.
+    # Ports 2 and 7 hold copies that their MACs do not take, so that each
+    # abandoned frame holds a chosen slot there until it is abandoned.
+    configure(scenario, domain_entries(0, 0, False, 0x000200, 0x379)
+              + domain_entries(1, 7, False, 0x000200, 0x086),
+              start=scenario.after(200))
+    cycle = scenario.after(100)
+    for held, taps in ((2, (1, 3)), (6, (7,)), (11, (9,))):
+        for port in (2, 7):
+            scenario.set_ready(port, cycle, 0, 1)
+        for _ in range(held):
+            scenario.add(8, max(cycle, scenario.port_free(8)), ptp(domain=7),
+                         label="held on ports 2 and 7")
+        start = scenario.after(60)
+        scenario.add(2, start, ptp(pad_to=140), label="long, admitted")
+        for port in range(tc.PORTS):
+            if port == 2:
+                continue
+            begin = start + 3 + port % 4
+            for number in range(3 if port < 8 else 6):
+                abandoned = port in taps and number == (1 if port < 8 else 3)
+                frame = scenario.add(port, begin,
+                                     ptp(domain=7 if abandoned else 0),
+                                     ended=not abandoned,
+                                     label="saturation, abandoned"
+                                     if abandoned else "second saturation")
+                begin = frame.last + (6 if port < 8 else 3)
+        release = scenario.after(100)
+        for port in (2, 7):
+            scenario.set_ready(port, release, 1, 1)
+        cycle = release + 500
+
+    # a slot leaked by an abandoned frame would stall its port; the probes
+    # wait until every saturation copy has surely left
+    last = configure(scenario, domain_entries(0, 0, False, 0x000200, 0x3FF),
+                     start=scenario.after(3400))
+    cycle = last.last + 40
+    for port in (0, 4, 9):
+        frame = scenario.add(port, max(cycle, scenario.port_free(port)),
+                             ptp(), label="after the abandoned frames")
+        cycle = frame.last + 40
     return finish(scenario)
 
 
