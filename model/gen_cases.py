@@ -594,6 +594,21 @@ def case_portstate(rng, engines):
     scenario.set_ports(waiting.last + 400, 0x3FF)
     for port in (2, 3, 4, 5):
         scenario.set_ready(port, waiting.last + 400, 1, 1)
+
+    # an uplink that takes nothing holds eight copies in slots 0 to 7 when it
+    # falls; every one that waits is discarded and none leaves after the rise
+    last = configure(scenario, domain_entries(0, 0, False, 0x000300, 0x3FF),
+                     start=waiting.last + 440)
+    cycle = last.last + 40
+    scenario.set_ready(8, cycle - 10, 0, 1)
+    for port in (1, 3, 4, 5, 6, 7, 9, 2):
+        frame = scenario.add(port, cycle, ptp(), label="held on port 8")
+        cycle = frame.start + 30
+    fall = frame.last + 100
+    scenario.set_ports(fall, 0x3FF & ~(1 << 8))
+    scenario.set_ports(fall + 100, 0x3FF)
+    scenario.set_ready(8, fall + 100, 1, 1)
+    scenario.add(1, fall + 140, ptp(), label="after the uplink rises")
     return finish(scenario)
 
 
