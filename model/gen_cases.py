@@ -520,6 +520,11 @@ def case_ready(rng, engines):
     release = cycle + 1650
     scenario.set_ready(stuck, 0, 0, 1)
     scenario.set_ready(stuck, release, 1, 1)
+    # The CPU port is held as well and let go a little after port 5, so that
+    # its twelve copies leave on more than one engine while its later slots
+    # still wait.
+    scenario.set_ready(0, 40, 0, 1)
+    scenario.set_ready(0, release + 100, 1, 1)
     scenario.set_ready(2, 0, 0xA5A5C3F1, 32)
     scenario.set_ready(9, 0, 0x6, 5)
     ports = [1, 8, 3, 9, 0, 4, 8, 6, 9, 7, 2, 8, 9, 1]
@@ -537,7 +542,28 @@ def case_ready(rng, engines):
         frame = scenario.add(port, max(cycle, scenario.port_free(port)),
                              ptp(), label="after release")
         cycle = frame.last + 40
-    return finish(scenario)
+
+    # Port 5 is held again and fills slots 0 to 5, an over-long frame takes
+    # slot 6, and five more take slots 7 to 11 before its 37th word. Its copy
+    # is discarded, so slot 6 is the only free one when the last frame comes.
+    last = configure(scenario, domain_entries(0, 0, False, 0xFFFFF0, 0x020),
+                     start=scenario.after(2700))
+    cycle = last.last + 40
+    scenario.set_ready(stuck, cycle, 0, 1)
+    for port in (1, 8, 2, 9, 3, 4):
+        frame = scenario.add(port, max(cycle, scenario.port_free(port)), ptp(),
+                             label="port %d held again" % stuck)
+        cycle = frame.start + 30
+    over = scenario.add(6, scenario.after(20), ptp(pad_to=180),
+                        label="over-long, its slot freed")
+    cycle = over.start + 40
+    for port in (8, 9, 1, 2, 3):
+        frame = scenario.add(port, max(cycle, scenario.port_free(port)), ptp(),
+                             label="port %d held again" % stuck)
+        cycle = frame.start + 16
+    scenario.add(7, over.last + 20, ptp(), label="into the freed slot")
+    scenario.set_ready(stuck, over.last + 150, 1, 1)
+    return finish(scenario, tail=600)
 
 
 def case_portstate(rng, engines):
