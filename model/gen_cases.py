@@ -365,7 +365,20 @@ def case_concurrent(rng, engines):
         scenario.add(port, start, ptp(tc.TRANSPORT_L2, None, E2E_SYNC, 0,
                                       pad_to=120),
                      label="four edge ports in step")
-    return finish(scenario)
+
+    # Port 3's frames queue behind each other while every port sends and the
+    # write bus falls behind, so that the second is received whole before it
+    # reaches the head of its tap. Only port 3 sends to port 1, so the last
+    # one's copy there is owed.
+    quiet = scenario.after(100)
+    scenario.irq_checks.append(quiet)
+    for port in range(tc.PORTS):
+        scenario.set_ready(port, quiet, 1, 1)
+    last = configure(scenario, domain_entries(0, 0, False, 0x000400, 0x3F5)
+                     + domain_entries(1, 7, False, 0x000400, 0x002),
+                     start=quiet + 20)
+    saturate(scenario, last.last + 100, own=(3,))
+    return finish(scenario, irq=False)
 
 
 def case_cutthrough(rng, engines):
@@ -440,6 +453,26 @@ def case_workload(rng, engines):
     return finish(scenario, tail=period + 300, irq=False)
 
 
+def saturate(scenario, start, abandon=(), own=()):
+    """A long frame from port 2 holds admission while every other port sends
+    back to back, so that the write bus falls behind. The frames of own and
+    the abandoned ones are in domain 7, the others in domain 0."""
+    scenario.add(2, start, ptp(pad_to=140), label="long, admitted")
+    for port in range(tc.PORTS):
+        if port == 2:
+            continue
+        begin = start + 3 + port % 4
+        for number in range(3 if port < 8 else 6):
+            abandoned = port in abandon and number == (1 if port < 8 else 3)
+            frame = scenario.add(port, begin,
+                                 ptp(domain=7 if abandoned or port in own
+                                     else 0),
+                                 ended=not abandoned,
+                                 label="saturation, abandoned" if abandoned
+                                 else "second saturation")
+            begin = frame.last + (6 if port < 8 else 3)
+
+
 def case_overload(rng, engines):
     scenario = base_scenario("overload", 0, rng, engines=engines)
     setup = domain_entries(0, 0, False, 0x000200, 0x3FF) + standard_delays(rng)
@@ -480,20 +513,7 @@ def case_overload(rng, engines):
         for _ in range(held):
             scenario.add(8, max(cycle, scenario.port_free(8)), ptp(domain=7),
                          label="held on ports 2 and 7")
-        start = scenario.after(60)
-        scenario.add(2, start, ptp(pad_to=140), label="long, admitted")
-        for port in range(tc.PORTS):
-            if port == 2:
-                continue
-            begin = start + 3 + port % 4
-            for number in range(3 if port < 8 else 6):
-                abandoned = port in taps and number == (1 if port < 8 else 3)
-                frame = scenario.add(port, begin,
-                                     ptp(domain=7 if abandoned else 0),
-                                     ended=not abandoned,
-                                     label="saturation, abandoned"
-                                     if abandoned else "second saturation")
-                begin = frame.last + (6 if port < 8 else 3)
+        saturate(scenario, scenario.after(60), abandon=taps)
         release = scenario.after(100)
         for port in (2, 7):
             scenario.set_ready(port, release, 1, 1)
