@@ -366,10 +366,11 @@ def case_concurrent(rng, engines):
                                       pad_to=120),
                      label="four edge ports in step")
 
-    # Port 3's frames queue behind each other while every port sends and the
-    # write bus falls behind, so that the second is received whole before it
-    # reaches the head of its tap. Only port 3 sends to port 1, so the last
-    # one's copy there is owed.
+    # The frames of ports 3 and 5 queue behind each other while every port
+    # sends and the write bus falls behind, so that the second is received
+    # whole before it reaches the head of its tap. Only these two send to
+    # port 1, so the copies there of the frames that nothing can push out
+    # are owed.
     quiet = scenario.after(100)
     scenario.irq_checks.append(quiet)
     for port in range(tc.PORTS):
@@ -377,7 +378,7 @@ def case_concurrent(rng, engines):
     last = configure(scenario, domain_entries(0, 0, False, 0x000400, 0x3F5)
                      + domain_entries(1, 7, False, 0x000400, 0x002),
                      start=quiet + 20)
-    saturate(scenario, last.last + 100, own=(3,))
+    saturate(scenario, last.last + 100, own=(3, 5))
     return finish(scenario, irq=False)
 
 

@@ -529,16 +529,24 @@ class RunModel:
             info["risk"] = False
             if info["admit_must"]:
                 continue
-            for other in self.events:
-                if other["frame"].port != frame.port or \
-                        other["frame"].start <= frame.start:
-                    continue
-                if other["frame"].start <= info["drain_nominal"] + DRAIN_GUARD:
+            # The next frame's words overwrite this one only where both exceed
+            # the staging buffer, and the start word of the frame after it
+            # drops this one if it is still there. A next frame that fits
+            # beside it, with none after it before its latest drain, leaves it
+            # alone.
+            later = sorted((other for other in self.scenario.frames
+                            if other.port == frame.port
+                            and other.start > frame.start),
+                           key=lambda other: other.start)
+            if later and \
+                    later[0].start <= info["drain_nominal"] + DRAIN_GUARD:
+                fits = len(frame.words) + len(later[0].words) <= tc.FRAME_WORDS
+                alone = len(later) < 2 or later[1].start > info["drain_late"]
+                if not (fits and alone):
                     info["risk"] = True
                     self.status_events.append(
-                        ("set", other["frame"].start,
-                         info["drain_late"], 1 << tc.ST_FRAME_DROPPED, False))
-                break
+                        ("set", later[0].start, info["drain_late"],
+                         1 << tc.ST_FRAME_DROPPED, False))
 
     def simulate_bus(self):
         """Nominal write bus: the admitted frame first, then round robin by word."""
