@@ -567,23 +567,27 @@ def case_ready(rng, engines):
     # Port 5 is held again and fills slots 0 to 5, an over-long frame takes
     # slot 6, and five more take slots 7 to 11 before its 37th word. Its copy
     # is discarded, so slot 6 is the only free one when the last frame comes.
-    last = configure(scenario, domain_entries(0, 0, False, 0xFFFFF0, 0x020),
+    # Port 9 is held too, so that the over-long frame's end passes its ended
+    # copies in slots 0 to 5, which must all leave.
+    last = configure(scenario, domain_entries(0, 0, False, 0xFFFFF0, 0x220),
                      start=scenario.after(2700))
     cycle = last.last + 40
     scenario.set_ready(stuck, cycle, 0, 1)
-    for port in (1, 8, 2, 9, 3, 4):
+    scenario.set_ready(9, cycle, 0, 1)
+    for port in (1, 8, 2, 7, 3, 4):
         frame = scenario.add(port, max(cycle, scenario.port_free(port)), ptp(),
-                             label="port %d held again" % stuck)
+                             label="ports %d and 9 held" % stuck)
         cycle = frame.start + 30
     over = scenario.add(6, scenario.after(20), ptp(pad_to=180),
                         label="over-long, its slot freed")
     cycle = over.start + 40
     for port in (8, 9, 1, 2, 3):
         frame = scenario.add(port, max(cycle, scenario.port_free(port)), ptp(),
-                             label="port %d held again" % stuck)
+                             label="ports %d and 9 held" % stuck)
         cycle = frame.start + 16
     scenario.add(7, over.last + 20, ptp(), label="into the freed slot")
     scenario.set_ready(stuck, over.last + 150, 1, 1)
+    scenario.set_ready(9, over.last + 150, 1, 1)
     return finish(scenario, tail=600)
 
 
