@@ -59,9 +59,9 @@ Mutant   Change                                  Run         Stimulus that shows
          waiting frame is taken up                           lets it pass; the new saturation in ``concurrent``
                                                              catches it
 22       release chain of slot 2 of port 7       overload    two copies held on ports 2 and 7, so that tap 1's
-         loses the terms of taps 0 to 3                      abandoned frame takes slot 2
+         loses the terms of the low taps                     abandoned frame takes slot 2
 23       tap 9's cancel of slot 11 on port 7     overload    eleven copies held on ports 2 and 7, so that tap 9's
-         tests the wrong entry                               abandoned frame takes slot 11
+         reads the entry's valid bit inverted                abandoned frame takes slot 11
 24       a copy finished on port 0 by engine 1   ready       the CPU port is held with port 5 and let go 100 cycles
          also frees slot 9                                   after it, so that engine 1 finishes some of its twelve
                                                              copies while slot 9 still waits
@@ -121,21 +121,27 @@ ten SRAM ports in the cycle after its pick. A cancel removes the youngest
 entry in the arbiter and in every port together. The count is therefore at
 least 1 whenever a pop comes, and the mutant cannot change an output.
 
-Mutant 97 (control) ignores the slot's end flag when engine 3 updates its
-head copy from the slot status. A probe added to ``portstate`` for it held
-engines 0 to 2 with copies to slow ports and sent a 1 Gb/s frame to an
-uplink, so that engine 3 took the ended copy as its only one. The copy still
-left whole and on time, so the engine also learns the end by another path,
-and the probe was not kept. The control draw passes without it.
+Mutant 97 (control) ignores the slot's end flag in one of engine 3's two
+status updates. A probe for the update of the copy being sent held engines 0
+to 2 with copies to slow ports and sent a 1 Gb/s frame to an uplink, so that
+engine 3 took the ended copy as its only one. The mutant passed it. A local
+copy of the RTL with the same change made by hand in that update failed the
+probe, while the change made in the update of the engine's second copy passed
+it and the ``workload``, ``ready`` and ``overload`` runs. The mutant therefore
+sits on the second copy, whose end flag is set again from the status once the
+copy moves up to be sent, a cycle or two later. That delay only holds back the
+engine's next grant, which the specification does not bound, so the probe was
+not kept and no legal input was found that shows the mutant at the pins. The
+control draw passes without it.
 
 Weaknesses seen
 ---------------
 
-* On an idle port whose MAC is always ready, successive 16-word copies left
-  about 30 cycles apart in the ``ready`` run, where the run model allows 20
-  for a copy waiting behind another on its port. No bound of the
-  specification covers this, and the ``ready`` run was given a 600-cycle
-  tail so that the held copies finish before the end.
+* On an idle port whose MAC is always ready, successive 16-word copies started
+  28 to 35 cycles apart in the ``ready`` run, where the run model allows 20
+  for a copy waiting behind another on its port. No bound of the specification
+  covers this, and the ``ready`` run was given a 600-cycle tail so that the
+  held copies finish before the end.
 * The run model's latest ends grow by 50 to 90 cycles per copy on a port that
   was saturated, so a copy after a saturation is only owed thousands of
   cycles later. The overload probes therefore wait 3,400 cycles, which is
