@@ -520,8 +520,8 @@ def case_overload(rng, engines):
             scenario.set_ready(port, release, 1, 1)
         cycle = release + 500
 
-    # a slot leaked by an abandoned frame would stall its port; the probes
-    # wait until every saturation copy has surely left
+    # probe the ports once every saturation copy has surely left, because a
+    # slot leaked by an abandoned frame stalls its port
     last = configure(scenario, domain_entries(0, 0, False, 0x000200, 0x3FF),
                      start=scenario.after(3400))
     cycle = last.last + 40
@@ -646,8 +646,8 @@ def case_portstate(rng, engines):
     for port in (2, 3, 4, 5):
         scenario.set_ready(port, waiting.last + 400, 1, 1)
 
-    # an uplink that takes nothing holds eight copies in slots 0 to 7 when it
-    # falls; every one that waits is discarded and none leaves after the rise
+    # drop an uplink whose MAC takes nothing while it holds eight copies in
+    # slots 0 to 7, so that none of them may leave after the rise
     last = configure(scenario, domain_entries(0, 0, False, 0x000300, 0x3FF),
                      start=waiting.last + 440)
     cycle = last.last + 40
