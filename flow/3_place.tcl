@@ -16,6 +16,7 @@ set block [ord::get_db_block]
 read_sdc $func_sdc
 source $layer_rc
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_dfrbp_2}
+repair_settings
 
 # set routing layers and capacity
 set_routing_layers -signal $signal_layers
@@ -46,6 +47,18 @@ if {$place_routability_driven} {
 global_placement -incremental {*}$options -density $place_density
 puts "place: second global placement [expr {[clock seconds] - $start}] s"
 write_db $build/3_global.odb
+
+# Release the guides once global placement has used them. The legalizer keeps every cell outside a guide's
+# group out of its region, so the buffers that repairs put on port paths would pile up along the strips' edges.
+foreach group [$block getGroups] {
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
 
 # repair and legalize
 set start [clock seconds]

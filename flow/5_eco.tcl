@@ -42,7 +42,7 @@ proc buffer_switching_ports {block clock_port} {
 # patches from every net that the ECO leaves unrouted.
 set ::clock_tree_built 1
 set block [open_stage $build/5_route.odb]
-read_spef $build/5_route.spef
+read_corner_spefs $build/5_route.spef
 puts "eco: before"
 report_worst_slack -max
 report_worst_slack -min
@@ -66,21 +66,25 @@ proc net_pins {block} {
 }
 set before [net_pins $block]
 
-# repair on the routes, new and resized cells only moving
+# note each placed cell's master, so that only new and resized cells move afterwards
+proc placed_masters {block} {
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+  }
+  return $masters
+}
+set masters [placed_masters $block]
+
+# repair on the routes
 remove_fillers
 global_route -start_incremental
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
 
-# Repair with 10% of load and slew in hand, and setup first to 0.1 ns and then to 0.25 ns, because sign-off's
-# slow corner takes the extraction about 11% above nominal: after a repair to 0.1 ns, sign-off still read
-# one engine-to-crossbar path at -0.06 ns. A single repair to 0.3 ns judged every step too costly and made none.
-# The wires are also taken 16% slow for the setup passes (the SDC's 5% late derate and the 11%), and the
-# SDC's derate is restored before the hold repair.
-set_timing_derate -late -net_delay 1.16
+# Repair slew and load with 10% in hand, under a transition limit of the flow's own, then setup first to 0.1 ns
+# and then to 0.25 ns. A single repair to 0.3 ns judged every step too costly and made none.
+set_max_transition $eco_max_transition [current_design]
 repair_design -cap_margin 10 -slew_margin 10
 repair_timing -setup -setup_margin 0.1
 repair_timing -setup -setup_margin 0.25
@@ -88,14 +92,22 @@ puts "eco: [buffer_switching_ports $block $clock_port] ports buffered"
 
 # mend the port paths that the new buffers lengthened, transmit ready above all
 repair_timing -setup -setup_margin 0.1
-set_timing_derate -late -net_delay 1.05
 repair_timing -hold -hold_margin $hold_margin
+
+# Legalize with the untouched cells locked. They stay unlocked during the repairs, which can't resize a
+# locked cell: weak gates on long wires stayed in place that way.
+set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 
 # take the wires off every net whose pins changed or moved, and route those again
 set after [net_pins $block]
@@ -122,5 +134,7 @@ puts "eco: $violations router violations, $antennas antenna nets"
 # save before extraction
 write_db $build/5_eco.odb
 puts "eco: written $build/5_eco.odb"
-extract_parasitics -for_timing -ext_model_file $rcx_rules
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build/5_eco.spef
+read_corner_spefs $build/5_eco.spef
 progress eco [overflow_edges $reports/5_eco_congestion.rpt] $violations

@@ -19,10 +19,10 @@ write_verilog $build/6_final.v
 write_verilog -include_pwr_gnd $build/6_final_pg.v
 puts "final: written $build/6_final.odb, .def and .v"
 
-# time each corner on extracted wires
+# time each corner on extracted wires, scaled as sign-off takes them
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $build/6_final.spef
-extract_parasitics -for_timing -ext_model_file $rcx_rules
+read_corner_spefs $build/6_final.spef
 clock_report 6_final
 foreach scene {slow fast} {
   report_checks -path_delay max -scenes $scene -group_path_count 20 -format end > $reports/6_final_setup_$scene.rpt

@@ -1,5 +1,7 @@
 # Layout procedures
 
+set ::flow_dir [file dirname [info script]]
+
 proc snap_up {value step} {
   return [expr {ceil($value / $step - 1e-9) * $step}]
 }
@@ -213,6 +215,16 @@ proc reset_synchronizer {block map} {
   return $flops
 }
 
+# Read an extraction into each corner with the capacitance that sign-off takes there.
+proc read_corner_spefs {spef} {
+  set script [file join $::flow_dir scale_spef.py]
+  foreach {corner factor} $::corner_cap_factors {
+    set scaled [file rootname $spef]_$corner.spef
+    puts [exec python3 $script $spef $scaled $factor]
+    read_spef -corner $corner $scaled
+  }
+}
+
 # Read a saved stage with both corners, its constraints and the wire values.
 proc open_stage {database} {
   foreach lef [list $::tech_lef $::cell_lef $::sram_lef] {
@@ -233,7 +245,15 @@ proc open_stage {database} {
   foreach {layer adjustment} $::layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
   }
+  repair_settings
   return [ord::get_db_block]
+}
+
+# Source the repair settings that the tool include names, if any; they belong to one tool, not to the flow.
+proc repair_settings {} {
+  if {[info exists ::env(FLOW_REPAIR_SETTINGS)] && $::env(FLOW_REPAIR_SETTINGS) ne ""} {
+    uplevel #0 [list source $::env(FLOW_REPAIR_SETTINGS)]
+  }
 }
 
 # Append one line of figures to the progress file: setup at the slow corner, hold at the worse corner.

@@ -8,10 +8,10 @@ OPENROAD ?= openroad
 KLAYOUT ?= klayout
 PYTHON ?= python3
 
-export FLOW_BUILD FLOW_NETLIST FLOW_SDC FLOW_ROUTED
+export FLOW_BUILD FLOW_NETLIST FLOW_SDC FLOW_ROUTED FLOW_REPAIR_SETTINGS
 
 FLOW_RUN = $(PNR) -exit -no_splash
-FLOW_COMMON = flow/settings.tcl flow/common.tcl
+FLOW_COMMON = flow/settings.tcl flow/common.tcl flow/scale_spef.py $(FLOW_REPAIR_SETTINGS)
 FLOW_STAMPS = $(FLOW_BUILD)/stamps
 
 # A stage depends on the content of its inputs: each input has a stamp that holds its SHA-256 and is

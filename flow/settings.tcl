@@ -120,3 +120,9 @@ set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set rcx_rules $platform/IHP_rcx_patterns.rules
+# The kit's extraction rules are nominal. Sign-off times the slow corner with every capacitance 12% higher
+# and the fast corner with it 12% lower, so the post-route stages read each corner's SPEF scaled alike.
+set corner_cap_factors {slow 1.12 fast 0.88}
+# transition that the post-route repair allows on any net, well below the library's limit, so that no
+# weak cell drives a long wire
+set eco_max_transition 0.75

@@ -37,6 +37,9 @@ close $target
 set ::clock_tree_built 1
 read_sdc $sdc
 source $layer_rc
-extract_parasitics -for_timing -ext_model_file $rcx_rules
+
+# take the final stage's extraction, scaled for the slow and fast corners as sign-off takes them
+set spefs [dict create slow $build/6_final_slow.spef typ $build/6_final.spef fast $build/6_final_fast.spef]
+read_spef [dict get $spefs $corner]
 write_timing_model -library_name ${top}_$corner $views/${top}_$corner.lib
 puts "views: written $views/${top}_$corner.lib"
