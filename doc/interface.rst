@@ -350,7 +350,8 @@ Bit  Name                Set when
 0    ``copy_dropped``    a destination was left out for want of a free slot
 1    ``frame_dropped``   an event frame was dropped from a full staging buffer
 2    ``frame_overlong``  an event frame carried more than 36 words
-3    ``late_copy``       reserved; reads as zero in the base revision
+3    ``late_copy``       a copy left late (ECO revision only, see `Revisions`_);
+                         stays zero in the base revision
 4    ``copy_cut``        a copy was discarded or abandoned because its port fell
 ===  ==================  =========================================================
 
@@ -384,7 +385,8 @@ Two frames, one port's last free slot          the lower-numbered ingress port g
 Several copies for one port                    one copy at a time on the port, in the order in which
                                                their frames were classified (frames classified in
                                                one cycle: lower ingress port first)
-Copies for different ports                     independent; the order between ports is free
+Copies for different ports                     independent; the order between ports is free in the
+                                               base revision (see `Revisions`_ for the ECO revision)
 Several frames on the write bus                the admitted frame first, then the others in
                                                classification order; not visible at the pins
                                                except through cut-through
@@ -436,3 +438,29 @@ Scan
 high, ``scan_en`` high shifts the 16 chains from ``scan_in`` to ``scan_out``
 at up to 25 MHz, and opens every clock gate. In the RTL the scan outputs are
 tied low, and the chains are stitched in the layout.
+
+Revisions
+---------
+
+The block ships in two revisions with the same pins, registers and timing.
+The base revision is described above. The ECO revision differs from it in
+two points, and in nothing else.
+
+Uplink precedence
+   A free engine takes a waiting copy for an uplink (port 8 or 9) before any
+   waiting copy for an edge port (ports 0 to 7). Only copies that may take
+   an engine in that cycle are ordered so, which leaves the rule for copies
+   of frames still being received (see `Admission and cut-through`_) first.
+   Between the two uplinks, and between edge ports, the order stays free.
+   In the base revision every port waits its turn, so that an uplink copy
+   can wait behind one copy of every edge port. An engine takes its next copy
+   a few words before its current copy ends, so the copies already taken then
+   (at most one for each engine besides the one it sends) still start ahead of
+   a waiting uplink copy.
+
+Late copy
+   Status bit 3, ``late_copy``, is set when the start word of a copy is
+   accepted with ``R`` (see `Correction`_) of 2^36 units (2^20 ns, about
+   1.05 ms) or more. Like every status bit it is sticky, raises ``irq`` and
+   is cleared by ``status_clear``. It is a diagnostic for the next stepping
+   and changes no copy.
