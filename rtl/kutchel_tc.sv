@@ -236,7 +236,6 @@ module kutchel_tc
   logic [ENGINES-1:0][PORT_W-1:0]           status_port;
   logic [ENGINES-1:0][SLOT_W-1:0]           status_slot;
   slot_status_t [ENGINES-1:0]               status;
-  logic [ENGINES-1:0]                       late_copy;
 
   // engines through the transmit crossbar to the transmit ports
   logic [ENGINES-1:0]                       engine_valid;
@@ -417,7 +416,7 @@ module kutchel_tc
     .copy_dropped   (copy_dropped),
     .frame_dropped  (frame_dropped),
     .frame_overlong (frame_overlong),
-    .late_copy      (|late_copy),
+    .late_copy      (1'b0),
     .copy_cut       (copy_cut),
     .cfg            (cfg),
     .irq            (irq)
@@ -608,8 +607,7 @@ module kutchel_tc
       .tx_eop        (engine_eop[engine]),
       .tx_be         (engine_be[engine]),
       .tx_fill       (engine_fill),
-      .tx_start      (engine_start),
-      .late_copy     (late_copy[engine])
+      .tx_start      (engine_start)
     );
   end
 

@@ -54,10 +54,7 @@ module tc_copy_engine
   output logic                     tx_eop,
   output logic [3:0]               tx_be,
   input  logic [PORTS-1:0][2:0]    tx_fill,
-  input  logic [PORTS-1:0]         tx_start,
-
-  // status
-  output logic                     late_copy
+  input  logic [PORTS-1:0]         tx_start
 );
 
   // words a transmit port holds; the first corrected word depends on this bound
@@ -73,8 +70,6 @@ module tc_copy_engine
   localparam logic [3:0] READ_LEAD = 4'd3;
   // words left to send when a second copy is taken, enough to read its first words in time
   localparam logic [5:0] NEXT_ROOM = 6'd12;
-  // a residence of 2^36 units (about 1.05 ms) or more is late
-  localparam int LATE_BIT = 36;
 
   // rewrite positions of a copy
   typedef struct packed {
@@ -592,10 +587,6 @@ module tc_copy_engine
       end
     end
   end
-
-  // Test the sum that the freeze loads, not the residence register, which still holds the
-  // previous cycle's time when the acceptance comes back.
-  assign late_copy = head.valid & (index != 6'd0) & port_start & (|residence_now[TIME_W-1:LATE_BIT]);
 
   always_comb begin
     logic [3:0] queued;

@@ -220,8 +220,8 @@ module tc_scheduler
     end
   end
 
-  // match the n-th eligible port to the n-th free engine, uplinks first and
-  // each group from the pointer (upper marks the ports at or above it),
+  // match the n-th eligible port from the pointer (upper marks the ports
+  // at or above it) to the n-th free engine,
   // idle engines first: a second copy waits behind an engine's first, and
   // that one may be held by its MAC
   always_comb begin
@@ -229,9 +229,7 @@ module tc_scheduler
       logic [9:0] ahead;
       ahead = '0;
       for (int other = 0; other < PORTS; other++) begin
-        if ((other >= FIRST_UPLINK) != (port >= FIRST_UPLINK)) begin
-          ahead[other] = eligible[other] & (other >= FIRST_UPLINK);
-        end else if (other != port) begin
+        if (other != port) begin
           ahead[other] = eligible[other] & ((upper[other] & ~upper[port]) | ((upper[other] == upper[port]) & (other < port)));
         end
       end

@@ -1,0 +1,69 @@
+Kutchel-TC ECO revision, late copy: made with git diff 4d4ed81 -- rtl/kutchel_tc.sv rtl/tc_copy_engine.sv
+
+diff --git a/rtl/kutchel_tc.sv b/rtl/kutchel_tc.sv
+index 3eb28f2..009fe34 100644
+--- a/rtl/kutchel_tc.sv
++++ b/rtl/kutchel_tc.sv
+@@ -236,6 +236,7 @@ module kutchel_tc
+   logic [ENGINES-1:0][PORT_W-1:0]           status_port;
+   logic [ENGINES-1:0][SLOT_W-1:0]           status_slot;
+   slot_status_t [ENGINES-1:0]               status;
++  logic [ENGINES-1:0]                       late_copy;
+ 
+   // engines through the transmit crossbar to the transmit ports
+   logic [ENGINES-1:0]                       engine_valid;
+@@ -416,7 +417,7 @@ module kutchel_tc
+     .copy_dropped   (copy_dropped),
+     .frame_dropped  (frame_dropped),
+     .frame_overlong (frame_overlong),
+-    .late_copy      (1'b0),
++    .late_copy      (|late_copy),
+     .copy_cut       (copy_cut),
+     .cfg            (cfg),
+     .irq            (irq)
+@@ -607,7 +608,8 @@ module kutchel_tc
+       .tx_eop        (engine_eop[engine]),
+       .tx_be         (engine_be[engine]),
+       .tx_fill       (engine_fill),
+-      .tx_start      (engine_start)
++      .tx_start      (engine_start),
++      .late_copy     (late_copy[engine])
+     );
+   end
+ 
+diff --git a/rtl/tc_copy_engine.sv b/rtl/tc_copy_engine.sv
+index eb9b58d..0c71fc7 100644
+--- a/rtl/tc_copy_engine.sv
++++ b/rtl/tc_copy_engine.sv
+@@ -54,7 +54,10 @@ module tc_copy_engine
+   output logic                     tx_eop,
+   output logic [3:0]               tx_be,
+   input  logic [PORTS-1:0][2:0]    tx_fill,
+-  input  logic [PORTS-1:0]         tx_start
++  input  logic [PORTS-1:0]         tx_start,
++
++  // status
++  output logic                     late_copy
+ );
+ 
+   // words a transmit port holds; the first corrected word depends on this bound
+@@ -70,6 +73,8 @@ module tc_copy_engine
+   localparam logic [3:0] READ_LEAD = 4'd3;
+   // words left to send when a second copy is taken, enough to read its first words in time
+   localparam logic [5:0] NEXT_ROOM = 6'd12;
++  // a residence of 2^36 units (about 1.05 ms) or more is late
++  localparam int LATE_BIT = 36;
+ 
+   // rewrite positions of a copy
+   typedef struct packed {
+@@ -588,6 +593,10 @@ module tc_copy_engine
+     end
+   end
+ 
++  // Test the sum that the freeze loads, not the residence register, which still holds the
++  // previous cycle's time when the acceptance comes back.
++  assign late_copy = head.valid & (index != 6'd0) & port_start & (|residence_now[TIME_W-1:LATE_BIT]);
++
+   always_comb begin
+     logic [3:0] queued;
+     cancel_head = head.valid & (head.aborted | (head.overlong & (index == 6'd0)));
