@@ -33,8 +33,9 @@ synthesis keeps every register of the RTL, and the base holds it at zero.
 The late flag tests the sum that the residence register loads, not the
 register's output. The register loads in every cycle until the freeze, so in
 the cycle in which the acceptance comes back it still holds the previous
-cycle's residence, one time step short of ``R``. The sum bits are already formed in
-the base netlist, since they feed the residence register and the multiplier. The acceptance term (``head.valid``, a nonzero word index and the
+cycle's residence, one time step short of ``R``. The sum bits are already
+formed in the base netlist, since they feed the residence register and the
+multiplier. The acceptance term (``head.valid``, a nonzero word index and the
 port's start pulse) is the one the freeze already uses.
 
 Applying
