@@ -27,8 +27,9 @@ LATE_UNITS = 1 << 36
 LATE_LAG = 4
 # The testbench adds up to one nanosecond to every sample of the time bus.
 TIME_JITTER = 1 << 16
-# Cycles from an engine's last word of one copy to the start word of its next
-# copy at the pin.
+# With every MAC ready, a copy granted after another starts at most this many
+# cycles ahead of it, because every engine takes its next copy the same few
+# words before its current copy ends.
 NEXT_START = 8
 
 GBE_GAP = 4
@@ -928,13 +929,10 @@ class RunModel:
 
     def precedence_bounds(self):
         """For each probe, the cycle from which its uplink copy surely waits
-        for an engine once its port is idle, the allowance for the engine
-        that takes it to end its current copy, and the cycles that the port
-        needs after its previous copy."""
+        for an engine once its port is idle, how far ahead of it a copy
+        granted after it may start, and the cycles that its port needs after
+        its previous copy."""
         self.precedence = []
-        longest = max([min(len(expect.frame.words), tc.FRAME_WORDS)
-                       for expect in self.expect.values() if expect.may]
-                      + [0])
         for ident, port in self.scenario.precedence:
             expect = self.expect[ident]
             frame = expect.frame
