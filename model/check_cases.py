@@ -13,7 +13,7 @@ from model.gen_cases import HEADER
 
 COUNTS = {"RUN": 1, "TIME": 2, "ENG": 1, "END": 1, "RST": 2, "PS": 2, "RDY": 4,
           "RX": 6, "EXP": 13, "CP": 5, "KAT": 3, "IRQ": 2, "IRQS": 3,
-          "QUIET": 1, "TM": 2, "SE": 2, "UPL": 5,
+          "QUIET": 1, "TM": 2, "SE": 2,
           "DONE": 0}
 
 

@@ -379,29 +379,6 @@ def case_concurrent(rng, engines):
                      + domain_entries(1, 7, False, 0x000400, 0x002),
                      start=quiet + 20)
     saturate(scenario, last.last + 100, own=(3, 5))
-
-    # Every edge MAC holds its copies while port 9 queues ten long frames for
-    # each edge port. Once they are released, the engines stay busy with edge
-    # copies, and copies for both uplinks arrive behind those queues.
-    last = configure(scenario, domain_entries(0, 0, False, 0x000400, 0x0FF)
-                     + domain_entries(1, 7, False, 0x000400, 0x300),
-                     start=scenario.after(1800))
-    hold = last.last + 40
-    for port in range(8):
-        scenario.set_ready(port, hold, 0, 1)
-    cycle = hold + 10
-    for number in range(10):
-        frame = scenario.add(9, max(cycle, scenario.port_free(9)),
-                             ptp(pad_to=140), label="queue on every edge port")
-        cycle = frame.last + 12
-    release = cycle + 20
-    for port in range(8):
-        scenario.set_ready(port, release, 1, 1)
-    for number in range(10):
-        frame = scenario.add(1 + number % 2, release + 40 + 67 * number,
-                             ptp(domain=7),
-                             label="uplink copies behind the edge queues")
-        scenario.precedence += [(frame.ident, 8), (frame.ident, 9)]
     return finish(scenario, irq=False)
 
 
@@ -748,10 +725,8 @@ def case_wrap(rng, engines):
         + domain_entries(1, 4, True, 0xF0F0F0, 0x3FF) + standard_delays(rng)
     configure(scenario, setup, start=20)
     cycle = scenario.port_free(0) + 40
-    # The low 48 bits wrap while these frames reside. The time bus runs
-    # about 131 times faster than the clock, so that a copy held for about
-    # 1,000 cycles is late.
-    scenario.step = (1048 << 16) + 0x1D
+    # the low 48 bits wrap while these frames reside
+    scenario.step = (8 << 16) + 0x1D
     wrap_cycle = cycle + 300
     scenario.base = ((0xBEEF << 48) + (1 << 48)
                      - wrap_cycle * scenario.step) & tc.CF_MASK
@@ -764,41 +739,6 @@ def case_wrap(rng, engines):
                                       correction=(tc.CF_MASK - 0x3FFFF)
                                       if number == 3 else None),
                      label="across the 48-bit wrap")
-
-    # Once the copies above have surely left, port 6 holds its copy past a
-    # residence of 2^36 units (about 1.05 ms), port 7 its copy to below it,
-    # and port 3 takes its copy at once. Only the copy on port 6 is late.
-    late = 1 << 36
-    cycle = scenario.after(1100)
-    configure(scenario, domain_entries(0, 0, False, 0x012345, 0x0C8),
-              start=cycle)
-
-    def held(port_in, label):
-        begin = scenario.after(60)
-        scenario.set_ready(6, begin - 20, 0, 1)
-        scenario.set_ready(7, begin - 20, 0, 1)
-        scenario.add(port_in, begin, ptp(), label=label)
-        scenario.set_ready(7, begin + late * 6 // (10 * scenario.step), 1, 1)
-        release = begin + late * 13 // (10 * scenario.step)
-        scenario.set_ready(6, release, 1, 1)
-        return release
-
-    release = held(1, "held past the late residence on port 6")
-    scenario.irq_checks += [release - 10, release + 60]
-    # a clear of every other bit leaves late_copy set, its own clear ends it
-    clear = configure(scenario, [(0x0050, 0x17)], start=release + 80)
-    scenario.irq_checks.append(clear.last + 20)
-    clear = configure(scenario, [(0x0050, 0x08)], start=scenario.after(40))
-    scenario.irq_checks.append(clear.last + 20)
-    release = held(2, "late again, then reset")
-    low = release + 100
-    scenario.irq_checks += [release - 10, low - 10]
-    scenario.reset(low, 6)
-    leave = low + 6 + 3
-    scenario.irq_checks.append(leave + 20)
-    configure(scenario, domain_entries(0, 0, False, 0x012345, 0x0C8),
-              start=leave + 1)
-    scenario.add(4, scenario.after(40), ptp(), label="prompt copies after reset")
     return finish(scenario)
 
 
@@ -880,8 +820,6 @@ def write_case(scenario, model, path):
         words = model.known_answer(ident, residence_time, ratio)
         lines.append("KAT %x %012x %06x" % (ident, residence_time, ratio))
         lines += ["%08x" % word for word in words]
-    for ident, port, wait, allow, idle in model.precedence:
-        lines.append("UPL %x %x %x %x %x" % (ident, port, wait, allow, idle))
     if scenario.quiet:
         lines.append("QUIET %x" % model.quiet_cycle())
     for cycle in sorted(scenario.irq_checks):

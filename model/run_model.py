@@ -20,17 +20,6 @@ DRAIN_SLACK = 64
 DUE_CYCLES = 8
 # Copy engines of the design.
 ENGINES = 4
-# A copy whose start word is accepted with a residence of this many units or
-# more sets late_copy.
-LATE_UNITS = 1 << 36
-# late_copy may be set this many cycles after the start word is accepted.
-LATE_LAG = 4
-# The testbench adds up to one nanosecond to every sample of the time bus.
-TIME_JITTER = 1 << 16
-# With every MAC ready, a copy granted after another starts at most this many
-# cycles ahead of it, because every engine takes its next copy the same few
-# words before its current copy ends.
-NEXT_START = 8
 
 GBE_GAP = 4
 UPLINK_GAPS = (1, 2, 1, 2, 2)
@@ -115,7 +104,6 @@ class Scenario:
     engines: int = ENGINES
     quiet: bool = False
     quiet_at: int = 0
-    precedence: list = field(default_factory=list)
     notes: list = field(default_factory=list)
     next_ident: int = 1
 
@@ -215,7 +203,6 @@ class CopyPlan:
     exists: bool = False
     cut_at: int = INF
     params: list = field(default_factory=list)
-    wait_late: int = INF
 
 
 @dataclass
@@ -258,8 +245,6 @@ class RunModel:
         self.plan_copies()
         self.rank()
         self.due_bounds()
-        self.late_copies()
-        self.precedence_bounds()
         if scenario.quiet:
             self.check_quiet()
 
@@ -749,7 +734,6 @@ class RunModel:
                                 info["class_early"], info["class_late"],
                                 copy_exists, cut_at)
                 copy.params = self.copy_params(info, port, start_late)
-                copy.wait_late = self.ready_late(info, port) + slack // 4
                 self.port_copies[port].append(copy)
                 expect.copies[port] = copy
                 expect.may |= 1 << port
@@ -757,24 +741,21 @@ class RunModel:
                     expect.must |= 1 << port
             self.fill_image(info)
 
-    def ready_late(self, info, port):
-        """Latest cycle at which a copy may take an engine, ahead of the slack."""
-        frame = info["frame"]
-        to_uplink = tc.is_uplink(port) and not tc.is_uplink(frame.port)
-        if info["admit_must"] and not to_uplink:
-            # the request bound, which holds with an engine free
-            return frame.word_cycle(info["event"].cf_offset + 7) + DUE_CYCLES
-        return info["drain_late"] + 2
-
     def late_base(self, info, port):
         """Latest start of a copy with an engine free, and its engine time."""
         frame = info["frame"]
         slack = self.scenario.slack
+        to_uplink = tc.is_uplink(port) and not tc.is_uplink(frame.port)
         chain_late = 0
         for copy in self.port_copies[port]:
             if copy.class_early <= info["class_late"]:
                 chain_late = max(chain_late, copy.free_late + 1)
-        ready_late = self.ready_late(info, port)
+        if info["admit_must"] and not to_uplink:
+            # the request bound, which holds with an engine free
+            ready_late = frame.word_cycle(info["event"].cf_offset + 7) \
+                + DUE_CYCLES
+        else:
+            ready_late = info["drain_late"] + 2
         # The slack is paid once per frame; a port's queue only adds an
         # engine change per copy.
         base = max(ready_late + slack, chain_late + slack // 4)
@@ -893,72 +874,6 @@ class RunModel:
                 # every engine is free, and each serves one copy in time
                 expect.due_count = min(self.engines,
                                        bin(expect.due_mask).count("1"))
-
-    # late copies
-
-    def residence_range(self, frame, copy, first, last):
-        """Lowest and highest residence of a copy accepted in [first, last],
-        without the 48-bit wrap, with the bench's jitter on both samples."""
-        step = self.scenario.step
-        delays = [delay for delay, _ in copy.params]
-        low = (first - frame.start) * step + min(delays) - TIME_JITTER
-        high = (last - frame.start) * step + max(delays) + TIME_JITTER
-        return low, high
-
-    def late_copies(self):
-        """late_copy for every copy that may start with a residence of 2^36
-        units or more; set for certain where the copy must start and every
-        cycle it may start in is late."""
-        for expect in self.expect.values():
-            frame = expect.frame
-            for port, copy in sorted(expect.copies.items()):
-                last = min(copy.start_late, self.scenario.end)
-                low, high = self.residence_range(frame, copy, copy.start_early,
-                                                 last)
-                if high < LATE_UNITS:
-                    continue
-                certain = copy.must and LATE_UNITS <= low and \
-                    high <= tc.TIME_MASK and copy.start_late < INF
-                self.status_events.append(
-                    ("set", copy.start_early, last + LATE_LAG,
-                     1 << tc.ST_LATE_COPY, certain))
-                expect.notes.append("port %d: late copy%s"
-                                    % (port, "" if certain else ", in doubt"))
-
-    # uplink precedence
-
-    def precedence_bounds(self):
-        """For each probe, the cycle from which its uplink copy surely waits
-        for an engine once its port is idle, how far ahead of it a copy
-        granted after it may start, and the cycles that its port needs after
-        its previous copy."""
-        self.precedence = []
-        for ident, port in self.scenario.precedence:
-            expect = self.expect[ident]
-            frame = expect.frame
-            copy = expect.copies.get(port)
-            if not tc.is_uplink(port) or copy is None or not copy.must:
-                raise ValueError("%s: frame %d has no certain uplink copy on "
-                                 "port %d" % (self.scenario.name, ident, port))
-            # Every MAC takes a word per cycle and nothing but the engines
-            # holds a copy back.
-            for cycle in range(frame.start, copy.end_late + 1):
-                if not all(self.ready(other, cycle)
-                           for other in range(tc.PORTS)):
-                    raise ValueError("%s: frame %d: a MAC is not ready in "
-                                     "cycle %d" % (self.scenario.name, ident,
-                                                   cycle))
-            changes = [cycle for cycle, _ in self.state_changes[1:]]
-            changes += [low for low, _, _ in self.reset_windows]
-            changes += [low for low, _, _, _ in self.config_timeline]
-            if any(frame.start <= cycle <= copy.end_late for cycle in changes):
-                raise ValueError("%s: frame %d: settings, port state or reset "
-                                 "change while its uplink copy waits"
-                                 % (self.scenario.name, ident))
-            self.precedence.append((ident, port, copy.wait_late, NEXT_START,
-                                    self.scenario.slack))
-            expect.notes.append("port %d: uplink precedence from cycle %d"
-                                % (port, copy.wait_late))
 
     def quiet_cycle(self):
         """Edge of the quiet check, which judges the frames that start before it."""

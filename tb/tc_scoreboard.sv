@@ -104,8 +104,6 @@ module tc_scoreboard (
                                   cases[case_index].name, f.id, f.port, f.start, q, copy.accepted[0], f.may));
       return;
     end
-    copy_port.push_back(q);
-    copy_last.push_back(copy.accepted[$]);
     if (f.sent[q]) begin
       fail("copy-twice", $sformatf("%s frame %0d: second copy on port %0d at cycle %0d", cases[f.case_index].name, f.id, q, copy.accepted[0]));
       return;
@@ -144,8 +142,6 @@ module tc_scoreboard (
     // start word offered in time, counted at the end of the case
     if (f.dmask[q] && f.due != 0)
       f.offered_at[q] = copy.offered;
-    if (!copy.cut)
-      f.start_offered[q] = copy.offered;
 
     // a gap only while the copy waits for its frame
     gaps = 0;
@@ -211,38 +207,6 @@ module tc_scoreboard (
                                      f.at[(f.cf_off + 7) / 4], seen));
   endfunction
 
-  // An uplink copy that waits for an engine goes before any edge-port copy not yet granted.
-  // Only the copies the engines already hold, two each, may start ahead of it, and copies
-  // granted after it only once the engine that took it has sent out its current copy.
-  function automatic void check_precedence(tc_frame f);
-    for (int q = FIRST_UPLINK; q < PORTS; q++) begin
-      longint from;
-      longint latest;
-      int     ahead = 0;
-      if (!f.upl[q] || !f.must[q] || !f.sent[q])
-        continue;
-
-      // wait from its frame's end and its port's previous copy
-      from = f.upl_from[q];
-      foreach (copy_port[i])
-        if (copy_port[i] == q && copy_last[i] < f.start_offered[q] && copy_last[i] >= cases[f.case_index].first
-            && copy_last[i] + f.upl_idle[q] > from)
-          from = copy_last[i] + f.upl_idle[q];
-      latest = f.start_offered[q] - f.upl_allow[q];
-
-      // count the edge-port start words in between
-      foreach (offer_port[i])
-        if (offer_port[i] < FIRST_UPLINK && offer_cycle[i] > from && offer_cycle[i] <= latest)
-          ahead++;
-      $display("uplink precedence: %s frame %0d on port %0d waits from cycle %0d, start word offered at cycle %0d, %0d edge-port start words in cycles %0d to %0d",
-               cases[f.case_index].name, f.id, q, from, f.start_offered[q], ahead, from + 1, latest);
-      if (ahead > 2 * cases[f.case_index].engines)
-        fail("uplink-precedence", $sformatf("%s frame %0d from port %0d: copy on port %0d waits from cycle %0d and is offered at cycle %0d, but %0d edge-port copies start in cycles %0d to %0d, at most %0d may",
-                                            cases[f.case_index].name, f.id, f.port, q, from, f.start_offered[q], ahead,
-                                            from + 1, latest, 2 * cases[f.case_index].engines));
-    end
-  endfunction
-
   // every copy that must be seen has been
   function automatic void end_case(int index);
     int missing = 0;
@@ -259,7 +223,6 @@ module tc_scoreboard (
         continue;
       count++;
       check_latency(f);
-      check_precedence(f);
       for (int q = 0; q < PORTS; q++)
         if ((f.must[q] || cases[index].quiet && f.may[q] && f.start < cases[index].quiet_at) && !f.sent[q]) begin
           string how = "";

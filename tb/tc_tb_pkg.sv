@@ -46,13 +46,6 @@ package tc_tb_pkg;
     logic [9:0]  sent;
     logic [9:0]  cut;
 
-    // uplink copies whose wait for an engine is checked
-    logic [9:0]  upl;
-    longint      upl_from[PORTS];
-    int          upl_allow[PORTS];
-    int          upl_idle[PORTS];
-    longint      start_offered[PORTS];
-
     function new();
       case_index = 0;
       id = 0;
@@ -84,13 +77,6 @@ package tc_tb_pkg;
       end
       sent = '0;
       cut = '0;
-      upl = '0;
-      foreach (upl_from[q]) begin
-        upl_from[q] = 0;
-        upl_allow[q] = 0;
-        upl_idle[q] = 0;
-        start_offered[q] = -1;
-      end
     endfunction
   endclass
 
@@ -199,12 +185,6 @@ package tc_tb_pkg;
   tc_copy      open_copies[PORTS];
   bit          copy_open[PORTS];
   longint      words_moved[longint];
-
-  // every start word offered, and every copy's last accepted word, for uplink precedence
-  int          offer_port[$];
-  longint      offer_cycle[$];
-  int          copy_port[$];
-  longint      copy_last[$];
 
   // spans in which a port had a copy to send, for the workload figure
   int          span_port[$];
@@ -658,24 +638,6 @@ package tc_tb_pkg;
           for (int i = 0; i < frames[frame_key(case_index, answer.id)].words; i++)
             answer.words.push_back(32'(read_hex(fd, path, keyword)));
           answers.push_back(answer);
-        end
-        "UPL": begin
-          int id = int'(read_hex(fd, path, keyword));
-          int port = int'(read_hex(fd, path, keyword));
-          longint from = offset + longint'(read_hex(fd, path, keyword));
-          int allow = int'(read_hex(fd, path, keyword));
-          int idle = int'(read_hex(fd, path, keyword));
-          if (!frames.exists(frame_key(case_index, id)) || !frames[frame_key(case_index, id)].has_exp
-              || port < FIRST_UPLINK || port >= PORTS) begin
-            fail("case-file", $sformatf("%s: bad UPL record for frame %0d", path, id));
-            break;
-          end else begin
-            tc_frame f = frames[frame_key(case_index, id)];
-            f.upl[port] = 1'b1;
-            f.upl_from[port] = from;
-            f.upl_allow[port] = allow;
-            f.upl_idle[port] = idle;
-          end
         end
         "IRQ": begin
           irq_t r;

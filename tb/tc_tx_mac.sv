@@ -120,8 +120,6 @@ module tc_tx_mac #(
         if (sop && !abort && !sop_pending) begin
           sop_pending = 1'b1;
           sop_offered = cycle;
-          offer_port.push_back(PORT);
-          offer_cycle.push_back(cycle);
         end
       end
       if (valid !== 1'b1 || !sop || abort)

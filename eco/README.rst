@@ -1,0 +1,122 @@
+Kutchel-TC ECO revision
+=======================
+
+The ECO revision changes two things that can be seen at the pins, as
+*Kutchel-TC interface*, Revisions, gives them: a free engine takes a waiting
+uplink copy before any waiting edge-port copy, and status bit 3
+(``late_copy``) is set when a copy's start word is accepted with a residence
+of 2^36 units or more. The base revision stays as it is and keeps its own
+testbench, model and cases.
+
+Testbench and model
+-------------------
+
+The ECO revision's testbench, reference model and cases are in
+``eco/bench.patch``. It changes only files under ``tb/``, ``model/`` and
+``tests/``, so you can apply it to a base tree before or after the RTL
+patches, from the top of the tree::
+
+   patch -p1 < eco/bench.patch
+   PYTHONPATH=. python3 model/gen_cases.py
+   python3 -m model.check_cases
+
+The generator then rewrites the cases exactly as the patch holds them. The
+bench keeps its twelve runs and their plusargs, and every check of the base
+revision stays as it was.
+
+============================  ===========================================================
+Change                        Contents
+============================  ===========================================================
+model, ``late_copy``          Every copy whose start word may be accepted with ``R`` of
+                              2^36 units or more sets bit 3, in a window from its
+                              earliest start to four cycles after its latest start. The
+                              set is certain only where the copy must be sent and every
+                              cycle of the window is late by more than the bench's
+                              one-nanosecond jitter. The ``IRQ`` and ``IRQS`` records
+                              follow from it, and a run with a ``QUIET`` record may
+                              have no late copy.
+``wrap`` case                 The time bus runs at about 1,048 ns per cycle, still not
+                              a whole number of nanoseconds. After the copies across
+                              the 48-bit wrap, port 6 holds a copy until ``R`` is about
+                              1.3 x 2^36, port 7 one until about 0.6 x 2^36, and port 3
+                              takes its copy at once. A clear of bits 0, 1, 2 and 4
+                              leaves ``irq`` high, the clear of bit 3 ends it, a second
+                              late copy sets it again and a reset clears it.
+``concurrent`` case           Every edge MAC holds its copies while port 9 queues ten
+                              36-word frames for all eight edge ports. Once they are
+                              released, ten frames from ports 1 and 2 send a copy to
+                              each uplink behind those queues, and each of the 20
+                              uplink copies has a ``UPL`` record.
+``uplink-precedence`` check   From the cycle in which an uplink copy surely waits for
+                              an engine (its frame's end word written and its port
+                              idle), at most ``2 * ENGINES`` start words may be offered
+                              on ports 0 to 7 before it. The last 8 cycles before it
+                              are left out for copies granted after it.
+``UPL`` record                The frame, the uplink, the cycle from which the copy
+                              waits, the allowance, and the cycles that its port needs
+                              after its previous copy. A record for a frame that the
+                              case lacks fails the run.
+============================  ===========================================================
+
+The bound follows from Revisions, Uplink precedence: an engine takes its next
+copy a few words before its current copy ends, so each engine may still hold
+the copy it sends and the one it has taken. The exact rule and the conditions
+under which the generator writes a ``UPL`` record are in
+``tests/cases/FORMAT.rst`` (Uplink precedence).
+
+Seeing each check fail
+----------------------
+
+Each check that the patch adds was run once against a design or an
+expectation that must fail it.
+
+=====================  =========================================  ===================================================
+Check                  Design or edit, run                        First message
+=====================  =========================================  ===================================================
+``uplink-precedence``  base revision's RTL, ``concurrent``        ``concurrent frame 69 from port 1: copy on port 9
+                                                                  waits from cycle 5132 and is offered at cycle 5244,
+                                                                  but 11 edge-port copies start in cycles 5133 to
+                                                                  5236, at most 8 may``, and 10 for frame 73
+``irq`` (late copy)    base revision's RTL, ``wrap``              ``cycle 3459: irq is 0, expected 1 in cycles 3459 to
+                                                                  3692``
+``irq`` (late copy)    cases generated with the late residence    ``cycle 3455: irq is 1, expected 0 in cycles 12 to
+                       at 2^37 units, ``wrap`` on the ECO RTL     5154``, 343 rows
+``case-file``          a ``UPL`` record naming frame 153, which   ``bad UPL record for frame 153``
+                       ``concurrent`` lacks
+model, quiet run       the ``workload`` case with a time step of  ``quiet run: frame 4: port 1: late copy``
+                       2^30 units
+=====================  =========================================  ===================================================
+
+Against the base revision's RTL the patched bench fails three runs
+(``concurrent``, ``wrap`` and ``resets``, which ends with ``wrap``) and passes
+the other nine.
+
+Results
+-------
+
+The sign-off bench check, run on a copy of the tree with the patch and the ECO
+RTL as of its late-copy change (commit 93c8cfc), passed all twelve runs. Its
+simulation took 19.4 s over the twelve runs, against 17.1 s for the base
+revision's bench on the base RTL. The 20 uplink copies of ``concurrent`` saw
+at most 4 edge-port start words ahead of them (0 in 10 copies, 2 in 8, 4 in
+2), where the base revision's RTL showed up to 11.
+
+Limits
+------
+
+* The precedence check covers only the copies with a ``UPL`` record, because
+  its allowances hold only where every MAC is ready and nothing but the
+  engines holds a copy back. The cycle from which a copy waits (its latest
+  ready cycle plus 4) and the port's 16 cycles after its previous copy are the
+  model's reading of the pipeline. The specification gives no figure for
+  either.
+* The model still grants engines to older frames first. In the ECO revision a
+  later uplink copy can go ahead of older edge-port copies, which the run's
+  slack covers in every case so far, but the model does not widen their
+  bounds for it.
+* The late window of four cycles after the acceptance is the model's reading,
+  because the specification gives no latency for setting a status bit.
+* The base revision's RTL also passes the ``uplink-precedence`` check on 18 of
+  the 20 uplink copies, because an edge port with a copy on an engine does not
+  compete, so only a few edge ports wait at a time. The check catches round
+  robin only where the uplink's turn is far off.
