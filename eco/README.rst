@@ -85,6 +85,10 @@ Check                  Design or edit, run                        First message
                        ``concurrent`` lacks
 model, quiet run       the ``workload`` case with a time step of  ``quiet run: frame 4: port 1: late copy``
                        2^30 units
+model, ``UPL``         port 5 ready one cycle in two from 30      ``concurrent: frame 67: a MAC is not ready in cycle
+                       cycles after the first probe starts        4959``
+model, ``UPL``         a probe on port 8 for frame 66, which      ``concurrent: frame 66 has no certain uplink copy on
+                       sends nothing there                        port 8``
 =====================  =========================================  ===================================================
 
 Against the base revision's RTL the patched bench fails three runs
