@@ -98,12 +98,25 @@ the other nine.
 Results
 -------
 
-The sign-off bench check, run on a copy of the tree with the patch and the ECO
-RTL as of its late-copy change (commit 93c8cfc), passed all twelve runs. Its
-simulation took 19.4 s over the twelve runs, against 17.1 s for the base
-revision's bench on the base RTL. The 20 uplink copies of ``concurrent`` saw
-at most 4 edge-port start words ahead of them (0 in 10 copies, 2 in 8, 4 in
-2), where the base revision's RTL showed up to 11.
+A copy of the base tree with ``eco/late_copy.patch``,
+``eco/uplink_precedence.patch`` and this patch applied, in that order, passed
+all twelve runs of the sign-off bench check. Its simulation took 20.1 s over
+the twelve runs, against 17.1 s for the base revision's bench on the base RTL.
+The 20 uplink copies of ``concurrent`` saw at most 4 edge-port start words
+ahead of them (0 in 10 copies, 2 in 8, 4 in 2), where the base revision's RTL
+showed up to 11.
+
+Each RTL patch alone passes only the check of its own change, in the
+simulator:
+
+========================  ===========================================  ===========================
+RTL                       ``concurrent``                               ``wrap``
+========================  ===========================================  ===========================
+base and late copy        fails, 2 ``uplink-precedence`` mismatches    passes
+base and uplink           passes                                       fails, 333 ``irq`` rows
+precedence
+both patches              passes                                       passes
+========================  ===========================================  ===========================
 
 Limits
 ------
