@@ -61,8 +61,8 @@ model, ``late_copy``          Every copy whose start word may be accepted with `
 The bound follows from Revisions, Uplink precedence: an engine takes its next
 copy a few words before its current copy ends, so each engine may still hold
 the copy it sends and the one it has taken. The exact rule and the conditions
-under which the generator writes a ``UPL`` record are in
-``tests/cases/FORMAT.rst`` (Uplink precedence).
+under which the generator writes a ``UPL`` record are in *Test case files*,
+Uplink precedence.
 
 Seeing each check fail
 ----------------------
