@@ -100,11 +100,13 @@ equiv-final: $(FLOW_BUILD)/6_final.v $(SYNTH_DIR)/$(TOP).v
 	sed -e 's|@CELL_LIB@|$(CELL_LIB)|' -e 's|@SRAM_LIB@|$(SRAM_LIB)|' $(EQUIV_JOB) > $(EQUIV_FINAL_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_FINAL_DIR)) && $(EQUIV_COMMAND)
 
-# the whole sign-off: every stage rebuilt as its inputs changed, the hand-off views, the own checks and the command
+# The whole sign-off: every stage rebuilt as its inputs changed, the hand-off views, the own checks and the
+# command. After a change that moves the main figures, run it with SIGNOFF_FLAGS=--record and commit
+# runs/signoff.csv.
 .PHONY: signoff
 signoff: synth flow flow-handoff
 	$(MAKE) --no-print-directory checks
-	$(SIGNOFF) run signoff/kutchel_tc.toml
+	$(SIGNOFF) run signoff/kutchel_tc.toml $(SIGNOFF_FLAGS)
 
 # continuous integration: every step runs, and the summary line counts them
 SIGNOFF ?= signoff
@@ -130,7 +132,7 @@ ci:
 ci-lint: lint
 
 ci-bench:
-	$(SIGNOFF) run signoff/kutchel_tc.toml --only lock,design,bench,coverage --out $(CI_DIR)/signoff_bench
+	$(SIGNOFF) run signoff/kutchel_tc.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff_bench
 
 ci-synth: synth
 

@@ -121,6 +121,12 @@ Reset synchronizer              40 by 40 um at the ``rst_n`` pin, which its
                                 first stage must reach within a quarter period
 ==============================  ==================================================
 
+The guides act in global placement only and are released before the first
+legalization. The legalizer keeps every cell that is not in a guide's group
+out of its region, so buffers that the repairs later put on the paths of a
+transmit port would otherwise pile up along the edge of the port's strip, up
+to 600 um from its pins (layout run ``closure 1`` in ``runs/``).
+
 The taps are not guided. Fencing each whole tap into its share of the band
 took the worst slack from -1.54 to -7.49 ns and the trial route's overflow
 from 2,381 to 29,121 tracks, because the placer then keeps all other logic out
@@ -244,15 +250,16 @@ SRAM's 6.9 ns read reach its registers and keeps its input hold (1.04 ns on
 A_DIN) to what the registers' clock-to-output gives.
 
 The figures at the slow corner, on the extracted wires of the routed layout
-recorded in ``runs/route_1.rst`` (derates included):
+of the frozen RTL (layout run ``closure 3`` in ``runs/``, with the 12% higher
+capacitance that sign-off takes at that corner, derates included):
 
 =========================================  ======================
 Figure                                     Value
 =========================================  ======================
-Insertion delay, SRAMs and registers       1.67 to 2.94 ns
-Port registers (1,309) around their mean   -0.09 to +0.19 ns
-SRAM clock                                 1.67 to 1.85 ns
-SRAM lead over its pin registers           0.95 to 1.09 ns
+Insertion delay, SRAMs and registers       1.60 to 2.87 ns
+Port registers (1,309) around their mean   -0.08 to +0.12 ns
+SRAM clock                                 1.60 to 1.79 ns
+SRAM lead over its pin registers           0.98 to 1.12 ns
 =========================================  ======================
 
 The insertion delay must stay at or below 3.0 ns and the port registers

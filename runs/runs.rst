@@ -17,4 +17,9 @@ signoff 1      173,889      full sign-off        -0.061      -0.10        +0.111
 signoff 2      175,840      stopped, no memory   -0.079      -0.08                                                                          ``signoff_2.rst``
 freeze 1       176,629      final, GDS, views    -0.06       -0.27        +0.10       1           0           5,578,695       67%           ``freeze_1.rst``
 signoff 3      176,629      full sign-off        -0.244      -3.83        +0.118      0           0           5,578,695       67%           ``signoff_3.rst``
+closure 1      176,629      final, GDS           -0.322      -0.66        +0.106      0           0                                         ``closure_1.rst``
+closure 2      176,629      final, GDS           +0.140      0.00         +0.106      0           0                                         ``closure_1.rst``
+closure 3      176,629      final, GDS, views    +0.16       0.00         +0.116      0           0           5,645,355       68%           ``closure_1.rst``
+signoff 4      176,619      stopped, no memory   +0.177                   +0.118                                                            ``signoff_4.rst``
+signoff 5      176,619      full sign-off        +0.177      0.00         +0.118      0           0           5,645,355       68%           ``signoff_5.rst``
 =============  ===========  ===================  ==========  ===========  ==========  ==========  ==========  ==============  ============  ========================

@@ -18,10 +18,11 @@ checks: check-clock check-tm2 check-xcheck check-scan
 CLOCK_DB ?= $(firstword $(wildcard $(CHECKS_FLOW)/*final*.odb $(CHECKS_FLOW)/*route*.odb $(CHECKS_FLOW)/*cts*.odb))
 CLOCK_MODES = func shift
 CLOCK_CORNERS = slow fast
-# On the final database the flow's extracted wires are read at both corners; earlier ones are estimated.
-CLOCK_SPEF ?= $(if $(findstring final,$(CLOCK_DB)),$(wildcard $(CHECKS_FLOW)/6_final.spef))
-CLOCK_SPEF_slow ?= $(CLOCK_SPEF)
-CLOCK_SPEF_fast ?= $(CLOCK_SPEF)
+# On the final database the flow's extraction is read at each corner with the capacitance that sign-off
+# takes there, as the final stage writes it; earlier databases are estimated.
+CLOCK_FINAL = $(findstring final,$(CLOCK_DB))
+CLOCK_SPEF_slow ?= $(if $(CLOCK_FINAL),$(CHECKS_FLOW)/6_final_slow.spef)
+CLOCK_SPEF_fast ?= $(if $(CLOCK_FINAL),$(CHECKS_FLOW)/6_final_fast.spef)
 
 check-clock:
 	@test -n "$(CLOCK_DB)" || { echo "check-clock: no database with a clock tree in $(CHECKS_FLOW); give CLOCK_DB"; exit 1; }
