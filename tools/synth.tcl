@@ -75,8 +75,16 @@ read_sdc -read_dir /opt/signoff $sdc
 # Count port budgets from the registers' clock edge, as the constraints do once the clock tree is built.
 set_clock_latency 0 [get_clocks clk]
 
-synthesize -effort high -stages $out/stages
+# An ECO of the RTL is built like the base run, whose choices it names, so that its netlist stays close to the
+# one that was laid out.
+set like {}
+if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} {
+    set like [list -like $::env(SYNTH_LIKE)]
+    puts "synth: built like $::env(SYNTH_LIKE)"
+}
+synthesize -effort high -stages $out/stages {*}$like
 write_netlist $out/$top.v
+report_choices > $out/choices.txt
 
 # write the reports
 report_results > $out/results.txt
