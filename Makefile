@@ -89,6 +89,7 @@ clean-synth:
 
 include flow/flow.mk
 include scripts/checks.mk
+include eco/eco.mk
 
 # equivalence of the routed netlist against the RTL, without its filler cells and scan outputs
 equiv-final: $(FLOW_BUILD)/6_final.v $(SYNTH_DIR)/$(TOP).v
