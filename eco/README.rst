@@ -104,6 +104,30 @@ Open points
 * The whole-block cell counts are not a measure of the ECO itself. The cells
   added and moved on the routed database are counted when the ECO is placed.
 
+Layout
+------
+
+``make eco`` (``eco/eco.mk``) builds the ECO revision from the signed-off base
+layout, which stays as ``make`` builds it. It applies the patches to a copy of
+the base files in ``build/eco/src``, whose design file points at the copy,
+synthesizes the copy like the base run (``SYNTH_LIKE``, the base run's
+choices), carries the base layout's 16 scan chains into the new netlist in
+their order and with the base's flop cells (``flow/eco_scan.tcl``), maps the
+netlist onto the routed base design with the router's netlist update
+(``tools/eco_map.tcl``), legalizes the new cells with all others locked,
+routes the changed nets again (``flow/7_eco.tcl``) and runs the base's final
+stage, GDS and views on the result. ``make eco-signoff`` then runs
+``signoff/kutchel_tc_eco.toml``, which holds the same limits, a ``[frozen]``
+table against the base layout and goals of at most 200 cells added or
+resized and 400 moved.
+
+The ECO revision is not laid out within those goals yet, and has not been
+signed off. The late copy alone maps with 37 cells added and 6 removed and
+misses setup by 1.1 ns on its new path across the die, which a repair round
+should mend. Uplink precedence, however it is written, takes 144 to 250 new
+gates in the scheduler and misses by 4 to 5 ns, so it needs a hand ECO at the
+gate level (``runs/eco_1.rst``).
+
 Testbench and model
 -------------------
 

@@ -51,32 +51,50 @@ report_worst_slack -min
 set before [net_pins $block]
 set cells_before [placed_cells $block]
 
-# take on the ECO netlist; the command that maps it onto the routed design belongs to the tool
+# legalize with every cell that the ECO left alone locked
+proc legalize_changed {block cells_before} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] &&
+        [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# take the wires off every net whose pins changed or moved, and route those again
+proc route_changed {block before reports name} {
+  set touched 0
+  dict for {net_name pins} [net_pins $block] {
+    if {![dict exists $before $net_name] || [dict get $before $net_name] ne $pins} {
+      set net [$block findNet $net_name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr touched
+    }
+  }
+  puts "eco: $name: $touched nets touched"
+  global_route -end_incremental -congestion_report_file $reports/7_eco_congestion.rpt
+  file delete -force $reports/7_eco_drc.rpt
+  detailed_route -output_drc $reports/7_eco_drc.rpt -verbose 1
+  filler_placement $::fill_cells
+  global_connect
+}
+
+# Take on the ECO netlist; the command that maps it onto the routed design belongs to the tool. The new cells
+# are legalized and routed before anything is timed, because their first places are not legal.
 remove_fillers
 global_route -start_incremental
 source $::env(FLOW_ECO_MAP)
-puts "eco: netlist taken on, [llength [get_cells *]] cells"
-
-# Repair only what misses: setup to 0, and hold only where it fails. A hold repair to the flow's margin would
-# also pad the thousands of base paths that meet hold by less than it.
-repair_timing -setup -setup_margin 0
-if {[sta::worst_slack_cmd min] < 0.0} {
-  repair_timing -hold -hold_margin $hold_margin
-}
-
-# legalize with every cell that the ECO left alone locked
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+legalize_changed $block $cells_before
+route_changed $block $before $reports mapping
 
 # count the disturbance against the base
 set cells_after [placed_cells $block]
@@ -102,33 +120,15 @@ dict for {name cell} $cells_before {
   }
 }
 puts "eco: $added cells added, $removed removed, $resized resized, $moved moved"
-
-# take the wires off every net whose pins changed or moved, and route those again
-set after [net_pins $block]
-set touched 0
-dict for {name pins} $after {
-  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr touched
-  }
-}
-puts "eco: $touched nets touched"
-global_route -end_incremental -congestion_report_file $reports/7_eco_congestion.rpt
-file delete -force $reports/7_eco_drc.rpt
-detailed_route -output_drc $reports/7_eco_drc.rpt -verbose 1
-filler_placement $fill_cells
-global_connect
 set violations [drc_markers $reports/7_eco_drc.rpt]
 set antennas [check_antennas -report_file $reports/7_eco_antenna.rpt]
 puts "eco: $violations router violations, $antennas antenna nets"
 
-# save before extraction
+# save before extraction, which drops the router's patches, then time as sign-off takes each corner
 write_db $build/7_eco.odb
 puts "eco: written $build/7_eco.odb"
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $build/7_eco.spef
 read_corner_spefs $build/7_eco.spef
+report_checks -path_delay max -fields {slew cap fanout} -digits 3 > $reports/7_eco_worst.rpt
 progress eco [overflow_edges $reports/7_eco_congestion.rpt] $violations

@@ -22,4 +22,5 @@ closure 2      176,629      final, GDS           +0.140      0.00         +0.106
 closure 3      176,629      final, GDS, views    +0.16       0.00         +0.116      0           0           5,645,355       68%           ``closure_1.rst``
 signoff 4      176,619      stopped, no memory   +0.177                   +0.118                                                            ``signoff_4.rst``
 signoff 5      176,619      full sign-off        +0.177      0.00         +0.118      0           0           5,645,355       68%           ``signoff_5.rst``
+eco 1          176,697      ECO mapped, routed   -4.000      -410.56      +0.116      12          0                                         ``eco_1.rst``
 =============  ===========  ===================  ==========  ===========  ==========  ==========  ==========  ==============  ============  ========================
