@@ -447,16 +447,19 @@ The base revision is described above. The ECO revision differs from it in
 two points, and in nothing else.
 
 Uplink precedence
-   A free engine takes a waiting copy for an uplink (port 8 or 9) before any
-   waiting copy for an edge port (ports 0 to 7). Only copies that may take
-   an engine in that cycle are ordered so, which leaves the rule for copies
-   of frames still being received (see `Admission and cut-through`_) first.
-   Between the two uplinks, and between edge ports, the order stays free.
-   In the base revision every port waits its turn, so that an uplink copy
-   can wait behind one copy of every edge port. An engine takes its next copy
-   a few words before its current copy ends, so the copies already taken then
-   (at most one for each engine besides the one it sends) still start ahead of
-   a waiting uplink copy.
+   While a copy for an uplink (port 8 or 9) whose frame's end word is
+   written waits for an engine, and the uplink is up, no copy for an edge
+   port (ports 0 to 7) is given an engine, so the next free engine takes the
+   uplink copy. The wait is judged from the copy's eligibility as registered
+   in the cycle before, so edge ports can also lose the cycle in which the
+   uplink copy is granted. A copy of a frame still being received gets no
+   precedence and keeps the rule of `Admission and cut-through`_. Between the
+   two uplinks, and between edge ports, the order stays free. In the base
+   revision every port waits its turn, so that an uplink copy can wait behind
+   one copy of every edge port. An engine takes its next copy a few words
+   before its current copy ends, so the copies already taken then (at most
+   one for each engine besides the one it sends) still start ahead of a
+   waiting uplink copy.
 
 Late copy
    Status bit 3, ``late_copy``, is set when the start word of a copy is

@@ -2,11 +2,11 @@ Kutchel-TC ECO revision
 =======================
 
 The ECO revision changes two things that can be seen at the pins, as
-*Kutchel-TC interface*, Revisions, gives them: a free engine takes a waiting
-uplink copy before any waiting edge-port copy, and status bit 3
+*Kutchel-TC interface*, Revisions, gives them: while a stored uplink copy
+waits for an engine no edge-port copy is given one, and status bit 3
 (``late_copy``) is set when a copy's start word is accepted with a residence
 of 2^36 units or more. The base revision stays as it is and keeps its own
-testbench, model and cases.
+RTL, testbench, model, cases and layout.
 
 Patches
 -------
@@ -21,11 +21,13 @@ Patch                        Files                      Change
                                                         four engine outputs into the ``late_copy``
                                                         input of the configuration block, which the
                                                         base ties low.
-``uplink_precedence.patch``  ``rtl/tc_scheduler.sv``    The port rank puts every eligible uplink ahead
-                                                        of every eligible edge port. Within each group
-                                                        the round-robin comparison from the pointer is
-                                                        unchanged, as are eligibility (the cut-through
-                                                        rule included) and the engine ranks.
+``uplink_precedence.patch``  ``rtl/tc_scheduler.sv``    ``uplink_waiting`` is set while an uplink's
+                                                        registered eligibility holds a stored copy
+                                                        (not receiving, not granted, port up), and
+                                                        masks the registered eligibility of the eight
+                                                        edge ports in their ``ready``.
+``bench.patch``              ``tb/``, ``model/``,       The ECO revision's testbench, model and cases
+                             ``tests/``                 (see below).
 ===========================  =========================  ================================================
 
 No register is added or renamed, and no pin, parameter or register width
@@ -35,98 +37,70 @@ synthesis keeps every register of the RTL, and the base holds it at zero.
 The late flag tests the sum that the residence register loads, not the
 register's output. The register loads in every cycle until the freeze, so in
 the cycle in which the acceptance comes back it still holds the previous
-cycle's residence, one time step short of ``R``. The sum bits are already
-formed in the base netlist, since they feed the residence register and the
-multiplier. The acceptance term (``head.valid``, a nonzero word index and the
-port's start pulse) is the one the freeze already uses.
+cycle's residence, one time step short of ``R``. The acceptance term
+(``head.valid``, a nonzero word index and the port's start pulse) is the one
+the freeze already uses.
 
-Applying
---------
+Uplink precedence is written on registers that keep their names in the
+layout (``eligible_q``, ``receiving_q`` and ``granted`` of the scheduler, and
+``port_state_q``), so that it can be made by hand on the routed design with
+15 cells. A form that ranked uplinks ahead inside the port ranks, or masked
+the combinational eligibility, changed the function of the whole grant logic,
+and the netlist mapping then rebuilt the scheduler with 237 to 288 new cells
+(``runs/eco_1.rst``). The form taken gives a copy of a frame still being
+received no precedence, which the interface states.
 
-Apply the patches from the project root to a copy of the base files, late copy
-first:
-
-::
+Apply the patches from the project root to a copy of the base files, in the
+order late copy, uplink precedence, bench, as ``eco/eco.mk`` does::
 
    patch -p1 < eco/late_copy.patch
    patch -p1 < eco/uplink_precedence.patch
-   make lint
-
-Each patch was made with ``git diff 4d4ed81`` on the files it touches, as its
-first line says. The two touch different files, so each also applies alone.
-Both apply cleanly in this order to the base files of commit 4d4ed81, and the
-result passes ``make lint``.
-
-Cost
-----
-
-The cell counts come from the project's synthesis script, run on the base RTL
-(commit 4d4ed81) and on the RTL with both patches, once flat and once with the
-hierarchy kept. The late-copy row also counts, in the flat ECO netlist, the
-cells that serve only the D inputs of ``status[3]`` and ``irq``.
-
-================================================  ==========  ==========  ======
-Run                                               Base        ECO         Change
-================================================  ==========  ==========  ======
-Flat synthesis, cells                             176,629     176,263     -366
-Flat synthesis, registers                         34,082      34,082      0
-Hierarchy kept, cells                             179,449     178,682     -767
-Hierarchy kept, scheduler cells                   8,794       8,653       -141
-Hierarchy kept, registers                         34,082      34,082      0
-Cells serving only ``status[3]`` and ``irq``      5           28          +23
-================================================  ==========  ==========  ======
-
-Note that modules which neither patch touches moved by up to 90 cells between
-the two hierarchical runs, so the totals are within the scatter of synthesis
-and show no cost of their own. The estimates per patch are:
-
-===========================  ===========  =====  ===============================================
-Patch                        Cells added  Flops  Notes
-===========================  ===========  =====  ===============================================
-``late_copy.patch``          about 23     0      an OR of twelve sum bits and an AND in each
-                                                 engine, and the OR of the four engines
-``uplink_precedence.patch``  none         0      the rank inputs from the other group become
-                                                 constants or plain ``eligible`` bits, so logic
-                                                 is removed (141 scheduler cells fewer)
-===========================  ===========  =====  ===============================================
-
-In the flat ECO netlist the new path into ``status[3]`` arrives at 4.15 ns
-(slow corner, ideal wires, 3.40 ns slack). It starts at the time register and
-runs through the residence adder.
-
-Open points
------------
-
-* A start word that its MAC accepts after the port's state has fallen, once
-  the engine has already dropped the copy, sets no ``late_copy``. The interface
-  discards such a copy, but it does not say whether its start counts for the
-  status bit.
-* The whole-block cell counts are not a measure of the ECO itself. The cells
-  added and moved on the routed database are counted when the ECO is placed.
+   patch -p1 < eco/bench.patch
 
 Layout
 ------
 
 ``make eco`` (``eco/eco.mk``) builds the ECO revision from the signed-off base
-layout, which stays as ``make`` builds it. It applies the patches to a copy of
-the base files in ``build/eco/src``, whose design file points at the copy,
-synthesizes the copy like the base run (``SYNTH_LIKE``, the base run's
-choices), carries the base layout's 16 scan chains into the new netlist in
-their order and with the base's flop cells (``flow/eco_scan.tcl``), maps the
-netlist onto the routed base design with the router's netlist update
-(``tools/eco_map.tcl``), legalizes the new cells with all others locked,
-routes the changed nets again (``flow/7_eco.tcl``) and runs the base's final
-stage, GDS and views on the result. ``make eco-signoff`` then runs
-``signoff/kutchel_tc_eco.toml``, which holds the same limits, a ``[frozen]``
-table against the base layout and goals of at most 200 cells added or
-resized and 400 moved.
+layout, which stays as ``make`` builds it:
 
-The ECO revision is not laid out within those goals yet, and has not been
-signed off. The late copy alone maps with 37 cells added and 6 removed and
-misses setup by 1.1 ns on its new path across the die, which a repair round
-should mend. Uplink precedence, however it is written, takes 144 to 250 new
-gates in the scheduler and misses by 4 to 5 ns, so it needs a hand ECO at the
-gate level (``runs/eco_1.rst``).
+#. The patches are applied to a copy of the base files in ``build/eco/src``,
+   whose design file points at the copy, and the late copy alone to another
+   copy.
+#. Both copies are synthesized like the base run (``SYNTH_LIKE``, the base
+   run's choices), so that the netlists keep the base's structure.
+#. The base layout's 16 scan chains are carried into the late-copy netlist in
+   their order and with the base's flop cells (``flow/eco_scan.tcl``).
+#. That netlist is mapped onto the routed base design with the router's
+   netlist update (``tools/eco_map.tcl``), and uplink precedence is added by
+   hand (``flow/eco_precedence.tcl``). The new cells are legalized with every
+   other cell locked and the changed nets routed again (``flow/7_eco.tcl``).
+#. A repair round on the extracted routes (``flow/7_repair.tcl``) fixes setup
+   to 0 under the flow's 0.75 ns transition limit, and hold only where it
+   fails, so that base paths that meet hold narrowly are not padded.
+#. The base's final stage, GDS and views run on the result
+   (``build/eco/flow``).
+
+``make eco-signoff`` then runs ``signoff/kutchel_tc_eco.toml``: the same
+limits, the synthesis of both patches as the netlist to compare with, a
+``[frozen]`` table against the base layout (ports, pins, pin order, outline
+and clock tree) and goals of at most 200 cells added or resized and 400
+moved, for both ECOs together.
+
+==================================  ==========  ==========  ==========  ==========
+Step (``make eco``)                 Cells       Cells       Cells       Setup WNS
+                                    added       removed     resized     (ns)
+==================================  ==========  ==========  ==========  ==========
+late copy mapped                    37          6           0
+uplink precedence by hand           15          0           0
+legalized and routed                                                    -2.467
+repair round                        44          0           75          +0.034
+ECO revision against the base       96          6           75          +0.034
+==================================  ==========  ==========  ==========  ==========
+
+The slacks are the flow's, at the slow corner with the capacitance that
+sign-off takes there. No cell of the base moved, and the hold slack stayed at
++0.104 ns. The result of the ECO revision's sign-off is in
+``runs/eco_2.rst``.
 
 Testbench and model
 -------------------

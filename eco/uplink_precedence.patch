@@ -1,28 +1,35 @@
-Kutchel-TC ECO revision, uplink precedence: made with git diff 4d4ed81 -- rtl/tc_scheduler.sv
+Kutchel-TC ECO revision, uplink precedence: the edge ports' registered eligibility masked while a stored uplink copy waits
 
 diff --git a/rtl/tc_scheduler.sv b/rtl/tc_scheduler.sv
-index a09aca4..9958d0a 100644
 --- a/rtl/tc_scheduler.sv
 +++ b/rtl/tc_scheduler.sv
-@@ -220,8 +220,8 @@ module tc_scheduler
-     end
-   end
- 
--  // match the n-th eligible port from the pointer (upper marks the ports
--  // at or above it) to the n-th free engine,
-+  // match the n-th eligible port to the n-th free engine, uplinks first and
-+  // each group from the pointer (upper marks the ports at or above it),
-   // idle engines first: a second copy waits behind an engine's first, and
-   // that one may be held by its MAC
+@@ -81,6 +81,7 @@
+   logic [PORTS-1:0]                         receiving;
+   logic [PORTS-1:0]                         ready;
+   logic                                     streaming;
++  logic                                     uplink_waiting;
+   logic [PORTS-1:0][SLOTS-1:0]              candidate_next;
+   logic [PORTS-1:0][SLOTS-1:0]              candidate;
+   logic [PORTS-1:0][SLOT_W-1:0]             candidate_index_next;
+@@ -161,6 +162,12 @@
+   // into an empty port is taken at once, so cut-through grants lose no
+   // cycle, and the registered choice is checked again before its grant.
    always_comb begin
-@@ -229,7 +229,9 @@ module tc_scheduler
-       logic [9:0] ahead;
-       ahead = '0;
-       for (int other = 0; other < PORTS; other++) begin
--        if (other != port) begin
-+        if ((other >= FIRST_UPLINK) != (port >= FIRST_UPLINK)) begin
-+          ahead[other] = eligible[other] & (other >= FIRST_UPLINK);
-+        end else if (other != port) begin
-           ahead[other] = eligible[other] & ((upper[other] & ~upper[port]) | ((upper[other] == upper[port]) & (other < port)));
++    // A stored uplink copy that waits for an engine holds the edge ports back,
++    // so that the next free engine takes it.
++    uplink_waiting = 1'b0;
++    for (int port = FIRST_UPLINK; port < PORTS; port++) begin
++      uplink_waiting = uplink_waiting | (eligible_q[port] & ~receiving_q[port] & ~granted[port] & port_state[port]);
++    end
+     for (int port = 0; port < PORTS; port++) begin
+       logic head_ended;
+       logic head_overlong;
+@@ -188,7 +195,7 @@
+           candidate_index_next[port] = candidate_index_next[port] | SLOT_W'(slot);
          end
        end
+-      ready[port] = eligible_q[port] & ~granted[port] & port_state[port]
++      ready[port] = eligible_q[port] & ((port >= FIRST_UPLINK) | ~uplink_waiting) & ~granted[port] & port_state[port]
+                   & (|(candidate[port] & busy[port]))
+                   & ~(|(candidate[port] & slot_ended[port] & slot_overlong[port]));
+       receiving[port] = receiving_q[port] & ~(|(candidate[port] & slot_ended[port]));

@@ -21,7 +21,7 @@ bench["inc"] = [inside(name) for name in bench["inc"]]
 bench["data"] = [inside(name) for name in bench["data"]]
 cases = inside("tests/cases")
 bench["plusargs"] = [f"{args} +case_folder={cases}" for args in bench["plusargs"]]
-for key in ("spec", "model"):
+for key in ("model",):
     if design.get(key):
         design[key] = inside(design[key])
 with open(path, "w") as stream:

@@ -1,0 +1,90 @@
+# Uplink precedence by hand: the edge ports' registered eligibility masked while a stored uplink copy waits
+
+# A register of the block by its name in the RTL, and its Q net; the database escapes the brackets
+proc register_inst {block name} {
+  foreach inst [$block getInsts] {
+    if {[string first "${name}\$" [string map {\\ {}} [$inst getName]]] == 0} {
+      return $inst
+    }
+  }
+  error "eco_precedence: no register $name"
+}
+
+proc register_q {block name} {
+  return [[[register_inst $block $name] findITerm Q] getNet]
+}
+
+# Add a cell next to a reference cell, with its pins on the given nets
+proc add_gate {block master name reference pins} {
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  lassign [$reference getLocation] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  foreach {pin net} $pins {
+    [$inst findITerm $pin] connect $net
+  }
+  return $inst
+}
+
+# Loads of a net that lead only to scan inputs, through buffers and delay cells
+proc scan_only {iterm} {
+  if {[[$iterm getMTerm] getName] eq "SCD"} {
+    return 1
+  }
+  set inst [$iterm getInst]
+  if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  foreach other [$inst getITerms] {
+    if {[$other isOutputSignal]} {
+      foreach load [[$other getNet] getITerms] {
+        if {[$load isInputSignal] && ![scan_only $load]} {
+          return 0
+        }
+      }
+    }
+  }
+  return 1
+}
+
+set anchor [register_inst $block u_scheduler.eligible_q\[8\]]
+set count 0
+
+# a stored uplink copy waits: registered eligible, frame not arriving, not granted, port up
+set waits {}
+foreach port {8 9} {
+  set eligible [register_q $block u_scheduler.eligible_q\[$port\]]
+  set receiving [register_q $block u_scheduler.receiving_q\[$port\]]
+  set granted [register_q $block u_scheduler.granted\[$port\]]
+  set state [register_q $block port_state_q\[$port\]]
+  set up [odb::dbNet_create $block eco_uplink_up_$port]
+  set busy [odb::dbNet_create $block eco_uplink_busy_$port]
+  set wait [odb::dbNet_create $block eco_uplink_wait_$port]
+  add_gate $block sg13g2_and2_1 eco_uplink_up_$port $anchor [list A $eligible B $state X $up]
+  add_gate $block sg13g2_or2_1 eco_uplink_busy_$port $anchor [list A $receiving B $granted X $busy]
+  add_gate $block sg13g2_nor2b_1 eco_uplink_wait_$port $anchor [list A $busy B_N $up Y $wait]
+  lappend waits $wait
+  incr count 3
+}
+set waiting [odb::dbNet_create $block eco_uplink_waiting]
+add_gate $block sg13g2_or2_1 eco_uplink_waiting $anchor [list A [lindex $waits 0] B [lindex $waits 1] X $waiting]
+incr count
+
+# mask each edge port's eligibility on its functional loads; the scan path keeps the register's own Q
+for {set port 0} {$port < 8} {incr port} {
+  set eligible [register_q $block u_scheduler.eligible_q\[$port\]]
+  set masked [odb::dbNet_create $block eco_eligible_$port]
+  set moved 0
+  foreach iterm [$eligible getITerms] {
+    if {[$iterm isInputSignal] && ![scan_only $iterm]} {
+      $iterm disconnect
+      $iterm connect $masked
+      incr moved
+    }
+  }
+  add_gate $block sg13g2_nor2b_1 eco_eligible_$port [register_inst $block u_scheduler.eligible_q\[$port\]] \
+    [list A $waiting B_N $eligible Y $masked]
+  incr count
+  puts "eco: edge port $port: $moved loads of its eligibility masked"
+}
+puts "eco: uplink precedence by hand, $count cells added"
