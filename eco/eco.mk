@@ -21,7 +21,7 @@ FLOW_ECO_MAP ?= tools/eco_map.tcl
 ECO_RUN = FLOW_BUILD=$(ECO_FLOW) FLOW_NETLIST=$(ECO_SCAN)/$(TOP).v FLOW_SDC=constraints/func.sdc \
           FLOW_REPAIR_SETTINGS=$(FLOW_REPAIR_SETTINGS) $(PNR) -exit -no_splash
 
-.PHONY: eco eco-src eco-synth eco-layout eco-final eco-signoff
+.PHONY: eco eco-src eco-synth eco-layout eco-final eco-handoff eco-signoff
 
 eco: eco-final
 
@@ -78,6 +78,11 @@ eco-final: eco-layout
 	$(MAKE) --no-print-directory flow-gds flow-views FLOW_BUILD=$(ECO_FLOW) FLOW_ROUTED=7_repair \
 	  FLOW_NETLIST=$(ECO_SCAN)/$(TOP).v
 
+# the ECO revision's hand-off set, as the base's
+eco-handoff: eco-final
+	$(MAKE) --no-print-directory flow-handoff FLOW_BUILD=$(ECO_FLOW) FLOW_ROUTED=7_repair \
+	  FLOW_NETLIST=$(ECO_SCAN)/$(TOP).v
+
 # the ECO revision's sign-off
-eco-signoff: eco-final
+eco-signoff: eco-handoff
 	$(SIGNOFF) run signoff/kutchel_tc_eco.toml $(SIGNOFF_FLAGS)

@@ -14,7 +14,8 @@ proc register_q {block name} {
   return [[[register_inst $block $name] findITerm Q] getNet]
 }
 
-# Add a cell next to a reference cell, with its pins on the given nets
+# Add a cell next to a reference cell, with its pins on the given nets. Nets are named apart from cells,
+# since an extraction that meets a net and a cell of one name gives the net no parasitics.
 proc add_gate {block master name reference pins} {
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   lassign [$reference getLocation] x y
@@ -57,23 +58,23 @@ foreach port {8 9} {
   set receiving [register_q $block u_scheduler.receiving_q\[$port\]]
   set granted [register_q $block u_scheduler.granted\[$port\]]
   set state [register_q $block port_state_q\[$port\]]
-  set up [odb::dbNet_create $block eco_uplink_up_$port]
-  set busy [odb::dbNet_create $block eco_uplink_busy_$port]
-  set wait [odb::dbNet_create $block eco_uplink_wait_$port]
+  set up [odb::dbNet_create $block eco_uplink_up_${port}_net]
+  set busy [odb::dbNet_create $block eco_uplink_busy_${port}_net]
+  set wait [odb::dbNet_create $block eco_uplink_wait_${port}_net]
   add_gate $block sg13g2_and2_1 eco_uplink_up_$port $anchor [list A $eligible B $state X $up]
   add_gate $block sg13g2_or2_1 eco_uplink_busy_$port $anchor [list A $receiving B $granted X $busy]
   add_gate $block sg13g2_nor2b_1 eco_uplink_wait_$port $anchor [list A $busy B_N $up Y $wait]
   lappend waits $wait
   incr count 3
 }
-set waiting [odb::dbNet_create $block eco_uplink_waiting]
+set waiting [odb::dbNet_create $block eco_uplink_waiting_net]
 add_gate $block sg13g2_or2_1 eco_uplink_waiting $anchor [list A [lindex $waits 0] B [lindex $waits 1] X $waiting]
 incr count
 
 # mask each edge port's eligibility on its functional loads; the scan path keeps the register's own Q
 for {set port 0} {$port < 8} {incr port} {
   set eligible [register_q $block u_scheduler.eligible_q\[$port\]]
-  set masked [odb::dbNet_create $block eco_eligible_$port]
+  set masked [odb::dbNet_create $block eco_eligible_${port}_net]
   set moved 0
   foreach iterm [$eligible getITerms] {
     if {[$iterm isInputSignal] && ![scan_only $iterm]} {
