@@ -99,8 +99,9 @@ ECO revision against the base       96          6           75          +0.034
 
 The slacks are the flow's, at the slow corner with the capacitance that
 sign-off takes there. No cell of the base moved, and the hold slack stayed at
-+0.104 ns. The result of the ECO revision's sign-off is in
-``runs/eco_2.rst``.
++0.104 ns. The ECO revision is not signed off: its sign-off was stopped for
+want of memory in its DRC and LVS steps, after every check that had run
+passed (``runs/eco_2.rst``).
 
 Testbench and model
 -------------------
@@ -191,6 +192,12 @@ the other nine.
 
 Results
 -------
+
+The figures of this section were taken with the first form of the precedence
+patch, which ranked uplinks ahead inside the port ranks. With the form in
+place now, the ECO revision's sign-off passed all twelve runs of its bench
+check (``runs/eco_2.rst``), and the per-copy counts below were not taken
+again.
 
 A copy of the base tree with ``eco/late_copy.patch``,
 ``eco/uplink_precedence.patch`` and this patch applied, in that order, passed

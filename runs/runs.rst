@@ -23,4 +23,6 @@ closure 3      176,629      final, GDS, views    +0.16       0.00         +0.116
 signoff 4      176,619      stopped, no memory   +0.177                   +0.118                                                            ``signoff_4.rst``
 signoff 5      176,619      full sign-off        +0.177      0.00         +0.118      0           0           5,645,355       68%           ``signoff_5.rst``
 eco 1          176,697      ECO mapped, routed   -4.000      -410.56      +0.116      12          0                                         ``eco_1.rst``
+eco 2          176,595      ECO, repair round    +0.034      0.00         +0.104      21          0                                         ``eco_2.rst``
+eco signoff 1  176,595      stopped, no memory   +0.175                   +0.118                                                            ``eco_2.rst``
 =============  ===========  ===================  ==========  ===========  ==========  ==========  ==========  ==============  ============  ========================
