@@ -1,9 +1,9 @@
 First ECO layouts
 =================
 
-The ECO revision's netlist was synthesized like the base run (``synthesize
--like`` on the base run's choices, 120 to 130 of 120 to 130 operators built
-as before), given the base layout's 16 scan chains in their order and with
+The ECO revision's netlist was synthesized like the base run (from the base
+run's recorded choices, by which all but up to 8 of its 120 to 130 operators
+were built as before), given the base layout's 16 scan chains in their order and with
 the base's flop cells (``flow/eco_scan.tcl``), and mapped onto the routed base
 design by the router's netlist update (``flow/7_eco.tcl``). The new cells were
 legalized with every other cell locked, the changed nets routed again, and
