@@ -42,10 +42,10 @@ Static IR drop                      0.066% on VSS, 0.065% on VDD         0.066% 
 The figures are those of release 1.1: the base from sign-off run 6 on the
 layout of run ``spares 3`` (commit a63eeca), and the ECO revision from ECO
 sign-off 3 on the layout of run ``eco 4`` (commit 5bddaec). Both runs gave
-``SIGNOFF PASS``. Release 1.1 has not yet had its clean-checkout release
-run, and release 1.0 (sign-off run 5 and ECO sign-off 2) stays the
-signed-off release until it has. *Kutchel-TC layout runs* gives the commit
-of every run.
+``SIGNOFF PASS``. Release run 2 rebuilt both from a clean checkout of
+commit 6161ffc and passed both sign-offs with ``--release``, with the same
+figures, so release 1.1 is the signed-off release. *Kutchel-TC layout runs*
+gives the commit of every run.
 
 Revisions
 ---------

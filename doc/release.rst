@@ -39,11 +39,15 @@ written at commit d860dd6 from those layouts, and ``make check-views`` read
 them back and passed: 913 pins each as in the DEF, Metal1 to TopMetal1
 closed over the whole block, and every timing figure within its tolerance.
 
-Release 1.1 is not yet released. Its clean-checkout run of ``make signoff
-SIGNOFF_FLAGS=--release``, with an empty build folder and both sign-offs run
-alone, has not been made, so release 1.0 remains the signed-off release. That
-run is the next step, and its record must name the one commit it checked
-out.
+Release 1.1 is the signed-off release, at commit 6161ffc. Release run 2
+(``runs/release_2.rst``) checked that commit out into an empty build folder
+and ran ``make signoff SIGNOFF_FLAGS=--release`` with nothing else on the
+machine. It rebuilt both layouts byte for byte as sign-off run 6 and ECO
+sign-off 3 had read them, passed every own check and the view check of both
+hand-off sets, and gave ``SIGNOFF PASS`` for the base (30 checks, 64 minutes)
+and for the ECO revision (31 checks, 68 minutes) with ``--release``, in
+2 h 37 min in all at four jobs. The machine's memory in use peaked at
+38.7 GB, and the largest process at 24.7 GB.
 
 Release 1.0
 -----------

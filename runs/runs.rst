@@ -51,6 +51,8 @@ metal 4        5bddaec   176,619      ECO, two repairs     -0.535      -6.01    
 eco 4          5bddaec   176,585      ECO, GDS, views      +0.030      0.00         +0.113      25          0                                         ``eco_4.rst``
 signoff 6      a63eeca   176,619      full sign-off        +0.121      0.00         +0.113      0           0           5,685,248       69%           ``signoff_6.rst``
 eco signoff 3  5bddaec   176,585      full sign-off        +0.119      0.00         +0.113      0           0           5,686,487       69%           ``eco_5.rst``
+release 2      6161ffc   176,619      release sign-off     +0.121      0.00         +0.113      0           0           5,685,248       69%           ``release_2.rst``
+release 2 ECO  6161ffc   176,585      release sign-off     +0.119      0.00         +0.113      0           0           5,686,487       69%           ``release_2.rst``
 =============  ========  ===========  ===================  ==========  ===========  ==========  ==========  ==========  ==============  ============  ========================
 
 The hand-off views of both revisions, written from the layouts of sign-off 5 and eco 2 and read back
