@@ -113,6 +113,9 @@ revision of release 1.1 is signed off: ECO sign-off 3, run alone at four jobs,
 gave ``SIGNOFF PASS`` with every check (``runs/eco_5.rst``). It counts 90
 cells added, 65 resized and 37 moved, so 155 are added or resized (at most
 200) and 37 moved (at most 400), with setup +0.119 ns and hold +0.113 ns.
+Release run 2 rebuilt it from a clean checkout of commit 6161ffc and passed
+the same sign-off with ``--release``, with the same counts and slacks
+(``runs/release_2.rst``).
 Release 1.0's ECO, on the base layout without spares, added 96 cells and resized 75 in the
 flow's count (``runs/eco_2.rst``), and its sign-off (ECO sign-off 2,
 ``runs/eco_3.rst``) counted 159 cells added or resized and 33 moved, setup
