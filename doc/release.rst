@@ -117,4 +117,7 @@ layouts came out as they were signed off, and both hand-off sets and every
 own check passed. The bench fix of commit 77cadf6 followed, and the sign-offs
 ran with ``--release`` on the same build at commit 88f050a.
 The base sign-off gave ``SIGNOFF PASS``. The ECO sign-off was not run with
-``--release`` for want of time, and ECO sign-off 2 stands for its layout.
+``--release`` then, for want of time. It ran later from a clean checkout of
+commit 88f050a, which rebuilt the ECO layout byte for byte as ECO sign-off 2
+had passed it, and gave ``SIGNOFF PASS`` with ``--release`` (31 checks,
+66 minutes at four jobs).

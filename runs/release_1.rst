@@ -66,3 +66,36 @@ signoff/kutchel_tc_eco.toml --only lock,design,bench``, all twelve runs).
 Not checked in this run: the ECO revision's whole sign-off with
 ``--release``, the kit's extra DRC rules and density (the deck skips them on
 a design of this size), and the IR drop with real supplies.
+
+ECO sign-off with ``--release``
+-------------------------------
+
+The ECO sign-off of release 1.0 was run with ``--release`` later, from a
+clean checkout of commit 88f050a into an empty build folder, with nothing
+else on the machine. The checkout's ``make synth flow flow-handoff``, ``make
+eco``, ``make eco-handoff``, the clock and TopMetal2 checks on the ECO layout
+and ``make eco-checks`` all passed in 17.5 minutes, and both proofs of the
+ECO were equivalent. The base netlist, both DEFs and the ECO netlist have the
+SHA-256 that ECO sign-off 2's report gives for them (ECO DEF a8081142...,
+base DEF 89621cbb..., ECO netlist 333ece97...). Then::
+
+   signoff run signoff/kutchel_tc_eco.toml -j 4 --release
+
+passed in 66 minutes, with up to 23.8 GB in its largest process and 39.6 GB
+of the machine's memory in use (sampled every 15 s)::
+
+   PASS  frozen       5 of 5 items passed, 741 s
+   PASS  slack        39 of 39 items passed, 1197 s
+   PASS  drc          3 of 3 items passed, 2714 s
+   PASS  gatesim      24 of 24 items passed, 2906 s
+   PASS  mutants      2 of 2 items passed, 3933 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS kutchel_tc_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Its figures are those of ECO sign-off 2: setup +0.175 ns, hold +0.118 ns,
+96 cells added, 63 resized, 6 removed and 33 moved (159 added or resized),
+227.8 mW, IR drop 0.070%, mutants 28 of 30 and 19 of 20. The sign-off
+command was version 1.6d here, as in release run 2. Both revisions of
+release 1.0 have now passed their sign-off with ``--release`` at commit
+88f050a: the base in the run above, the ECO revision in this one.

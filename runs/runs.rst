@@ -41,6 +41,7 @@ eco signoff 1  86d59c8   176,595      stopped, no memory   +0.175               
 eco signoff 2  923633a   176,585      full sign-off        +0.175      0.00         +0.118      0           0           5,646,525       68%           ``eco_3.rst``
 release 1      2f1719c   176,619      release sign-off     +0.177      0.00         +0.118      0           0           5,645,355       68%           ``release_1.rst``
 release 1 ECO  2f1719c   176,585      ECO, GDS, views      +0.034      0.00         +0.104      21          0                                         ``release_1.rst``
+release 1 ECO  88f050a   176,585      release sign-off     +0.175      0.00         +0.118      0           0           5,646,525       68%           ``release_1.rst``
 spares 1       8291655   176,619      final, GDS, views    +0.088      0.00         +0.111      0           0                                         ``spares_1.rst``
 spares 2       8c14780   176,619      final, GDS, views    +0.068      0.00         +0.107      0           0                                         ``spares_1.rst``
 metal 1        a4198ee   176,619      ECO, repair round    -2.115      -52.06       +0.111      22          0                                         ``metal_1.rst``
