@@ -555,6 +555,14 @@ model has its arcs, and compares the models' setup, hold and clock-to-output at
 sample ports with the block's own timing, within 20 ps (*Kutchel-TC hand-off
 views*, Checking the set).
 
+Each model is written in a session that loads only its own corner's
+libraries and parasitics, since a session with several corners loaded gives
+the fast model the slow corner's delays and hides hold misses at the top.
+In release run 2 the fast functional model of the base set gave a late
+clock-to-output of 1.650 ns at ``tx0_valid``, against 2.483 ns at the
+typical and 3.984 ns at the slow corner, and the view check found it within
+1 ps of the block's own fast-corner timing.
+
 The slow and fast SPEF files take the capacitance 12% higher and 12% lower
 than the kit's nominal extraction, as sign-off does. They are the final
 layout stage's extraction, while sign-off extracts the block again, so its
