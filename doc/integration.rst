@@ -559,9 +559,9 @@ Each model is written in a session that loads only its own corner's
 libraries and parasitics, since a session with several corners loaded gives
 the fast model the slow corner's delays and hides hold misses at the top.
 In release run 2 the fast functional model of the base set gave a late
-clock-to-output of 1.650 ns at ``tx0_valid``, against 2.483 ns at the
-typical and 3.984 ns at the slow corner, and the view check found it within
-1 ps of the block's own fast-corner timing.
+clock-to-output of 1.650 ns at ``tx0_valid``, within 1 ps of the block's own
+fast-corner timing in the view check, where the block's own timing gives
+2.483 ns at the typical and 3.984 ns at the slow corner.
 
 The slow and fast SPEF files take the capacitance 12% higher and 12% lower
 than the kit's nominal extraction, as sign-off does. They are the final
