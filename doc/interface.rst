@@ -490,6 +490,13 @@ Uplink precedence
 Late copy
    Status bit 3, ``late_copy``, is set when the start word of a copy is
    accepted with ``R`` (see `Correction`_) of 2^36 units (2^20 ns, about
-   1.05 ms) or more. Like every status bit it is sticky, raises ``irq`` and
-   is cleared by ``status_clear``. It is a diagnostic for the next stepping
-   and changes no copy.
+   1.05 ms) or more. ``R`` is the residence that the copy's correction
+   adds, so a copy with ``R`` of 2^36 - 1 units leaves the bit clear. If the
+   start word moves on ``txP`` in cycle ``T``, the set falls in cycle
+   ``T`` + 3, so bit 3 reads as set and ``irq`` is high from cycle ``T`` + 4.
+   A ``status_clear`` of bit 3 applied in cycle ``T`` + 3 leaves the bit set,
+   as for any set and clear in one cycle, and one applied in cycle ``T`` + 4
+   clears it. A block reset from cycle ``T`` + 1 to ``T`` + 3 loses the set.
+   Like every status bit it is sticky and raises ``irq``. It is a diagnostic
+   for the next stepping and changes no copy. In release 1.1 the set fell in
+   cycle ``T`` + 2.

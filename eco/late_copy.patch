@@ -1,4 +1,4 @@
-Kutchel-TC ECO revision, late copy: made with git diff 4d4ed81 -- rtl/kutchel_tc.sv rtl/tc_copy_engine.sv
+Kutchel-TC ECO revision, late copy: a copy's late flag registered beside its residence logic, which sets status bit 3 and irq one cycle after the residence test
 
 diff --git a/rtl/kutchel_tc.sv b/rtl/kutchel_tc.sv
 index 3eb28f2..009fe34 100644
@@ -32,7 +32,7 @@ index 3eb28f2..009fe34 100644
    end
  
 diff --git a/rtl/tc_copy_engine.sv b/rtl/tc_copy_engine.sv
-index eb9b58d..0c71fc7 100644
+index eb9b58d..06f513c 100644
 --- a/rtl/tc_copy_engine.sv
 +++ b/rtl/tc_copy_engine.sv
 @@ -54,7 +54,10 @@ module tc_copy_engine
@@ -56,13 +56,24 @@ index eb9b58d..0c71fc7 100644
  
    // rewrite positions of a copy
    typedef struct packed {
-@@ -588,6 +593,10 @@ module tc_copy_engine
+@@ -588,6 +593,21 @@ module tc_copy_engine
      end
    end
  
 +  // Test the sum that the freeze loads, not the residence register, which still holds the
-+  // previous cycle's time when the acceptance comes back.
-+  assign late_copy = head.valid & (index != 6'd0) & port_start & (|residence_now[TIME_W-1:LATE_BIT]);
++  // previous cycle's time when the acceptance comes back, and register the result beside the
++  // residence logic, so that the status register and irq take it one cycle later. The register
++  // runs on the free clock: it is a pulse one cycle long, also when the engine's clock stops.
++  logic late_now;
++  assign late_now = head.valid & (index != 6'd0) & port_start & (|residence_now[TIME_W-1:LATE_BIT]);
++
++  always_ff @(posedge clk or negedge rst_int_n) begin
++    if (!rst_int_n) begin
++      late_copy <= 1'b0;
++    end else begin
++      late_copy <= late_now;
++    end
++  end
 +
    always_comb begin
      logic [3:0] queued;
