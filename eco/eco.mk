@@ -1,10 +1,12 @@
 # ECO revision of Kutchel-TC
 #
 # The base files with the patches of eco/ applied in a copy, synthesized with the base's script, and laid out
-# as an ECO on the routed base design, which stays as make builds it. The late copy is mapped from a netlist
-# that carries it alone, and uplink precedence is made by hand (flow/eco_precedence.tcl), since a mapping
-# rebuilds the scheduler around it. Sign-off compares the result with the synthesis of both patches, and
-# the equivalence checker proves each ECO against its own RTL.
+# as a metal-only ECO on the routed base design, which stays as make builds it: every new cell is rebuilt
+# from the base layout's spare cells and no cell moves. The late copy is mapped from a netlist that carries
+# it alone, and uplink precedence is made by hand (flow/eco_precedence.tcl), since a mapping rebuilds the
+# scheduler around it. Sign-off compares the result with the synthesis of both patches, and the equivalence
+# checker proves each ECO against its own RTL. ECO_METAL_ONLY=0 legalizes new cells instead, the all-layer
+# form of release 1.1, which has no way to place the new registers in the scan chains.
 
 ECO_DIR ?= build/eco
 ECO_SRC = $(ECO_DIR)/src
@@ -17,7 +19,7 @@ ECO_BASE = build/flow
 ECO_PATCHES = eco/late_copy.patch eco/uplink_precedence.patch eco/bench.patch
 ECO_MAP_PATCHES = eco/late_copy.patch
 ECO_HAND = flow/eco_precedence.tcl
-ECO_METAL_ONLY ?= 0
+ECO_METAL_ONLY ?= 1
 ECO_COPIED = $(RTL_FILES) $(wildcard tb/*.sv tb/*.rst model/*.py model/*.rst tests/cases/*) design.json
 FLOW_ECO_MAP ?= tools/eco_map.tcl
 ECO_RUN = FLOW_BUILD=$(ECO_FLOW) FLOW_NETLIST=$(ECO_SCAN)/$(TOP).v FLOW_SDC=constraints/func.sdc \
@@ -83,13 +85,6 @@ $(ECO_FLOW)/7_repair.odb: $(ECO_FLOW)/7_eco.odb flow/7_repair.tcl flow/eco_commo
 $(ECO_FLOW)/7_fix.odb: $(ECO_FLOW)/7_repair.odb
 	ECO_METAL_ONLY=$(ECO_METAL_ONLY) ECO_REPAIR_FROM=7_repair ECO_REPAIR_TO=7_fix \
 	  $(ECO_RUN) -log $(ECO_FLOW)/logs/7_fix.log flow/7_repair.tcl
-
-# The same changes as a metal-only ECO on the base layout's spare cells, in a folder of its own. It misses
-# setup (runs/metal_1.rst), so the form above is the ECO revision that is signed off.
-ECO_METAL_DIR ?= build/eco_metal
-.PHONY: eco-metal
-eco-metal:
-	$(MAKE) --no-print-directory eco-final ECO_DIR=$(ECO_METAL_DIR) ECO_METAL_ONLY=1
 
 eco-final: eco-layout
 	$(MAKE) --no-print-directory flow-gds flow-views FLOW_BUILD=$(ECO_FLOW) FLOW_ROUTED=7_fix \
@@ -165,7 +160,8 @@ eco-flops-selftest:
 	@! grep -q '^eco_flops: MISS eco_test_chained' $(ECO_CHECKS)/flops_test.log
 	@grep -q '^eco_flops: MISS eco_test_unchained is not on a clock leaf' $(ECO_CHECKS)/flops_test.log
 	@grep -q '^eco_flops: MISS eco_test_unchained is in no scan chain' $(ECO_CHECKS)/flops_test.log
-	@echo "eco-flops-selftest: PASS, the spliced flop was placed and the loose one failed"
+	@grep -q '^eco_flops: MISS spare_[^ ]* is not on a clock leaf' $(ECO_CHECKS)/flops_test.log
+	@echo "eco-flops-selftest: PASS, the spliced flop was placed, the loose one and the spare off its leaf failed"
 
 # The own checks on the ECO layout: its flops, the scan shift through the final database's chains against the
 # base's lengths, and control outputs free of X after reset on the final netlist. The netlist runs on the

@@ -36,6 +36,8 @@ if {$metal_only} {
 global_route -start_incremental
 source $::env(FLOW_ECO_MAP)
 if {$metal_only} {
+  lassign [confine_mapping $block $cells_before $pins_before] removed restored
+  puts "eco: mapping confined to the new registers' logic: $removed new cells taken out, $restored cells rewired back"
   set spares_used [bind_spares $block [dict merge $cells_before $fill_before] $pins_before mapping]
 }
 

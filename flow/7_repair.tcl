@@ -68,6 +68,27 @@ if {$metal_only} {
     puts $stream [format "%-24s %-16s %-28s %-6s %8.1f" {*}$item]
   }
   close $stream
+
+  # count the spares in use and left, by cell
+  set counts [dict create]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match spare_* [$inst getName]] && [dict exists $spare_forms $master]} {
+      dict incr counts "$master [expr {[spare_in_use $inst] ? "used" : "free"}]"
+    }
+  }
+  set stream [open $reports/${target}_spare_count.rpt w]
+  puts $stream [format "%-18s %6s %6s" cell used free]
+  set total {0 0}
+  foreach master [lsort [dict keys $spare_forms]] {
+    set used [expr {[dict exists $counts "$master used"] ? [dict get $counts "$master used"] : 0}]
+    set free [expr {[dict exists $counts "$master free"] ? [dict get $counts "$master free"] : 0}]
+    puts $stream [format "%-18s %6d %6d" $master $used $free]
+    set total [list [expr {[lindex $total 0] + $used}] [expr {[lindex $total 1] + $free}]]
+  }
+  puts $stream [format "%-18s %6d %6d" total {*}$total]
+  close $stream
+  puts "repair: [lindex $total 0] spares in use, [lindex $total 1] left"
   route_changed $block $before $reports $target 0
 } else {
   legalize_changed $block $cells_before

@@ -1,4 +1,5 @@
-# Uplink precedence by hand: the edge ports' registered eligibility masked while a stored uplink copy waits
+# Uplink precedence by hand: the edge ports' registered eligibility masked while a stored uplink copy waits,
+# the wait term registered from the next state of the registers it reads
 
 # A register of the block by its name in the RTL, and its Q net; the database escapes the brackets
 proc register_inst {block name} {
@@ -48,18 +49,23 @@ proc scan_only {iterm} {
   return 1
 }
 
+# The net on a register's D pin, its next state
+proc register_d {block name} {
+  return [[[register_inst $block $name] findITerm D] getNet]
+}
+
 set anchor [register_inst $block u_scheduler.eligible_q\[8\]]
 set count 0
 
-# A stored uplink copy waits: registered eligible, port up, frame not arriving and not granted. The gates
-# are NAND, NOR and inverters only, which the spare groups hold, and the late net waiting meets each mask in
-# the last gate.
+# A stored uplink copy waits: eligible, port up, frame not arriving and not granted. The term is taken from
+# the next state of those registers and registered, so that the masks below see it straight from a flop.
+# The gates are NAND, NOR and inverters, which the spare groups hold.
 set wait_nets {}
 foreach port {8 9} {
-  set eligible [register_q $block u_scheduler.eligible_q\[$port\]]
-  set receiving [register_q $block u_scheduler.receiving_q\[$port\]]
-  set granted [register_q $block u_scheduler.granted\[$port\]]
-  set state [register_q $block port_state_q\[$port\]]
+  set eligible [register_d $block u_scheduler.eligible_q\[$port\]]
+  set receiving [register_d $block u_scheduler.receiving_q\[$port\]]
+  set granted [register_d $block u_scheduler.granted\[$port\]]
+  set state [register_d $block port_state_q\[$port\]]
   set idle [odb::dbNet_create $block eco_uplink_idle_${port}_net]
   set wait [odb::dbNet_create $block eco_uplink_wait_${port}_net]
   add_gate $block sg13g2_nor2_1 eco_uplink_idle_$port $anchor [list A $receiving B $granted Y $idle]
@@ -67,9 +73,15 @@ foreach port {8 9} {
   lappend wait_nets $wait
   incr count 2
 }
+set waiting_next [odb::dbNet_create $block eco_uplink_waiting_next_net]
+add_gate $block sg13g2_nand2_1 eco_uplink_waiting_next $anchor [list A [lindex $wait_nets 0] B [lindex $wait_nets 1] Y $waiting_next]
+
+# register the term on the clock and reset of the eligibility register
 set waiting [odb::dbNet_create $block eco_uplink_waiting_net]
-add_gate $block sg13g2_nand2_1 eco_uplink_waiting $anchor [list A [lindex $wait_nets 0] B [lindex $wait_nets 1] Y $waiting]
-incr count
+set clock [[$anchor findITerm CLK] getNet]
+set reset [[$anchor findITerm RESET_B] getNet]
+add_gate $block sg13g2_dfrbpq_1 eco_uplink_waiting $anchor [list D $waiting_next Q $waiting CLK $clock RESET_B $reset]
+incr count 2
 
 # mask each edge port's eligibility on its functional loads; the scan path keeps the register's own Q
 for {set port 0} {$port < 8} {incr port} {

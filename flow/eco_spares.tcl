@@ -15,6 +15,7 @@ set spare_forms {
   sg13g2_o21ai_1  {O21AI {A1 A2 B1} Y}
   sg13g2_mux2_1   {MUX2 {A0 A1 S} X}
   sg13g2_xor2_1   {XOR2 {A B} X}
+  sg13g2_sdfrbpq_1 {DFF {D} Q}
 }
 
 # rounds that move bound spares nearer their pins, and the span of an ECO net in um beyond which its driver
@@ -33,7 +34,7 @@ set spare_form_cost {INV {sg13g2_nand2_2 15 sg13g2_nor2_2 15 sg13g2_nand4_1 40 s
 # "#k" are internal to the gate.
 proc gate_parts {master pins} {
   set name [regsub {_\d+$} [string range $master 7 end] ""]
-  set out [expr {[dict exists $pins Y] ? [dict get $pins Y] : [dict get $pins X]}]
+  set out [expr {[dict exists $pins Y] ? [dict get $pins Y] : ([dict exists $pins X] ? [dict get $pins X] : "")}]
   switch -regexp -matchvar match -- $name {
     {^inv$} { return [list [list INV [list [dict get $pins A]] $out]] }
     {^buf_([48]|16)$} { return [list [list STRONG [list [dict get $pins A]] $out]] }
@@ -55,16 +56,43 @@ proc gate_parts {master pins} {
     {^nor2b$} { return [list [list INV [list [dict get $pins B_N]] #0] [list NOR [list [dict get $pins A] #0] $out]] }
     {^a22oi$} { return [list [list A22OI [lmap pin {A1 A2 B1 B2} {dict get $pins $pin}] $out]] }
     {^a21oi$} { return [list [list A21OI [lmap pin {A1 A2 B1} {dict get $pins $pin}] $out]] }
+    {^a221oi$} {
+      return [list [list A22OI [lmap pin {A1 A2 B1 B2} {dict get $pins $pin}] #0] [list INV {#0} #1] \
+        [list NOR [list #1 [dict get $pins C1]] $out]]
+    }
     {^a21o$} { return [list [list A21OI [lmap pin {A1 A2 B1} {dict get $pins $pin}] #0] [list INV {#0} $out]] }
     {^o21ai$} { return [list [list O21AI [lmap pin {A1 A2 B1} {dict get $pins $pin}] $out]] }
     {^mux2$} { return [list [list MUX2 [lmap pin {A0 A1 S} {dict get $pins $pin}] $out]] }
     {^xor2$} { return [list [list XOR2 [lmap pin {A B} {dict get $pins $pin}] $out]] }
     {^xnor2$} { return [list [list XOR2 [lmap pin {A B} {dict get $pins $pin}] #0] [list INV {#0} $out]] }
   }
+  if {[regexp {^dfrbpq_\d+$} [string range $master 7 end]]} {
+    return [list [list DFF [list [dict get $pins D]] [dict get $pins Q]]]
+  }
   error "eco_spares: no spare form for $master"
 }
 
-# Free spares: every cell of a spare group whose output drives nothing, by master.
+# A spare gate is in use when its output drives a net. A spare flop's Q always drives its scan chain, so it is
+# in use when its D is off the group's tie net.
+proc spare_in_use {inst} {
+  set master [[$inst getMaster] getName]
+  lassign [dict get $::spare_forms $master] function inputs output
+  if {$function eq "DFF"} {
+    set net [[$inst findITerm D] getNet]
+    return [expr {$net ne "NULL" && ![string match spare_*_low_* [$net getName]]
+                  && ![string match spare_*_high [$net getName]]}]
+  }
+  return [expr {[[$inst findITerm $output] getNet] ne "NULL"}]
+}
+
+# The pins of a spare that carry the ECO's signals: a flop's clock, reset and scan pins stay as placed.
+proc spare_signal_pins {inst} {
+  set master [[$inst getMaster] getName]
+  lassign [dict get $::spare_forms $master] function inputs output
+  return [concat $inputs [list $output]]
+}
+
+# Free spares: every cell of a spare group that is not in use, by master.
 proc free_spares {block} {
   set free [dict create]
   foreach inst [$block getInsts] {
@@ -72,8 +100,7 @@ proc free_spares {block} {
     if {![string match spare_* [$inst getName]] || ![dict exists $::spare_forms $master]} {
       continue
     }
-    set output [lindex [dict get $::spare_forms $master] 2]
-    if {[[$inst findITerm $output] getNet] eq "NULL"} {
+    if {![spare_in_use $inst]} {
       dict lappend free $master $inst
     }
   }
@@ -285,6 +312,7 @@ proc bind_spares {block cells_before pins_before label {pairs drop}} {
   }
   set taken [dict create]
   set used {}
+  set flops {}
   while {[dict size $queues]} {
     set best {}
     dict for {part queue} $queues {
@@ -319,7 +347,11 @@ proc bind_spares {block cells_before pins_before label {pairs drop}} {
         $iterm connect [nearest_tie $ties $spare 0]
       }
     }
-    [$spare findITerm $spare_output] connect [$block findNet $output]
+    if {$function eq "DFF"} {
+      lappend flops [list $spare $output]
+    } else {
+      [$spare findITerm $spare_output] connect [$block findNet $output]
+    }
     lappend used [list [$spare getName] $master $origin $function [expr {$distance / double($dbu)}]]
   }
 
@@ -329,6 +361,9 @@ proc bind_spares {block cells_before pins_before label {pairs drop}} {
     set moves 0
     foreach entry $used {
       lassign $entry name master origin function distance
+      if {$function eq "DFF"} {
+        continue
+      }
       set spare [$block findInst $name]
       set xs {}
       set ys {}
@@ -406,6 +441,22 @@ proc bind_spares {block cells_before pins_before label {pairs drop}} {
     }
   }
 
+  # A spare flop keeps its Q on its scan chain, so the register's loads join that net.
+  foreach item $flops {
+    lassign $item spare output
+    set chain [[$spare findITerm Q] getNet]
+    set net [$block findNet $output]
+    if {[llength [$net getBTerms]]} {
+      error "eco_spares: register output $output reaches a port"
+    }
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $chain
+    }
+    odb::dbNet_destroy $net
+    puts "eco: $label: [$spare getName] takes register output $output on [$chain getName]"
+  }
+
   # give old cells' inputs on new tie nets the nearest spare tie, and take the new tie cells' nets out
   dict for {name value} $constants {
     set net [$block findNet $name]
@@ -475,15 +526,12 @@ proc hold_all_but_eco_nets {block} {
   set eco_nets [dict create]
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {![string match spare_* [$inst getName]] || ![dict exists $::spare_forms $master]} {
+    if {![string match spare_* [$inst getName]] || ![dict exists $::spare_forms $master] || ![spare_in_use $inst]} {
       continue
     }
-    if {[[$inst findITerm [lindex [dict get $::spare_forms $master] 2]] getNet] eq "NULL"} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$iterm getSigType] ni {POWER GROUND} && ![string match spare_* [$net getName]]} {
+    foreach pin [spare_signal_pins $inst] {
+      set net [[$inst findITerm $pin] getNet]
+      if {$net ne "NULL" && ![string match spare_* [$net getName]]} {
         dict set eco_nets [$net getName] 1
       }
     }
@@ -546,13 +594,12 @@ proc boost_nets {block length reach} {
   set nets [dict create]
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {![string match spare_* [$inst getName]] || ![dict exists $::spare_forms $master]
-        || [[$inst findITerm [lindex [dict get $::spare_forms $master] 2]] getNet] eq "NULL"} {
+    if {![string match spare_* [$inst getName]] || ![dict exists $::spare_forms $master] || ![spare_in_use $inst]} {
       continue
     }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$iterm getSigType] ni {POWER GROUND} && ![string match spare_* [$net getName]]} {
+    foreach pin [spare_signal_pins $inst] {
+      set net [[$inst findITerm $pin] getNet]
+      if {$net ne "NULL" && ![string match spare_* [$net getName]]} {
         dict set nets [$net getName] $net
       }
     }
@@ -634,4 +681,102 @@ proc boost_nets {block length reach} {
   release_held $block $held 1
   puts "eco: [llength $used] long nets of the ECO boosted by a spare buf_8"
   return $used
+}
+
+# Undo what the mapping changed outside the new registers' logic. Synthesis of the changed RTL also maps some
+# unrelated logic another way, and the mapping then rebuilds it from spares, on slower paths than the base
+# layout's. The logic of the change is what links to the new registers through new cells and rewired base
+# cells, read back from their inputs and forward from their outputs; every other new cell is taken out and
+# every other rewired base cell gets its base nets back. Returns the counts of both.
+proc confine_mapping {block cells_before pins_before} {
+  set touched [dict create]
+  set seeds {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^sg13g2_(fill|decap)} [$master getName]]} {
+      continue
+    }
+    if {![dict exists $cells_before $name]} {
+      dict set touched $name new
+      if {[$master findMTerm CLK] ne "NULL"} {
+        lappend seeds $inst
+      }
+      continue
+    }
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+        lappend pins [[$iterm getMTerm] getName] [[$iterm getNet] getName]
+      }
+    }
+    if {$pins ne [dict get $pins_before $name]} {
+      dict set touched $name rewired
+    }
+  }
+  if {![llength $seeds]} {
+    error "eco_spares: the mapping added no register to confine it to"
+  }
+
+  # walk from the new registers through touched cells
+  set kept [dict create]
+  foreach inst $seeds {
+    dict set kept [$inst getName] 1
+  }
+  set front $seeds
+  while {[llength $front]} {
+    set next {}
+    foreach inst $front {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] in {CLK RESET_B}} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set name [[$other getInst] getName]
+          if {![dict exists $touched $name] || [dict exists $kept $name]} {
+            continue
+          }
+          if {([$iterm isInputSignal] && [$other isOutputSignal]) || ([$iterm isOutputSignal] && [$other isInputSignal])} {
+            dict set kept $name 1
+            lappend next [$other getInst]
+          }
+        }
+      }
+    }
+    set front $next
+  }
+
+  # give the rewired cells outside it their base nets back, then take its new cells out
+  set restored 0
+  set removed 0
+  dict for {name kind} $touched {
+    if {[dict exists $kept $name] || $kind ne "rewired"} {
+      continue
+    }
+    set inst [$block findInst $name]
+    foreach {pin net_name} [dict get $pins_before $name] {
+      set iterm [$inst findITerm $pin]
+      set net [$block findNet $net_name]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $net_name]
+      }
+      if {[$iterm getNet] ne $net} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    puts "eco: mapping outside the change: [string map {\\ {}} $name] rewired back"
+    incr restored
+  }
+  dict for {name kind} $touched {
+    if {[dict exists $kept $name] || $kind ne "new"} {
+      continue
+    }
+    set inst [$block findInst $name]
+    puts "eco: mapping outside the change: [string map {\\ {}} $name] ([[$inst getMaster] getName]) taken out"
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+  return [list $removed $restored]
 }

@@ -156,6 +156,21 @@ proc add_test_flops {block} {
     [$loose findITerm $pin] connect $net
   }
   puts "eco_flops: test flops eco_test_chained after [$driver getName], eco_test_unchained on eco_test_clock"
+
+  # a free spare flop put to use with its clock pin left open
+  foreach inst [$block getInsts] {
+    if {[string match spare_*_sdfrbpq_* [$inst getName]]} {
+      set net [[$inst findITerm D] getNet]
+      if {$net ne "NULL" && [string match spare_*_low_* [$net getName]]} {
+        [$inst findITerm D] disconnect
+        [$inst findITerm D] connect $shift
+        [$inst findITerm CLK] disconnect
+        puts "eco_flops: test spare [$inst getName] put to use off its clock leaf"
+        return
+      }
+    }
+  }
+  error "no free spare flop for the test"
 }
 
 # Write the base layout's flops and the cells on their clock pins, one a line, and stop there; the names
@@ -259,7 +274,38 @@ foreach name [lsort [dict keys $flops]] {
     incr misses
   }
 }
-puts "eco_flops: $added flops added, $removed removed, $misses misses"
+# judge each spare flop that the ECO put to use, one whose D left its group's tie net, the same way
+set used 0
+foreach name [lsort [dict keys $flops]] {
+  set inst [dict get $flops $name]
+  if {![string match spare_* $name] || [$inst findITerm D] eq "NULL"} {
+    continue
+  }
+  set net [[$inst findITerm D] getNet]
+  if {$net eq "NULL" || [string match spare_*_low_* [$net getName]] || [string match spare_*_high [$net getName]]} {
+    continue
+  }
+  incr used
+  set leaf [clock_leaf $inst]
+  set leaf_text [expr {$leaf eq "NULL" ? "none" : "[$leaf getName] ([[$leaf getMaster] getName])"}]
+  if {[dict exists $places $name]} {
+    lassign [dict get $places $name] chain position length
+    set chain_text "chain $chain, position $position of $length"
+  } else {
+    set chain_text "no chain"
+  }
+  puts "eco_flops: spare in use $name, D on [$net getName], clock leaf $leaf_text, $chain_text"
+  if {$leaf eq "NULL" || ![dict exists $base_leaves [$leaf getName]]} {
+    puts "eco_flops: MISS $name is not on a clock leaf of the base layout"
+    incr misses
+  }
+  if {![dict exists $places $name]} {
+    puts "eco_flops: MISS $name is in no scan chain"
+    incr misses
+  }
+}
+
+puts "eco_flops: $added flops added, $removed removed, $used spare flops in use, $misses misses"
 if {$misses} {
   puts "eco_flops: FAIL"
   exit 1

@@ -46,19 +46,31 @@ reason = "the block keeps the low 48 bits of the time bus (2^32 ns), since every
 [decks]
 extra_rules = false
 
-# the ECO was made on the routed base design, whose SRAMs, pins, outline and clock tree stay
+# the ECO was made on the routed base design in the metal layers alone: its cells, fill, SRAMs, pins, outline
+# and clock tree stay
 [frozen]
 start = "build/flow/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-reason = "a functional ECO after netlist freeze: SRAM placement, pins, clock tree and grid are frozen"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
+reason = "a functional ECO after netlist freeze, made from the base layout's spare cells so that the next stepping reuses the base-layer masks"
 
-# disturbance of the ECO against the base layout, for both changes together
+# disturbance of the ECO against the base layout, for both changes together: a metal-only change adds,
+# resizes, removes and moves no cell
 [[goal]]
-figure = "eco_cells_added_or_resized"
-value = "cells_added + cells_resized"
-max = 200
+figure = "eco_cells_added"
+value = "cells_added"
+max = 0
+
+[[goal]]
+figure = "eco_cells_resized"
+value = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "eco_cells_removed"
+value = "cells_removed"
+max = 0
 
 [[goal]]
 figure = "eco_cells_moved"
 value = "cells_moved"
-max = 400
+max = 0
