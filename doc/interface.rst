@@ -492,11 +492,14 @@ Late copy
    accepted with ``R`` (see `Correction`_) of 2^36 units (2^20 ns, about
    1.05 ms) or more. ``R`` is the residence that the copy's correction
    adds, so a copy with ``R`` of 2^36 - 1 units leaves the bit clear. If the
-   start word moves on ``txP`` in cycle ``T``, the set falls in cycle
-   ``T`` + 3, so bit 3 reads as set and ``irq`` is high from cycle ``T`` + 4.
+   start word moves on ``txP`` in cycle ``T``, the bit is set at the rising
+   edge that ends cycle ``T`` + 3, so ``irq`` is high from cycle ``T`` + 4.
    A ``status_clear`` of bit 3 applied in cycle ``T`` + 3 leaves the bit set,
    as for any set and clear in one cycle, and one applied in cycle ``T`` + 4
-   clears it. A block reset from cycle ``T`` + 1 to ``T`` + 3 loses the set.
-   Like every status bit it is sticky and raises ``irq``. It is a diagnostic
-   for the next stepping and changes no copy. In release 1.1 the set fell in
-   cycle ``T`` + 2.
+   clears it. A block reset whose fourth rising edge with ``rst_n`` low (see
+   `Reset`_) comes at the end of cycle ``T`` + 3 or earlier loses the set, so
+   ``irq`` stays low when the block leaves reset. A start word taken on
+   ``txP`` after the port's ``port_state`` bit fell belongs to a discarded
+   copy and sets nothing. Like every status bit it is sticky and raises
+   ``irq``. It is a diagnostic for the next stepping and changes no copy. In
+   release 1.1 the bit was set at the edge that ends cycle ``T`` + 2.
