@@ -162,6 +162,9 @@ proc add_test_flops {block} {
     if {[string match spare_*_sdfrbpq_* [$inst getName]]} {
       set net [[$inst findITerm D] getNet]
       if {$net ne "NULL" && [string match spare_*_low_* [$net getName]]} {
+        $inst setDoNotTouch 0
+        $net setDoNotTouch 0
+        [[$inst findITerm CLK] getNet] setDoNotTouch 0
         [$inst findITerm D] disconnect
         [$inst findITerm D] connect $shift
         [$inst findITerm CLK] disconnect
