@@ -161,7 +161,8 @@ eco-flops-selftest:
 	@grep -q '^eco_flops: MISS eco_test_unchained is not on a clock leaf' $(ECO_CHECKS)/flops_test.log
 	@grep -q '^eco_flops: MISS eco_test_unchained is in no scan chain' $(ECO_CHECKS)/flops_test.log
 	@grep -q '^eco_flops: MISS spare_[^ ]* is not on a clock leaf' $(ECO_CHECKS)/flops_test.log
-	@echo "eco-flops-selftest: PASS, the spliced flop was placed, the loose one and the spare off its leaf failed"
+	@grep -q '^eco_flops: MISS spare_[^ ]* has no reset from logic' $(ECO_CHECKS)/flops_test.log
+	@echo "eco-flops-selftest: PASS, the spliced flop was placed, the loose one and the spare off its leaf and reset failed"
 
 # The own checks on the ECO layout: its flops, the scan shift through the final database's chains against the
 # base's lengths, and control outputs free of X after reset on the final netlist. The netlist runs on the

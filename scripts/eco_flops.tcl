@@ -165,10 +165,13 @@ proc add_test_flops {block} {
         $inst setDoNotTouch 0
         $net setDoNotTouch 0
         [[$inst findITerm CLK] getNet] setDoNotTouch 0
+        [[$inst findITerm RESET_B] getNet] setDoNotTouch 0
         [$inst findITerm D] disconnect
         [$inst findITerm D] connect $shift
         [$inst findITerm CLK] disconnect
-        puts "eco_flops: test spare [$inst getName] put to use off its clock leaf"
+        [$inst findITerm RESET_B] disconnect
+        [$inst findITerm RESET_B] connect $net
+        puts "eco_flops: test spare [$inst getName] put to use off its clock leaf, its reset tied"
         return
       }
     }
@@ -297,7 +300,21 @@ foreach name [lsort [dict keys $flops]] {
   } else {
     set chain_text "no chain"
   }
-  puts "eco_flops: spare in use $name, D on [$net getName], clock leaf $leaf_text, $chain_text"
+  set reset [[$inst findITerm RESET_B] getNet]
+  set reset_driver NULL
+  if {$reset ne "NULL"} {
+    foreach iterm [$reset getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set reset_driver [$iterm getInst]
+      }
+    }
+  }
+  set reset_text [expr {$reset_driver eq "NULL" ? "none" : "[$reset getName] from [$reset_driver getName]"}]
+  puts "eco_flops: spare in use $name, D on [$net getName], clock leaf $leaf_text, $chain_text, reset $reset_text"
+  if {$reset_driver eq "NULL" || [string match sg13g2_tie* [[$reset_driver getMaster] getName]]} {
+    puts "eco_flops: MISS $name has no reset from logic"
+    incr misses
+  }
   if {$leaf eq "NULL" || ![dict exists $base_leaves [$leaf getName]]} {
     puts "eco_flops: MISS $name is not on a clock leaf of the base layout"
     incr misses
