@@ -498,8 +498,9 @@ Late copy
    as for any set and clear in one cycle, and one applied in cycle ``T`` + 4
    clears it. A block reset whose fourth rising edge with ``rst_n`` low (see
    `Reset`_) comes at the end of cycle ``T`` + 3 or earlier loses the set, so
-   ``irq`` stays low when the block leaves reset. A start word taken on
-   ``txP`` after the port's ``port_state`` bit fell belongs to a discarded
-   copy and sets nothing. Like every status bit it is sticky and raises
+   ``irq`` stays low when the block leaves reset. If ``port_state[P]`` is
+   first low in cycle ``F``, a start word taken on ``txP`` in cycle ``F`` + 2
+   or later belongs to a discarded copy and sets nothing, while one taken in
+   cycle ``F`` or ``F`` + 1 still counts. Like every status bit it is sticky and raises
    ``irq``. It is a diagnostic for the next stepping and changes no copy. In
    release 1.1 the bit was set at the edge that ends cycle ``T`` + 2.
