@@ -135,6 +135,25 @@ eco-equiv:
 	for proof in eco-equiv-late eco-equiv-final; do $(MAKE) --no-print-directory $$proof || failed=1; done; \
 	test $$failed -eq 0
 
+# Every ECO bench run again with the check that the registered uplink wait term equals the combinational form
+# of release 1.1 in every cycle. The check reaches inside the design, which sign-off's bench refuses, so it
+# runs here, and a run that compared no cycle fails.
+ECO_UPLINK_BENCH = $(addprefix $(ECO_SRC)/tb/,tc_tb_pkg.sv tc_rx_driver.sv tc_tx_mac.sv tc_scoreboard.sv tc_tb.sv \
+                     tc_uplink_check.sv)
+ECO_UPLINK_SIM = $(ECO_DIR)/sim_uplink
+
+.PHONY: eco-uplink-check
+eco-uplink-check: eco-src
+	@rm -rf $(ECO_UPLINK_SIM)
+	$(MAKE) --no-print-directory sim DESIGN=$(ECO_SRC)/design.json SIM_DIR=$(ECO_UPLINK_SIM) BENCH_FILES="$(ECO_UPLINK_BENCH)"
+	@runs=0; for log in $(ECO_UPLINK_SIM)/run*.log; do \
+	  runs=$$((runs + 1)); \
+	  grep -Eq '^uplink_waiting: equal to the form of release 1.1 in ([1-9][0-9]*) of \1 cycles' $$log \
+	    || { echo "eco-uplink-check: $$log compared no cycle or found a difference"; exit 1; }; \
+	done; \
+	test $$runs -gt 0 || { echo "eco-uplink-check: no run"; exit 1; }; \
+	echo "eco-uplink-check: PASS, $$runs runs, the wait term equal in every cycle compared"
+
 # Flops of the ECO layout: each one that the base layout lacks must hang on one of the base's clock leaves and
 # sit in a scan chain. ECO_FLOPS_TEST adds two flops in memory, one of each kind.
 ECO_FLOPS_LAYOUT ?= $(ECO_FLOW)/6_final.odb
