@@ -44,7 +44,7 @@ for {set round 0} {$round < ($metal_only ? $spare_repair_rounds : 1)} {incr roun
   puts "repair: round $round"
   report_worst_slack -max
   if {$metal_only} {
-    set kept [hold_all_but_eco_nets $block]
+    lassign [hold_all_but_eco_nets $block] kept freed
   }
   if {[sta::worst_slack_cmd max] < 0.0} {
     repair_design -cap_margin 10 -slew_margin 10
@@ -59,6 +59,7 @@ for {set round 0} {$round < ($metal_only ? $spare_repair_rounds : 1)} {incr roun
   }
   if {$metal_only} {
     release_held $block $kept
+    release_held $block $freed 1
     lappend spares_used {*}[bind_spares $block [dict merge $cells_before $fill_before] $pins_before repair buffer]
   }
 }

@@ -85,6 +85,20 @@ proc spare_in_use {inst} {
   return [expr {[[$inst findITerm $output] getNet] ne "NULL"}]
 }
 
+# A new net under a name not yet taken
+proc new_net {block name} {
+  set unique $name
+  for {set k 1} {[$block findNet $unique] ne "NULL"} {incr k} {
+    set unique ${name}_$k
+  }
+  return [odb::dbNet_create $block $unique]
+}
+
+# A spare group's tie net
+proc tie_net {net} {
+  return [expr {[string match spare_*_low_* [$net getName]] || [string match spare_*_high [$net getName]]}]
+}
+
 # The pins of a spare that carry the ECO's signals: a flop's clock, reset and scan pins stay as placed.
 proc spare_signal_pins {inst} {
   set master [[$inst getMaster] getName]
@@ -531,9 +545,19 @@ proc hold_all_but_eco_nets {block} {
     }
     foreach pin [spare_signal_pins $inst] {
       set net [[$inst findITerm $pin] getNet]
-      if {$net ne "NULL" && ![string match spare_* [$net getName]]} {
+      if {$net ne "NULL" && ![tie_net $net]} {
         dict set eco_nets [$net getName] 1
       }
+    }
+  }
+
+  # A spare flop's Q net is its chain's, which the spare insertion held.
+  set freed {}
+  dict for {name value} $eco_nets {
+    set net [$block findNet $name]
+    if {[$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      lappend freed $net
     }
   }
   set held {}
@@ -549,8 +573,8 @@ proc hold_all_but_eco_nets {block} {
       lappend held $net
     }
   }
-  puts "eco: [dict size $eco_nets] nets of the ECO left free for repair"
-  return $held
+  puts "eco: [dict size $eco_nets] nets of the ECO left free for repair, [llength $freed] of them freed"
+  return [list $held $freed]
 }
 
 proc release_held {block held {value 0}} {
@@ -599,7 +623,7 @@ proc boost_nets {block length reach} {
     }
     foreach pin [spare_signal_pins $inst] {
       set net [[$inst findITerm $pin] getNet]
-      if {$net ne "NULL" && ![string match spare_* [$net getName]]} {
+      if {$net ne "NULL" && ![tie_net $net]} {
         dict set nets [$net getName] $net
       }
     }
@@ -630,6 +654,21 @@ proc boost_nets {block length reach} {
       continue
     }
     set spare_driver [string match spare_* [$inst getName]]
+
+    # A spare flop keeps its scan load and hands the rest to a buffer, which may lie in a nearby group:
+    # its Q is a weak output that also drives the chain, and the loads would pass the fanout limit.
+    set flop_driver [expr {$spare_driver && [dict exists $::spare_forms $master]
+                           && [lindex [dict get $::spare_forms $master] 0] eq "DFF"}]
+    set limit $reach
+    if {$flop_driver} {
+      set loads [lmap iterm $loads {expr {[[$iterm getMTerm] getName] eq "SCD" ? [continue] : $iterm}}]
+      set unbuffered [lmap iterm $loads {expr {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]] ? [continue] : $iterm}}]
+      if {![llength $unbuffered]} {
+        continue
+      }
+      set spare_driver 0
+      set limit [expr {3 * $reach}]
+    }
     if {!$spare_driver} {
       set loads [lmap iterm $loads {expr {[string match spare_* [[$iterm getInst] getName]] ? $iterm : [continue]}}]
       lassign [centre $inst] x y
@@ -642,7 +681,7 @@ proc boost_nets {block length reach} {
       }
     }
     set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {$span < $length || ![llength $loads]} {
+    if {($span < $length && !$flop_driver) || ![llength $loads]} {
       continue
     }
     lassign [centre $inst] x y
@@ -650,7 +689,7 @@ proc boost_nets {block length reach} {
     foreach buffer $buffers {
       lassign [centre $buffer] bx by
       set distance [expr {abs($bx - $x) + abs($by - $y)}]
-      if {$distance <= $reach && ($best eq {} || $distance < [lindex $best 0])} {
+      if {$distance <= $limit && ($best eq {} || $distance < [lindex $best 0])} {
         set best [list $distance $buffer]
       }
     }
@@ -659,21 +698,21 @@ proc boost_nets {block length reach} {
     }
     set buffer [lindex $best 1]
     set buffers [lsearch -all -inline -not -exact $buffers $buffer]
-    set input [odb::dbNet_create $block ${name}_boost]
+    set input [new_net $block ${name}_boost]
     [$buffer findITerm A] disconnect
     if {$spare_driver} {
       $driver disconnect
       $driver connect $input
       [$buffer findITerm X] connect $net
     } else {
-      set output [odb::dbNet_create $block ${name}_boosted]
+      set output [new_net $block ${name}_boosted]
       foreach iterm $loads {
         $iterm disconnect
         $iterm connect $output
       }
       [$buffer findITerm X] connect $output
+      odb::dbNet_destroy $input
       set input $net
-      odb::dbNet_destroy [$block findNet ${name}_boost]
     }
     [$buffer findITerm A] connect $input
     lappend used [list [$buffer getName] sg13g2_buf_8 [$inst getName] BOOST [expr {[lindex $best 0] / double($dbu)}]]
