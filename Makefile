@@ -117,7 +117,7 @@ SIGNOFF_JOBS_ECO ?= 4
 .PHONY: signoff
 signoff: synth flow flow-handoff
 	@failed=""; \
-	for step in checks eco eco-handoff "check-clock check-tm2 CHECKS_FLOW=$(ECO_FLOW) CHECKS_DIR=build/checks/eco" \
+	for step in checks eco eco-uplink-check eco-handoff "check-clock check-tm2 CHECKS_FLOW=$(ECO_FLOW) CHECKS_DIR=build/checks/eco" \
 	            eco-checks check-views; do \
 	  echo "signoff: make $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed, $${step%% *}"; \
@@ -131,7 +131,7 @@ signoff: synth flow flow-handoff
 # gates and proofs), and the summary line counts them.
 SIGNOFF ?= signoff
 CI_DIR ?= build/ci
-CI_BENCH_STEPS = ci-lint ci-bench ci-eco-bench ci-selftest
+CI_BENCH_STEPS = ci-lint ci-bench ci-eco-bench ci-eco-uplink ci-selftest
 CI_FLOW_STEPS = ci-synth ci-flow ci-gate ci-equiv ci-early ci-floorplan ci-xcheck ci-eco ci-eco-gate ci-eco-equiv
 CI_STEPS = $(CI_BENCH_STEPS) $(CI_FLOW_STEPS)
 
@@ -188,6 +188,8 @@ ci-xcheck: check-xcheck
 # the ECO revision: its bench on the patched copy, its layout on this run's base layout, the gate and the proofs
 ci-eco-bench: eco-src
 	$(SIGNOFF) run signoff/kutchel_tc_eco.toml --only lock,design,bench --out $(CI_DIR)/signoff_eco_bench
+
+ci-eco-uplink: eco-uplink-check
 
 ci-eco: eco-final
 

@@ -450,3 +450,140 @@ These parts of the plan were checked and found sound:
   its unused pins joined to its first input, and a NAND2 used as an inverter
   can have both joined, so no change adds a load to a tie. Note that no spare
   input can take a new constant 1.
+
+Metal-only ECO review
+---------------------
+
+The plan of release 1.2's ECO revision, the registered late flag and the
+registered uplink wait term made from spare cells on release 1.1's base
+layout, was worked through against the RTL changes, the interface's Revisions
+and the base layout before the first metal-only layout was made. Timing
+figures are from queries on the base layout at the slow corner (hold at the
+fast corner), without rerouting, and distances are Manhattan between cell
+centres.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - Holds. With the start word moving on ``txP`` in cycle T, the port's
+       start register is high in T+1, the crossbar's copy in T+2, the late
+       register in T+3 and ``irq`` from T+4. R of 2^36 - 1 units leaves
+       bits 47 to 36 of the sum clear. A copy is accepted once, since the
+       start register needs a start word that is not stale. A start word
+       held when its port falls is stale, which the Revisions did not say.
+     - minor
+     - The Revisions state that a start word taken from the second cycle
+       after the port's bit fell sets nothing. The ECO bench measured that
+       one taken in the cycle of the fall or the next still counts, so the
+       text gives both.
+     - Bench run ``wrap`` with case ``late``: R at 2^36 - 1 and 2^36, words
+       taken three and twenty cycles after a fall. Taken one cycle after the
+       fall, the word sets the flag (seen in the bench, see
+       ``tb/README.rst``).
+   * - R2
+     - Holds in functional use. ``eligible_q``, ``receiving_q``,
+       ``granted`` and ``port_state_q`` of ports 8 and 9 are plain flops on
+       the free clock with any enable in front of D, and all reset with the
+       block, so the register equals release 1.1's term in every cycle. In
+       test mode an asynchronous release of ``rst_n`` can split them by a
+       cycle.
+     - minor
+     - The bench's check starts after the first reset and the bench shifts
+       no chain.
+     - ``make eco-uplink-check``: every ECO bench run, the term equal in
+       every cycle compared. Seen to fail with the register loaded from the
+       registers' outputs.
+   * - R3
+     - The wait register sits in a loop through the grant logic: its Q, the
+       eight masks, the ranking, ``match``, ``granted``'s next state and the
+       three new gates back to its D. Only the ``port_state`` leg of release
+       1.1's path leaves the cycle, so the path that missed by 0.535 ns in
+       try 4 could miss again.
+     - serious
+     - Kept, since the layout closes. The finding's fallback, registering
+       per uplink only the part without the grant and ANDing it with
+       ``granted`` after the register, was not needed.
+     - Metal-only try 5 (``runs/metal_2.rst``): the wait register's D meets
+       by +0.099 ns and ``grant_slot[1]`` by +0.014 ns in the flow.
+   * - R4
+     - The plan taps ``port_state`` at an input buffer beside its pin.
+       There is none: the pin nets run about 1 mm to hold cells beside
+       ``port_state_q``, and a tap ahead of them would take the hold margin
+       of these registers to about zero.
+     - serious
+     - The ECO script takes the net on each register's D pin, after the
+       hold cells.
+     - Try 5: ``port_state_q[8]`` and ``[9]`` meet setup by +2.19 and
+       +2.12 ns and hold by +0.26 and +0.20 ns, and the clock check passed.
+   * - R5
+     - The residence sums arrive at 5.6 to 6.9 ns on the multipliers'
+       critical paths (``product_sum`` +0.26 to +0.56 ns), 1.1 to 1.6 mm
+       from the index registers. Spare group 118 is nearest for three of the
+       four engines, and the groups within 250 um hold 8 NOR4 where the four
+       OR trees need 12.
+     - serious
+     - Kept, with each late register at the spare flop nearest its mapped
+       logic. Testing the frozen residence register a cycle after a
+       registered acceptance, the finding's alternative, was not needed.
+     - Try 5: the four late registers meet by +1.070 ns or more, and the
+       new loads took ``product_sum`` of engines 0 and 2 to +0.174 and
+       +0.161 ns.
+   * - R6
+     - The base ties ``late_copy`` low, so neither ``status[3]``'s D nor
+       ``irq``'s D holds the set. An OR into ``status[3]`` alone would raise
+       ``irq`` in T+5.
+     - serious
+     - The netlist mapping of the late copy changes both cones, as the
+       synthesis of the changed RTL has them.
+     - Proof of the mapped netlist against the RTL with the late copy
+       alone, and bench run ``wrap`` with case ``late`` (``irq`` from T+4).
+   * - R7
+     - The spare binding of release 1.1 has no flop form, counts a spare
+       flop as used because its Q drives its chain, and its refinement
+       moves every pin of a spare, which for a flop would move its clock to
+       another leaf and break its chain.
+     - serious
+     - A spare flop is free while its D is on its group's tie net. Only its
+       D and the loads of the register's Q change, and it stays out of the
+       refinement (``flow/eco_spares.tcl``).
+     - ``make eco-flops``: five spare flops in use, each on a base clock
+       leaf, in its chain and on a reset from logic. Sign-off's frozen check
+       on the clock tree.
+   * - R8
+     - Holds. Chains 2, 5, 7, 10, 13 and 15 hold 2,139 flops and the others
+       2,138, with the 136 spare flops, and used spares keep their places,
+       so the shift check expects the base lengths.
+     - none
+     - None.
+     - ``make eco-checks``: scan shift through all 16 chains and the reset X
+       check on the final netlist. A probe of the X check with the reset of
+       spare flop 73 tied off also passed, because every used spare flop
+       loads zero while the block is in reset, so that check cannot show
+       their resets. ``make eco-flops`` holds that each takes its reset from
+       logic.
+   * - R9
+     - Could fail. The finding read the late copy's proof as taking the
+       netlist before the spare binding, and the ECO sign-off as reading the
+       all-layer layout.
+     - minor
+     - Neither holds now: the mapped netlist is written after the binding,
+       and ``make eco`` builds the metal-only layout in ``build/eco``, which
+       the ECO sign-off reads with ``base_layers`` kept and goals of no cell
+       added, resized, removed or moved.
+     - Both proofs on try 5, and the ECO sign-off.
+   * - R10
+     - The Revisions said that bit 3 "reads as set", but no register can be
+       read back, and gave the reset case in cycles of ``rst_n`` where the
+       synchronizer takes four edges.
+     - minor
+     - The text gives ``irq`` from T+4 and the reset case by the fourth
+       rising edge with ``rst_n`` low.
+     - Bench run ``wrap`` with case ``late``: ``rst_n`` falling in T-2 to
+       T+1.

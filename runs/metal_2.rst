@@ -31,9 +31,21 @@ Try  ECO                         WNS after   WNS after   WNS final   TNS final  
 5a   registered forms            -1.900      -0.74       -1.044      -1.35       ``g_engine[2].fcs_held[27]``
 5b   registered forms, mapping   -1.900      +0.014      +0.014      0.00        ``u_scheduler.grant_slot[1]``
      confined                                                                    +0.014
+5c   as 5b, a buffer on each     -1.900      +0.085      +0.085      0.00        ``g_tx[7].tx_data[10]``, a base
+     used spare flop's loads                                                     path; the wait register +0.097
 ===  ==========================  ==========  ==========  ==========  ==========  ================================
 
-Run 5b left cells and fill exactly as in the base layout (0 cells added,
+Run 5b met setup, but a partial sign-off of its layout (frozen, slack,
+electrical and clocks) failed the electrical check on one pin:
+``spare_73_sdfrbpq_1_0/Q`` drove 9 loads, the eight masks and its chain,
+where the limit is 8. The spare binding held every net named after a spare,
+so neither the boost nor the repair could buffer a spare flop's Q. Run 5c
+(commit add2ada) keeps each used spare flop's scan load on its Q and hands
+its other loads to a spare buf_8 within 180 um, and lets the repair buffer
+the chain net. That also took the wait register's clock-to-output off the
+grant path.
+
+Runs 5b and 5c left cells and fill exactly as in the base layout (0 cells added,
 removed, resized or moved), with no router violation, no antenna net and no
 overflow after the final stage. Hold stayed at the base layout's +0.113 ns.
 The late copy took 39 spares and uplink precedence 22. Twenty-nine spare
@@ -56,7 +68,7 @@ wait term spare 73                             +0.099      through the grant log
 ``g_engine[0]``, ``[2]`` ``product_sum``       +0.174      +0.45 and +0.26 in the base
 =============================================  ==========  ================================
 
-Two paths now hold the margin. The wait term's flop is a spare
+In run 5b two paths held the margin. The wait term's flop is a spare
 sdfrbpq_1 whose Q drives its chain and the eight masks, 160 fF with a
 0.82 ns transition, so its clock-to-output takes 0.98 ns ahead of the grant
 logic, and ``grant_slot[1]`` meets by 14 ps. Its own D is reached from its Q
@@ -64,10 +76,20 @@ through the masks, the grant logic and ``granted``'s next state, the loop that
 the review's R3 names, and meets by 99 ps. The late flags' new loads on the
 residence sums took 0.28 and 0.10 ns from the multipliers of engines 0 and 2.
 
-Both proofs passed on run 5b: the mapped netlist against the RTL with the
-late copy alone (89 s) and the final netlist against both changes (95 s). The
-own checks on its layout passed: the clock tree at both corners and in both
-modes (insertion delay 2.979 ns), TopMetal2 spacing, the ECO flop check with
-five spare flops in use, each on a base clock leaf and in its chain, the scan
-shift through all 16 chains at the base lengths, and the reset X check on the
-final netlist. A third try was not needed.
+In run 5c the scheduler's grant registers meet by +0.329 ns
+(``grant_slot``) or more, the wait register's loop by +0.097 ns, and the
+worst path of the layout, +0.085 ns at ``g_tx[7].tx_data[10]``, is the base
+layout's own. The other endpoints of the table moved by less than 20 ps,
+except ``granted[8]`` and ``[9]`` at +0.851 and +0.992 ns. Run 5c uses 132
+spares, six buffers more than run 5b, five of them one on each used spare
+flop's loads.
+
+Both proofs passed on runs 5b and 5c: the mapped netlist against the RTL with the
+late copy alone (89 and 91 s) and the final netlist against both changes
+(95 s each). The own checks on the layout of run 5c passed: the clock tree at
+both corners and in both modes (insertion delay 2.979 ns, port registers
+within 204 ps of their mean), TopMetal2 spacing, the ECO flop check with five
+spare flops in use, each on a base clock leaf, in its chain and on a reset
+from logic, the scan shift through all 16 chains at the base lengths, the
+reset X check on the final netlist, the view check, and every ECO bench run
+with the uplink wait check. A third try was not needed.

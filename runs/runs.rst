@@ -9,7 +9,7 @@ for the first run and in gcell edges after that.
 
 The commit is the one whose checkout made the run's layout: check it out and
 ``make flow`` (``make eco`` for the ECO runs, ``make eco-metal`` for
-metal 4, and ``make eco`` again for the metal-only tries from metal 5b on)
+metal 4, and ``make eco`` again for the metal-only runs from metal 5b on)
 rebuilds it. Metal 5a was made with working-copy scripts between commits
 bf37d7e and 3ce07ca. Spares 1 and 2 and metal 1 to
 3 were made with working-copy scripts between the commits named, each of
@@ -58,6 +58,7 @@ release 2      6161ffc   176,619      release sign-off     +0.121      0.00     
 release 2 ECO  6161ffc   176,585      release sign-off     +0.119      0.00         +0.113      0           0           5,686,487       69%           ``release_2.rst``
 metal 5a       none      176,619      ECO, GDS, views      -1.044      -1.35        +0.113      0           0                                         ``metal_2.rst``
 metal 5b       3ce07ca   176,619      ECO, GDS, views      +0.014      0.00         +0.113      0           0                                         ``metal_2.rst``
+metal 5c       add2ada   176,619      ECO, GDS, views      +0.085      0.00         +0.113      0           0                                         ``metal_2.rst``
 =============  ========  ===========  ===================  ==========  ===========  ==========  ==========  ==========  ==============  ============  ========================
 
 The hand-off views of both revisions, written from the layouts of sign-off 5 and eco 2 and read back
