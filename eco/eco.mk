@@ -154,6 +154,15 @@ eco-uplink-check: eco-src
 	test $$runs -gt 0 || { echo "eco-uplink-check: no run"; exit 1; }; \
 	echo "eco-uplink-check: PASS, $$runs runs, the wait term equal in every cycle compared"
 
+# Spare cells that each ECO put to use, against the specification's 200 cells an ECO: spares that share a net
+# belong to one ECO. ECO_SPARE_LIMIT lower shows the check fail.
+ECO_SPARE_LIMIT ?= 200
+
+.PHONY: eco-spares
+eco-spares:
+	$(PYTHON) scripts/spare_use.py $(ECO_SPARE_LIMIT) $(ECO_FLOW)/6_final.def \
+	  $(addprefix $(ECO_FLOW)/reports/,7_eco_spares.rpt 7_repair_spares.rpt 7_fix_spares.rpt)
+
 # Flops of the ECO layout: each one that the base layout lacks must hang on one of the base's clock leaves and
 # sit in a scan chain. ECO_FLOPS_TEST adds two flops in memory, one of each kind.
 ECO_FLOPS_LAYOUT ?= $(ECO_FLOW)/6_final.odb
@@ -183,12 +192,13 @@ eco-flops-selftest:
 	@grep -q '^eco_flops: MISS spare_[^ ]* has no reset from logic' $(ECO_CHECKS)/flops_test.log
 	@echo "eco-flops-selftest: PASS, the spliced flop was placed, the loose one and the spare off its leaf and reset failed"
 
-# The own checks on the ECO layout: its flops, the scan shift through the final database's chains against the
+# The own checks on the ECO layout: its flops, the spares that each ECO uses, the scan shift through the final database's chains against the
 # base's lengths, and control outputs free of X after reset on the final netlist. The netlist runs on the
 # scan check's cell models, whose clock-to-Q delay keeps flops behind a clock gate from racing.
 eco-checks:
 	@failed=0; \
 	$(MAKE) --no-print-directory eco-flops || failed=1; \
+	$(MAKE) --no-print-directory eco-spares || failed=1; \
 	$(CHECKS_MAKE) check-scan CHECKS_FLOW=$(ECO_FLOW) CHECKS_DIR=$(ECO_CHECKS) SCAN_DB=$(ECO_FLOW)/6_final.odb \
 	  SCAN_FLOW_LOG=$(ECO_BASE)/logs/3_place.log || failed=1; \
 	$(CHECKS_MAKE) $(ECO_CHECKS)/scan_cells.v check-xcheck CHECKS_DIR=$(ECO_CHECKS) RTL_FILES=$(ECO_FLOW)/6_final.v \
