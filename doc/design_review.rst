@@ -510,8 +510,10 @@ centres.
      - Kept, since the layout closes. The finding's fallback, registering
        per uplink only the part without the grant and ANDing it with
        ``granted`` after the register, was not needed.
-     - Metal-only try 5 (``runs/metal_2.rst``): the wait register's D meets
-       by +0.099 ns and ``grant_slot[1]`` by +0.014 ns in the flow.
+     - Metal-only runs ``metal 5b`` and ``metal 5c`` (``runs/metal_2.rst``):
+       in run 5c the wait register's D meets by +0.097 ns and
+       ``grant_slot`` by +0.329 ns in the flow, after a spare buf_8 took the
+       register's loads. ECO sign-off 5.
    * - R4
      - The plan taps ``port_state`` at an input buffer beside its pin.
        There is none: the pin nets run about 1 mm to hold cells beside
@@ -520,8 +522,9 @@ centres.
      - serious
      - The ECO script takes the net on each register's D pin, after the
        hold cells.
-     - Try 5: ``port_state_q[8]`` and ``[9]`` meet setup by +2.19 and
-       +2.12 ns and hold by +0.26 and +0.20 ns, and the clock check passed.
+     - Run ``metal 5c``: ``port_state_q[8]`` and ``[9]`` meet setup by
+       +2.19 and +2.12 ns and hold by +0.26 and +0.20 ns, and the clock check
+       passed.
    * - R5
      - The residence sums arrive at 5.6 to 6.9 ns on the multipliers'
        critical paths (``product_sum`` +0.26 to +0.56 ns), 1.1 to 1.6 mm
@@ -532,9 +535,9 @@ centres.
      - Kept, with each late register at the spare flop nearest its mapped
        logic. Testing the frozen residence register a cycle after a
        registered acceptance, the finding's alternative, was not needed.
-     - Try 5: the four late registers meet by +1.070 ns or more, and the
-       new loads took ``product_sum`` of engines 0 and 2 to +0.174 and
-       +0.161 ns.
+     - Run ``metal 5c``: the four late registers meet by +1.050 ns or more,
+       and the new loads took ``product_sum`` of engines 0 and 2 to +0.174
+       and +0.160 ns.
    * - R6
      - The base ties ``late_copy`` low, so neither ``status[3]``'s D nor
        ``irq``'s D holds the set. An OR into ``status[3]`` alone would raise
@@ -577,7 +580,7 @@ centres.
        and ``make eco`` builds the metal-only layout in ``build/eco``, which
        the ECO sign-off reads with ``base_layers`` kept and goals of no cell
        added, resized, removed or moved.
-     - Both proofs on try 5, and the ECO sign-off.
+     - Both proofs on runs 5b and 5c, and ECO sign-off 5.
    * - R10
      - The Revisions said that bit 3 "reads as set", but no register can be
        read back, and gave the reset case in cycles of ``rst_n`` where the

@@ -412,7 +412,11 @@ the late copy and uplink precedence from eight groups each. The metal-only ECO
 (``flow/eco_spares.tcl``, ``eco/README.rst``) rebuilds each new cell from
 the nearest free spare that can take its function, puts back every cell that
 the change takes out with its output left open, and leaves cells and fill
-where they are.
+where they are. A new register takes the nearest free spare flop on its clock
+leaf and in its chain. The ECO revision of release 1.2 is made this way: it
+uses 132 spares (96 for the late copy and 36 for uplink precedence, 5 of
+them flops), and 2,860 of the 2,992 spare gates and flops are left for the
+next change (run ``metal 5c``, ``runs/metal_2.rst``).
 
 Running the layout
 ------------------

@@ -31,20 +31,20 @@ room that each gap leaves.
 Figure                              Base revision                        ECO revision
 ==================================  ===================================  ===================================
 Outline                             3,696.96 x 2,336.04 um (8.636 mm2)   the same
-Placed cells                        231,600 (68.7% of the core), with    231,687 (68.7% of the core)
-                                    3,944 spare cells
+Placed cells                        231,600 (68.7% of the core), with    the base's, 132 of the spare cells
+                                    3,944 spare cells                    in use
 Power, workload, typical corner     229.6 mW at 1.2 V                    229.5 mW at 1.2 V
-Setup slack, slow corner            +0.121 ns                            +0.119 ns
+Setup slack, slow corner            +0.121 ns                            +0.121 ns
 Hold slack, fast corner             +0.113 ns                            +0.113 ns
 Static IR drop                      0.066% on VSS, 0.065% on VDD         0.066% on VSS, 0.065% on VDD
 ==================================  ===================================  ===================================
 
-The figures are those of release 1.1: the base from sign-off run 6 on the
-layout of run ``spares 3`` (commit a63eeca), and the ECO revision from ECO
-sign-off 3 on the layout of run ``eco 4`` (commit 5bddaec). Both runs gave
-``SIGNOFF PASS``. Release run 2 rebuilt both from a clean checkout of
-commit 6161ffc and passed both sign-offs with ``--release``, with the same
-figures, so release 1.1 is the signed-off release. *Kutchel-TC layout runs*
+The figures are those of release 1.2: the base from sign-off run 6 on the
+layout of run ``spares 3`` (commit a63eeca), which release run 2 rebuilt
+from a clean checkout of commit 6161ffc and passed with ``--release``, and
+the ECO revision from ECO sign-off 5 on the layout of run ``metal 5c``
+(commit add2ada). Both gave ``SIGNOFF PASS``. Release 1.2's release run has
+not been made yet, so release 1.1 stays the signed-off release. *Kutchel-TC layout runs*
 gives the commit of every run.
 
 Revisions
@@ -57,19 +57,31 @@ Both revisions ship, and you choose one of them for the top:
   and out of every path, so that a later change can be made in metal alone
   (*Kutchel-TC floorplan*, Spare cells). They change nothing at the pins.
 * The ECO revision adds uplink precedence and the late-copy status bit, as
-  *Kutchel-TC interface*, Revisions, describes. It was made by two functional
-  ECOs on the routed base layout (*Kutchel-TC ECO revision*, Layout) and is
-  signed off (release 1.1: ECO sign-off 3, layout commit 5bddaec). It adds
-  and resizes cells in every layer, as in release 1.0, because the
-  metal-only form on the spares missed setup (*Kutchel-TC ECO revision*,
-  Metal-only change).
+  *Kutchel-TC interface*, Revisions, describes. In release 1.2 it is a
+  metal-only change on the routed base layout: its new logic and its five
+  new registers are the base layout's spare cells, and every cell, its place
+  and the fill are the base's (*Kutchel-TC ECO revision*, Layout). It passed
+  ECO sign-off 5 (layout of run ``metal 5c``, commit add2ada) with the frozen
+  check's ``base_layers`` kept. Release 1.1's ECO revision added and resized
+  cells in every layer (ECO sign-off 3, layout commit 5bddaec).
+
+If the switch top was built with release 1.1's ECO revision, release 1.2
+changes only two things for it. Its masks differ from the base revision's in
+the metal and via layers alone, so a stepping that carries the base
+revision's masks can take the ECO revision by new metal masks. ``irq``
+rises one cycle later for a late copy: the start word moves on ``txP`` in
+cycle T and ``irq`` is high from cycle T + 4, where release 1.1 gave T + 3,
+and a ``status_clear`` of bit 3 in cycle T + 3 now leaves the bit set
+(*Kutchel-TC interface*, Revisions). Uplink precedence is unchanged, cycle
+for cycle. The pins, the abstract and the timing budgets are release 1.1's.
 
 Both revisions have the same ports, pins and outline, so you can swap one
 for the other without touching the top's floorplan or its wiring to the pins.
 Their abstracts hold the same 911 signal pins and the same supply pins at the
 same places, and their routed netlists and final DEF files declare the same
-911 signal ports. ECO sign-off 3's frozen check also found the ports, pins,
-pin order, outline and clock tree as the base's. The two abstracts are the
+911 signal ports. ECO sign-off 5's frozen check also found the ports, pins,
+pin order, outline and clock tree as the base's, and every cell in its place
+with the fill (``base_layers``). The two abstracts are the
 same file, byte for byte, so a top routed against one fits the other. The
 Liberty models, the netlist, the GDS and the parasitics differ, so take every
 view from the same revision's hand-off set.
@@ -260,7 +272,7 @@ The specification limits the static IR drop to 3% of the supply (36 mV). The
 drop of the block and the drop of the top's grid up to the block's pins add,
 so the limit is shared between the two levels. Sign-off run 6 found 0.066% on
 ``VSS`` (0.79 mV) and 0.065% on ``VDD`` (0.78 mV) at the workload's 229.6 mW,
-with every pin line held at its ideal voltage. ECO sign-off 3 found
+with every pin line held at its ideal voltage. ECO sign-off 5 found
 0.066% (0.79 mV) and 0.065% (0.78 mV) at 229.5 mW in the ECO revision. That leaves 2.93% (35.2 mV) for the top's grid between the supply and the block's
 pins, as long as the top feeds every line. The layout flow's own static
 analysis of the placement of the same layout (layout run ``closure 3``,
@@ -281,12 +293,12 @@ Corner                 Mean arrival  Mean arrival  Earliest and latest
                        registers,    registers,    (ns)
                        base (ns)     ECO (ns)
 =====================  ============  ============  =====================
-slow, 1.08 V, 125 C    2.686         2.689         1.591 to 2.978
-typical, 1.2 V, 25 C   1.724         1.725         not measured
-fast, 1.32 V, -40 C    1.181         1.182         0.695 to 1.250
+slow, 1.08 V, 125 C    2.686         2.687         1.591 to 2.978
+typical, 1.2 V, 25 C   1.724         1.724         not measured
+fast, 1.32 V, -40 C    1.181         1.181         0.695 to 1.250
 =====================  ============  ============  =====================
 
-The mean arrivals are from sign-off run 6 and ECO sign-off 3 of release 1.1,
+The mean arrivals are from sign-off run 6 and ECO sign-off 5,
 which found the 949 port registers within 0.159 ns and 0.160 ns of their
 mean at the slow corner (release 1.0: 2.62, 1.68 and 1.16 ns). The earliest
 and latest clock pins are from the clock check of the base layout (``make
@@ -295,8 +307,8 @@ registers within 203 ps of their mean. Both take the slow corner's
 capacitance 12% higher and the fast corner's 12% lower than the kit's
 nominal extraction. The specification limits the insertion delay to 3.0 ns,
 which the base layout meets by 22 ps. In the ECO revision the clock tree is
-the base's, and the clock check of layout run ``eco 4`` (commit 5bddaec)
-found the latest clock pin at 2.982 ns (slow) and 1.250 ns (fast).
+the base's, and the clock check of layout run ``metal 5c`` (commit add2ada)
+found the latest clock pin at 2.979 ns (slow) and 1.250 ns (fast).
 
 Every port budget of the block counts from the mean clock arrival at its
 registers, not from the ``clk`` pin. Build the top's clock tree so that the
@@ -383,10 +395,12 @@ MAC transmit (``txP_*``)    +1.170                  +0.249
 
 .. end generated port-slack
 
-In the ECO revision, ECO sign-off 3 left every figure of the table within
-0.010 ns of the base's, taken over the same groups from its timing tables.
-The largest change is 0.004 ns, in the time bus's hold slack (+0.238 ns),
-and ``txP_ready`` has +0.119 ns of setup slack.
+In the ECO revision, ECO sign-off 5 left every figure of the table within
+0.018 ns of the base's, taken over the same groups from its timing tables.
+The largest change is in the ``port_state`` hold slack (+0.207 ns, at
+``port_state[2]``), and its setup slack is +0.927 ns (at ``port_state[6]``).
+The ECO taps the D nets of ``port_state_q[8]`` and ``[9]``, which meet
+setup by +2.1 ns.
 
 Reset
 -----
@@ -507,7 +521,8 @@ Registers, gives the frame format and the register map.
 the sticky status bits is set, and falls once configuration frames have
 cleared every set bit through ``status_clear``. The status bits cannot be read
 back, so ``irq`` is the only sign of them at the top. Bit 3, ``late_copy``,
-is set only in the ECO revision. *Kutchel-TC interface*, Status and
+is set only in the ECO revision, and raises ``irq`` four cycles after the
+late copy's start word moves on ``txP``. *Kutchel-TC interface*, Status and
 interrupt, lists the bits.
 
 Hand-off set
@@ -619,7 +634,7 @@ These points were not checked, or hold with a limit, in both revisions:
   give 3.73 to 3.95 Gb/s per engine.
 * Three mutants survive (two of 30 over all modules, one of 20 in control
   logic), with the reasoning in *First mutant run*.
-* Scheduler grant registers, four in the base revision and two in the ECO
+* Scheduler grant registers, six in the base revision and five in the ECO
   revision, rest on 20,000 random cycles in the sign-off's
   register-by-register check against the RTL, not on a proof.
 * A tap drops its staged frame at the start word of any frame that comes
@@ -639,8 +654,12 @@ The ECO revision has these further limits:
   (*Kutchel-TC ECO revision*, Scan and reset checks), but no capture
   pattern was simulated, in either revision.
 * The uplink precedence check covers only the copies that the test cases mark
-  for it, and the reference model's timing of the late-copy flag and of the
-  uplink wait is its own reading, because the specification gives no figure
-  for either (*Kutchel-TC ECO revision*, Limits).
+  for it, and the reference model's timing of the uplink wait is its own
+  reading, because the specification gives no figure for it. The late-copy
+  flag's cycle is now stated and checked exactly in one bench case
+  (*Kutchel-TC ECO revision*, Limits).
+* Its new logic is made from spare cells, which cannot be sized. Its wait
+  register's loop through the grant logic meets by +0.097 ns in the flow's
+  timing (*Kutchel-TC ECO revision*, Layout).
 * A copy of a frame still being received gets no uplink precedence
   (*Kutchel-TC interface*, Revisions).

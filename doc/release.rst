@@ -1,6 +1,46 @@
 Kutchel-TC releases
 ===================
 
+Release 1.2
+-----------
+
+Release 1.2 makes the ECO revision a metal-only change on release 1.1's base
+layout. The base revision is release 1.1's: its RTL, constraints, settings,
+netlist and layout are unchanged, so ``make`` rebuilds its netlist and DEF
+byte for byte as release run 2 read them (SHA-256 ``1a7404eb...`` and
+``d0d74502...``).
+
+In the ECO revision the late flag is registered beside each engine's
+residence logic, so ``irq`` rises one cycle later for a late copy, and the
+uplink wait term is registered from the next state of the registers it reads,
+so precedence applies in the same cycles as before (*Kutchel-TC interface*,
+Revisions). Both changes and their five new registers are made from the base
+layout's spare cells, and no cell is added, removed, resized or moved
+(``runs/metal_2.rst``).
+
+==============================  ==============================  ==============================
+Change from release 1.1         Base revision                   ECO revision
+==============================  ==============================  ==============================
+RTL                             none                            late flag and wait term
+                                                                registered, five new registers
+Layout                          none                            metal-only: 0 cells added,
+                                                                resized, removed or moved
+Spare cells used                none                            132 (96 late copy, 36 uplink
+                                                                precedence), 5 of them flops
+Frozen check                    none                            ``base_layers`` kept, goals of
+                                                                0 cells
+Interface                       none                            ``irq`` for a late copy from
+                                                                T + 4 (T + 3 before)
+==============================  ==============================  ==============================
+
+The ECO revision passed ECO sign-off 5 (``runs/eco_6.rst``) on the layout of
+run ``metal 5c`` (commit add2ada). ECO sign-off 4 before it passed every
+check but ``record``, which found release 1.1's figures in
+``runs/signoff.csv``. Release 1.2 is released once one ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean checkout with an empty build folder,
+run alone on the machine, gives ``SIGNOFF PASS`` for both revisions. That
+run has not been made yet, so release 1.1 stays the signed-off release.
+
 Release 1.1
 -----------
 

@@ -6,7 +6,9 @@ The ECO revision changes two things that can be seen at the pins, as
 waits for an engine no edge-port copy is given one, and status bit 3
 (``late_copy``) is set when a copy's start word is accepted with a residence
 of 2^36 units or more. The base revision stays as it is and keeps its own
-RTL, testbench, model, cases and layout.
+RTL, testbench, model, cases and layout. In release 1.2 the ECO revision is
+a metal-only change on the base layout: its new logic is made from the base
+layout's spare cells, and only the wiring differs.
 
 Patches
 -------
@@ -14,42 +16,47 @@ Patches
 ===========================  =========================  ================================================
 Patch                        Files                      Change
 ===========================  =========================  ================================================
-``late_copy.patch``          ``rtl/tc_copy_engine.sv``  Each engine drives the new output ``late_copy``
-                             ``rtl/kutchel_tc.sv``      for one cycle when its copy's start word
-                                                        acceptance comes back and bits 47 to 36 of the
-                                                        residence are not all zero. The top ORs the
-                                                        four engine outputs into the ``late_copy``
-                                                        input of the configuration block, which the
-                                                        base ties low.
-``uplink_precedence.patch``  ``rtl/tc_scheduler.sv``    ``uplink_waiting`` is set while an uplink's
-                                                        registered eligibility holds a stored copy
-                                                        (not receiving, not granted, port up), and
-                                                        masks the registered eligibility of the eight
-                                                        edge ports in their ``ready``.
+``late_copy.patch``          ``rtl/tc_copy_engine.sv``  Each engine registers its new output
+                             ``rtl/kutchel_tc.sv``      ``late_copy`` on the free clock: high for one
+                                                        cycle after the cycle in which its copy's start
+                                                        word acceptance comes back with bits 47 to 36 of
+                                                        the residence sum not all zero. The top ORs the
+                                                        four registers into the ``late_copy`` input of
+                                                        the configuration block, which the base ties
+                                                        low.
+``uplink_precedence.patch``  ``rtl/tc_scheduler.sv``    The register ``uplink_waiting`` is loaded from
+                             ``rtl/kutchel_tc.sv``      the next state of ``eligible_q``,
+                                                        ``receiving_q`` and ``granted`` of ports 8 and 9
+                                                        and of ``port_state_q`` (the ``port_state``
+                                                        pins, a new scheduler input), so it equals their
+                                                        release 1.1 term in every cycle. It masks the
+                                                        registered eligibility of the eight edge ports
+                                                        in their ``ready``.
 ``bench.patch``              ``tb/``, ``model/``,       The ECO revision's testbench, model and cases
-                             ``tests/``                 (see below).
+                             ``tests/``,                (see below).
+                             ``design.json``
 ===========================  =========================  ================================================
 
-No register is added or renamed, and no pin, parameter or register width
-changes. Status bit 3 already has its register in the base netlist, because
-synthesis keeps every register of the RTL, and the base holds it at zero.
+The two changes add five registers and no pin, parameter or register width.
+Status bit 3 already has its register in the base netlist, because synthesis
+keeps every register of the RTL, and the base holds it at zero.
 
 The late flag tests the sum that the residence register loads, not the
 register's output. The register loads in every cycle until the freeze, so in
 the cycle in which the acceptance comes back it still holds the previous
 cycle's residence, one time step short of ``R``. The acceptance term
 (``head.valid``, a nonzero word index and the port's start pulse) is the one
-the freeze already uses.
+the freeze already uses. The result is registered beside the residence
+logic, so bit 3 and ``irq`` come one cycle later than in release 1.1
+(*Kutchel-TC interface*, Revisions).
 
-Uplink precedence is written on registers that keep their names in the
-layout (``eligible_q``, ``receiving_q`` and ``granted`` of the scheduler, and
-``port_state_q``), so that it can be made by hand on the routed design with
-21 NAND, NOR and inverter cells, the gates that the spare groups hold (15
-cells of AND, OR and NOR2B in release 1.0). A form that ranked uplinks ahead inside the port ranks, or masked
-the combinational eligibility, changed the function of the whole grant logic,
-and the netlist mapping then rebuilt the scheduler with 237 to 288 new cells
-(``runs/eco_1.rst``). The form taken gives a copy of a frame still being
-received no precedence, which the interface states.
+The wait term is registered from the next state of the registers it reads.
+All of them run on the free clock, take any enable as a multiplexer in front
+of D and reset with the block, so the register equals release 1.1's
+combinational term in every cycle and precedence applies in the same cycles
+as before. ``make eco-uplink-check`` compares the two in every cycle of every
+ECO bench run. A copy of a frame still being received gets no precedence,
+which the interface states.
 
 Apply the patches from the project root to a copy of the base files, in the
 order late copy, uplink precedence, bench, as ``eco/eco.mk`` does::
@@ -61,8 +68,10 @@ order late copy, uplink precedence, bench, as ``eco/eco.mk`` does::
 Layout
 ------
 
-``make eco`` (``eco/eco.mk``) builds the ECO revision from the base layout,
-which stays as ``make`` builds it:
+``make eco`` (``eco/eco.mk``) builds the ECO revision as a metal-only change
+on the routed base layout, which stays as ``make`` builds it. Every new cell
+is rebuilt from the base layout's spare cells (*Kutchel-TC floorplan*, Spare
+cells), and no cell is added, removed, resized or moved:
 
 #. The patches are applied to a copy of the base files in ``build/eco/src``,
    whose design file points at the copy, and the late copy alone to another
@@ -71,86 +80,94 @@ which stays as ``make`` builds it:
    run's choices), so that the netlists keep the base's structure.
 #. The base layout's 16 scan chains are carried into the late-copy netlist in
    their order and with the base's flop cells, and the base's spare cells
-   with their ties are added to it (``flow/eco_scan.tcl``), so that the
-   mapping keeps them.
+   with their ties are added to it (``flow/eco_scan.tcl``).
 #. That netlist is mapped onto the routed base design with the router's
-   netlist update (``tools/eco_map.tcl``), and uplink precedence is added by
-   hand (``flow/eco_precedence.tcl``). The new cells are legalized with every
-   other cell locked and the changed nets routed again (``flow/7_eco.tcl``).
-#. A repair round on the extracted routes (``flow/7_repair.tcl``) fixes setup
-   to 0 under the flow's 0.75 ns transition limit, and hold only where it
-   fails, so that base paths that meet hold narrowly are not padded. A second
-   round (``7_fix``) runs on the first one's routes and extraction, and
-   changes nothing when the first one met timing.
+   netlist update (``tools/eco_map.tcl``). The mapping is then confined to
+   the logic that links to the new registers, because synthesis of the
+   changed RTL also maps some unrelated logic another way: every other new
+   cell is taken out and every other rewired cell gets its base nets back.
+#. ``flow/eco_spares.tcl`` splits each new cell into the spare forms (an OR4
+   into a NOR4 and an inverter, a NOR2B into an inverter and a NOR2, an
+   A221OI into an A22OI, an inverter and a NOR2) and rebuilds each part from
+   the nearest free spare that can take it, then moves each spare gate toward
+   the median of its pins in a few rounds. A new register takes the nearest
+   free spare flop: the spare keeps its name, clock leaf, reset and place in
+   its chain, its D leaves its group's tie net, and the register's loads join
+   its Q, which still drives the next flop's scan input.
+#. Uplink precedence is made by hand (``flow/eco_precedence.tcl``) on the D
+   nets of the eight registers, the register and the masks, and rebuilt from
+   spares the same way (``flow/7_eco.tcl``). Fill stays as it is.
+#. Before each repair round every long net of the ECO gets a spare buf_8
+   beside its driver, and each used spare flop hands its loads other than
+   the scan input to a buf_8 within 180 um. The repair may then only buffer
+   the ECO's nets, every other cell and net held, and its buffers are rebuilt
+   from spare buffers (``flow/7_repair.tcl``). A second round (``7_fix``)
+   runs on the first one's routes and extraction.
 #. The base's final stage, GDS and views run on the result
-   (``build/eco/flow``).
-#. Each ECO is proven equivalent to its own RTL (see Equivalence).
+   (``build/eco/flow``), and each ECO is proven equivalent to its own RTL
+   (see Equivalence).
+
+The spare reports in ``build/eco/flow/reports`` list each spare in use with
+the gate it stands for, and ``7_fix_spare_count.rpt`` the spares used and
+left by cell. ``ECO_METAL_ONLY=0`` legalizes new cells instead, the all-layer
+form of release 1.1, which has no way to put the new registers into the scan
+chains.
+
+The ECO revision of release 1.2 is run ``metal 5c`` (``runs/metal_2.rst``):
+
+==================================  ==========  ==========  ==========  ==========  ==========
+Step (``make eco``)                 Cells       Cells       Cells       Spares      Setup WNS
+                                    added       removed     resized     in use      (ns)
+==================================  ==========  ==========  ==========  ==========  ==========
+late copy mapped and uplink         0           0           0           61          -1.900
+precedence by hand, routed
+repair round                        0           0           0           125         +0.085
+second repair round                 0           0           0           132         +0.085
+==================================  ==========  ==========  ==========  ==========  ==========
+
+The slacks are the flow's, at the slow corner with the capacitance that
+sign-off takes there, and the worst path is now one of the base layout's own.
+Hold stayed at +0.113 ns. ``make eco-spares`` counts the spares that each
+ECO uses against the specification's 200 cells an ECO, taking the spares
+that share a net as one ECO's: the late copy uses 96 (39 gates and flops of
+its logic, the rest buffers) and uplink precedence 36. Of the 2,992 spare
+gates and flops, 2,860 are left:
+
+==================  ======  ======
+Spare cell          Used    Left
+==================  ======  ======
+buf_8               58      214
+inv_2               14      530
+nor2_2              14      258
+buf_2               13      259
+nor4_2              12      260
+nand4_1             9       263
+nand2_2             6       266
+sdfrbpq_1           5       131
+a21oi_1             1       135
+a22oi_1, o21ai_1,   0       136
+mux2_1, xor2_1                 each
+==================  ======  ======
 
 ``make eco-signoff`` then runs ``signoff/kutchel_tc_eco.toml``: the same
 limits, the synthesis of both patches as the netlist to compare with, a
-``[frozen]`` table against the base layout (ports, pins, pin order, outline
-and clock tree) and goals of at most 200 cells added or resized and 400
-moved, for both ECOs together.
+``[frozen]`` table against the base layout that keeps ports, pins, pin order,
+outline, clock tree and ``base_layers`` (the same cells in the same places,
+fill too), and goals of no cell added, resized, removed or moved.
 
-In release 1.1 the base layout carries spare cells and the hand ECO is
-written in NAND, NOR and inverters, so the ECO was laid out again on it
-(``runs/eco_4.rst``):
+Earlier releases
+----------------
 
-==================================  ==========  ==========  ==========  ==========
-Step (``make eco``)                 Cells       Cells       Cells       Setup WNS
-                                    added       removed     resized     (ns)
-==================================  ==========  ==========  ==========  ==========
-late copy mapped and uplink         49          3           0           -3.323
-precedence by hand, routed
-repair round                        41          0           67          +0.030
-second repair round                 0           0           0           +0.030
-ECO revision against the base       90          3           67          +0.030
-==================================  ==========  ==========  ==========  ==========
-
-The slacks are the flow's, at the slow corner with the capacitance that
-sign-off takes there, and the hold slack stayed at +0.113 ns. The ECO
-revision of release 1.1 is signed off: ECO sign-off 3, run alone at four jobs,
-gave ``SIGNOFF PASS`` with every check (``runs/eco_5.rst``). It counts 90
-cells added, 65 resized and 37 moved, so 155 are added or resized (at most
-200) and 37 moved (at most 400), with setup +0.119 ns and hold +0.113 ns.
-Release run 2 rebuilt it from a clean checkout of commit 6161ffc and passed
-the same sign-off with ``--release``, with the same counts and slacks
-(``runs/release_2.rst``).
-Release 1.0's ECO, on the base layout without spares, added 96 cells and resized 75 in the
-flow's count (``runs/eco_2.rst``), and its sign-off (ECO sign-off 2,
-``runs/eco_3.rst``) counted 159 cells added or resized and 33 moved, setup
-+0.175 ns and hold +0.118 ns.
-
-Metal-only change
------------------
-
-The base layout of release 1.1 carries 136 spare groups (*Kutchel-TC
-floorplan*, Spare cells), and ``make eco-metal`` makes both changes on it as
-a metal-only ECO in ``build/eco_metal``: the steps above with
-``ECO_METAL_ONLY=1``. After the netlist update and the hand ECO,
-``flow/eco_spares.tcl`` splits each new cell into the spare forms (an OR4
-into a NOR4 and an inverter, a NOR2B into an inverter and a NOR2, inverter
-pairs dropped), rebuilds each part from the nearest free spare that can take
-its function, moves each spare toward the median of its pins in a few
-rounds, and puts back every cell that the update took out, with its output
-open. Fill is not touched. Before each repair round, every long net of the
-ECO gets a spare buf_8 beside its driver. The repair may then only buffer the
-ECO's nets, every other cell and net held dont-touch, and its buffers are
-rebuilt from spare buffers. ``build/eco_metal/flow/reports`` lists each spare
-used, with the cell it stands for.
-
-Every try left 0 cells added, removed, resized or moved and no router
-violation, but none met setup (``runs/metal_1.rst``). The best, try 4, used
-143 spares and missed by 0.535 ns (TNS -6.01 ns) in the flow's timing at the
-slow corner: uplink precedence put 1.3 ns of gates and wire between
-``port_state_q[8]`` and the edge ports' masks, ahead of grant logic that
-leaves about 1.0 ns, and the late flag crossed about 1 mm of spare gates to
-``irq`` (-0.49 ns). Release 1.0 closed both paths by resizing 63 cells, which
-a metal-only change cannot do. The ECO revision of release 1.1 is therefore
-the all-layer ECO above, made on the base layout with spares, and its
-sign-off keeps the goals of 200 cells added or resized and 400 moved. A
-metal-only form would add ``base_layers`` to the frozen keep list and set
-both goals to 0.
+Release 1.1's ECO revision was an all-layer ECO on the same base layout
+(``runs/eco_4.rst``): 90 cells added, 65 resized and 37 moved in its sign-off
+(ECO sign-off 3, ``runs/eco_5.rst``), setup +0.119 ns and hold +0.113 ns,
+and release run 2 passed it again with ``--release``
+(``runs/release_2.rst``). Its metal-only form, with the late flag and the
+wait term combinational, missed setup by 0.535 ns in the flow's timing after
+four tries (``runs/metal_1.rst``). Release 1.0's ECO, on the base layout
+without spares, counted 159 cells added or resized and 33 moved in its
+sign-off (ECO sign-off 2, ``runs/eco_3.rst``), setup +0.175 ns and hold
++0.118 ns. A checkout of commit 6161ffc or 88f050a rebuilds either.
 
 Equivalence
 -----------
@@ -158,11 +175,13 @@ Equivalence
 ``make eco`` ends with two equivalence proofs, which you can also run alone
 with ``make eco-equiv``, or one at a time with ``make eco-equiv-late`` and
 ``make eco-equiv-final``. The late copy is proven on the netlist that
-``flow/7_eco.tcl`` writes right after the mapping and before uplink
-precedence is added by hand (``build/eco/flow/7_eco_mapped.v``), against the
-base RTL with ``late_copy.patch`` alone (``build/eco/map/src``). The final
-netlist, with both ECOs and the repair round, is proven against the RTL with
-both patches (``build/eco/src``).
+``flow/7_eco.tcl`` writes right after the mapping and its spare binding, and
+before uplink precedence is added by hand (``build/eco/flow/7_eco_mapped.v``),
+against the base RTL with ``late_copy.patch`` alone (``build/eco/map/src``).
+The final netlist, with both ECOs and the repair rounds, is proven against
+the RTL with both patches (``build/eco/src``). The new registers are spare
+flops under their spare names, and the checker needs no map of names,
+because it does not pair registers by name.
 
 Both proofs run the job of ``make equiv-final``. ``scan_en`` and
 ``test_mode`` are held low, the scan outputs are taken off both sides, fill,
@@ -172,18 +191,17 @@ the SRAM pins, and does not pair the registers of the two sides by name. A
 target fails on every exit of the checker but 0, so an undecided proof and a
 crash fail as a difference does.
 
-The proofs ran on the ECO layout of release 1.1 (``runs/eco_4.rst``): 90
-cells added, 3 removed and 67 resized, setup slack +0.030 ns and hold slack
-+0.113 ns in the flow. The release 1.0 column is from the layout of commit
-``5064c78`` (``runs/eco_2.rst``).
+The proofs of release 1.2 ran on run ``metal 5c`` (``runs/metal_2.rst``).
+The release 1.1 column is from its all-layer ECO (``runs/eco_4.rst``) and the
+release 1.0 column from the layout of commit ``5064c78`` (``runs/eco_2.rst``).
 
-===================  ====================  ======================  ==========  ==============  ==============
-Target               Netlist               Reference RTL           Verdict     Checker time,   Checker time,
-                                                                               release 1.1     release 1.0
-===================  ====================  ======================  ==========  ==============  ==============
-``eco-equiv-late``   ``7_eco_mapped.v``    base and late copy      equivalent  68 s            75 s
-``eco-equiv-final``  ``6_final.v``         base and both patches   equivalent  140 s           167 s
-===================  ====================  ======================  ==========  ==============  ==============
+===================  ====================  ======================  ==========  ============  ============  ============
+Target               Netlist               Reference RTL           Verdict     Checker time  Checker time  Checker time
+                                                                               release 1.2   release 1.1   release 1.0
+===================  ====================  ======================  ==========  ============  ============  ============
+``eco-equiv-late``   ``7_eco_mapped.v``    base and late copy      equivalent  91 s          68 s          75 s
+``eco-equiv-final``  ``6_final.v``         base and both patches   equivalent  95 s          140 s         167 s
+===================  ====================  ======================  ==========  ============  ============  ============
 
 The times are wall times of the checker on four threads. Writing the
 reference and the netlist copy adds a few seconds.
@@ -204,11 +222,17 @@ inverter, one line of each netlist, written into ``build/eco/mutant``::
    sed -e 's/^ sg13g2_buf_4 port_buffer_49589045 (\.X(tx0_valid),$/ sg13g2_inv_4 port_buffer_49589045 (.Y(tx0_valid),/' \
      build/eco/flow/6_final.v > build/eco/mutant/6_final.v
 
-The buffer's name is that of the release 1.1 layout (``port_buffer_51083381``
-in release 1.0). On release 1.1 the changed netlists failed with a difference
-at ``tx0_valid`` after 130 s (``eco-equiv-late``) and 122 s
-(``eco-equiv-final``), exit 1. The runs on an RTL that lacks a patch, in the
-table below, were made on release 1.0 and not repeated.
+The buffer's name is that of the base layout of releases 1.1 and 1.2
+(``port_buffer_51083381`` in release 1.0). On release 1.2 the late copy's
+proof, rerun on the mapped netlist of run ``metal 5c`` changed this way
+(``ECO_LATE_NETLIST=build/eco/mutant/7_eco_mapped.v``), failed with a
+difference at ``tx0_valid`` after 118 s, exit 1, and named the inverter as
+the suspect. On release 1.1 the changed netlists failed the same way after
+130 s (``eco-equiv-late``) and 122 s (``eco-equiv-final``). The final proof
+was not run on a bad input in release 1.2. The runs on an RTL that lacks a
+patch, in the table below, were made on release 1.0 and not repeated: such a
+difference shows only after a frame has been received and sent, and ended
+undecided after about 40 minutes.
 
 ====================  ==========================================  =================================================
 Target                Bad input                                   Result
@@ -233,68 +257,78 @@ patch does.
 Flops
 -----
 
-Neither ECO adds or removes a flop. The late flag is decoded from the
-residence sum in the cycle of the start acceptance and feeds the status
-register that the base already holds, and uplink precedence is decoded from
-registers of the scheduler. ``make eco-flops`` confirms this on the ECO
-layout (``build/eco/flow/6_final.odb``). It lists every flop that the base
-layout lacks, with the clock-tree cell that drives its clock pin and its scan
-chain and position, and fails when such a flop hangs on a cell that drives
-no flop of the base layout or is on no chain.
+The five new registers are spare flops of the base layout, so both layouts
+hold the same 34,218 flops under the same names, on 4,714 clock leaves of the
+base. ``make eco-flops`` lists every flop that the base layout lacks (none)
+and every spare flop whose D has left its group's tie net, with the
+clock-tree cell that drives its clock pin, its scan chain and position, and
+the net of its reset. It fails when such a flop hangs on a cell that drives
+no flop of the base layout, is on no chain, or takes its reset from a tie.
+On run ``metal 5c``:
 
-===================  ============  ===========  ============================
-ECO                  Flops added   Clock leaf   Scan chain and position
-===================  ============  ===========  ============================
-late copy            none
-uplink precedence    none
-===================  ============  ===========  ============================
+=====================================  ==========================  ======================  ====================
+Register                               Spare flop                  Clock leaf              Chain, position
+=====================================  ==========================  ======================  ====================
+``g_engine[0].u_engine.late_copy``     ``spare_33_sdfrbpq_1_0``    ``clkbuf_leaf_11``      10, 1,021 of 2,139
+``g_engine[1].u_engine.late_copy``     ``spare_63_sdfrbpq_1_0``    ``clkbuf_leaf_49``      10, 1,063 of 2,139
+``g_engine[2].u_engine.late_copy``     ``spare_133_sdfrbpq_1_0``   ``clkbuf_leaf_11``      10, 207 of 2,139
+``g_engine[3].u_engine.late_copy``     ``spare_123_sdfrbpq_1_0``   ``clkbuf_leaf_137``     9, 1,536 of 2,138
+``u_scheduler.uplink_waiting``         ``spare_73_sdfrbpq_1_0``    ``clkbuf_leaf_402``     13, 292 of 2,139
+=====================================  ==========================  ======================  ====================
 
-In release 1.1 both layouts hold the same 34,218 flops under the same names,
-on 4,714 clock leaves of the base, 136 of them spare flops. 34,214 of them are
-on the 16 chains, and the other four are the stages of the reset synchronizer
-(``u_reset_sync.stage``), as in the base. Release 1.0's layouts held 34,082
-flops on 4,669 leaves. ``make eco-flops-selftest`` adds two flops to the ECO layout in memory. On
-release 1.1's ECO layout, the one spliced into a chain after an existing flop
-and clocked from that flop's leaf is reported on ``clkbuf_leaf_115__000674_``,
-chain 10, position 743 of 2,140. The one on a clock buffer of its own and on
-no chain fails both tests.
+Each takes its reset from a buffer of the block's reset tree. 34,214 flops
+are on the 16 chains, and the other four are the stages of the reset
+synchronizer (``u_reset_sync.stage``), as in the base.
+``make eco-flops-selftest`` adds two flops to the ECO layout in memory and
+puts a free spare flop to use with its clock pin open and its reset tied.
+The flop spliced into a chain after an existing flop and clocked from that
+flop's leaf passes, the one on a clock buffer of its own and on no chain
+fails both tests, and the spare fails the clock and reset tests.
 
 Scan and reset checks
 ---------------------
 
-``make eco-checks`` runs the flop check, the scan shift through the final
-database's 16 chains, and the reset X check on the final netlist
-(``build/eco/flow/6_final.v``), in ``build/checks/eco``. The chain lengths
-are compared with those that the base flow reported at placement. The X
-check runs the netlist on the scan check's cell models, whose clock-to-Q
-delay of 1 ns keeps flops behind a clock gate from racing.
+``make eco-checks`` runs the flop check, the spare count, the scan shift
+through the final database's 16 chains, and the reset X check on the final
+netlist (``build/eco/flow/6_final.v``), in ``build/checks/eco``. The chain
+lengths are compared with those that the base flow reported at placement.
+The X check runs the netlist on the scan check's cell models, whose
+clock-to-Q delay of 1 ns keeps flops behind a clock gate from racing.
 
-The table gives release 1.1's run (``runs/eco_4.rst``).
+The table gives run ``metal 5c`` (``runs/metal_2.rst``).
 
-==========  ===========================================================  =======  ========
-Check       Result                                                       Verdict  Time
-==========  ===========================================================  =======  ========
-flops       0 added, 0 removed                                           pass     4 s
-scan shift  16 chains of 2,138 or 2,139 flops (34,214), not inverting,   pass     3 min
-            lengths as the base flow reported, 256 bits compared on
-            each, 0 misses
-reset X     ``rst_n`` low for 4 cycles, 601 cycles checked after, 0      pass     3 s
-            with an unknown control output
-==========  ===========================================================  =======  ========
+===========  ===========================================================  =======
+Check        Result                                                       Verdict
+===========  ===========================================================  =======
+flops        0 added, 0 removed, 5 spare flops in use, each on a base      pass
+             clock leaf, in its chain and on a reset from logic
+spares       late copy 96, uplink precedence 36, at most 200 each          pass
+scan shift   16 chains of 2,138 or 2,139 flops (34,214), not inverting,    pass
+             lengths as the base flow reported, 256 bits compared on
+             each, 0 misses
+reset X      ``rst_n`` low for 4 cycles, 601 cycles checked after, 0       pass
+             with an unknown control output
+===========  ===========================================================  =======
+
+The five used spare flops feed ``irq`` and the grant logic, so the X check
+now runs with them in use. Note that it cannot show that their resets are
+connected: with the reset of ``spare_73_sdfrbpq_1_0`` tied off, the check
+still passed, because every used spare flop loads zero while the block is in
+reset. The flop check holds that each takes its reset from logic.
 
 ``make eco-checks-selftest`` runs the scan and X checks' own self-tests on
-the ECO layout, here release 1.1's. With the scan input of ``g_tap[2].u_tap.cls_domain`` moved
+the ECO layout. With the scan input of ``g_tap[2].u_tap.cls_domain`` moved
 two places up chain 5, the shift found 136 misses on that chain. Without a
-reset, every one of the 601 cycles had unknown control outputs. Both failed,
-as they must.
+reset, the check found 41 control outputs unknown at the fourth edge
+(``tx0_valid``, ``irq`` and others). Both failed, as they must.
 
 Testbench and model
 -------------------
 
 The ECO revision's testbench, reference model and cases are in
 ``eco/bench.patch``. It changes only files under ``tb/``, ``model/`` and
-``tests/``, so you can apply it to a base tree before or after the RTL
-patches, from the top of the tree::
+``tests/`` and the ``wrap`` run of ``design.json``, so you can apply it to a
+base tree before or after the RTL patches, from the top of the tree::
 
    patch -p1 < eco/bench.patch
    PYTHONPATH=. python3 model/gen_cases.py
@@ -308,13 +342,23 @@ revision stays as it was.
 Change                        Contents
 ============================  ===========================================================
 model, ``late_copy``          Every copy whose start word may be accepted with ``R`` of
-                              2^36 units or more sets bit 3, in a window from its
-                              earliest start to four cycles after its latest start. The
-                              set is certain only where the copy must be sent and every
-                              cycle of the window is late by more than the bench's
-                              one-nanosecond jitter. The ``IRQ`` and ``IRQS`` records
-                              follow from it, and a run with a ``QUIET`` record may
-                              have no late copy.
+                              2^36 units or more sets bit 3 three cycles after its
+                              start, in a window from its earliest to its latest start.
+                              The set is certain only where the copy must be sent and
+                              every cycle of the window is late by more than the
+                              bench's one-nanosecond jitter. The ``IRQ`` and ``IRQS``
+                              records follow from it, and a run with a ``QUIET`` record
+                              may have no late copy. A case with ``TSEG`` records gets
+                              an exact expectation of ``irq`` in every cycle.
+``late`` case                 Read by the ``wrap`` run after ``wrap``. Each copy's MAC
+                              is held until a chosen cycle ``T``, and the time bus
+                              jumps between a frame and its copy (``TSEG`` records), so
+                              that ``R`` is exact: 2^36 - 1 units leaves ``irq`` low,
+                              2^36 raises it in ``T`` + 4, a clear applied in ``T`` + 3
+                              leaves it high and one in ``T`` + 4 ends it, ``rst_n``
+                              falling in ``T`` - 2 to ``T`` loses the set and in ``T`` + 1
+                              keeps ``irq`` for one cycle, and start words taken three
+                              and twenty cycles after their port fell set nothing.
 ``wrap`` case                 The time bus runs at about 1,048 ns per cycle, still not
                               a whole number of nanoseconds. After the copies across
                               the 48-bit wrap, port 6 holds a copy until ``R`` is about
@@ -336,6 +380,12 @@ model, ``late_copy``          Every copy whose start word may be accepted with `
                               waits, the allowance, and the cycles that its port needs
                               after its previous copy. A record for a frame that the
                               case lacks fails the run.
+``uplink-waiting`` check      ``tb/tc_uplink_check.sv``, bound into the scheduler,
+                              compares ``uplink_waiting`` with release 1.1's term in
+                              every cycle after the first reset. It reaches inside the
+                              design, which sign-off's bench refuses, so
+                              ``design.json`` leaves it out and ``make
+                              eco-uplink-check`` runs every bench run with it.
 ============================  ===========================================================
 
 The bound follows from Revisions, Uplink precedence: an engine takes its next
@@ -357,10 +407,20 @@ Check                  Design or edit, run                        First message
                                                                   waits from cycle 5132 and is offered at cycle 5244,
                                                                   but 11 edge-port copies start in cycles 5133 to
                                                                   5236, at most 8 may``, and 10 for frame 73
-``irq`` (late copy)    base revision's RTL, ``wrap``              ``cycle 3459: irq is 0, expected 1 in cycles 3459 to
+``irq`` (late copy)    base revision's RTL, ``wrap``              ``cycle 3458: irq is 0, expected 1 in cycles 3458 to
                                                                   3692``
-``irq`` (late copy)    cases generated with the late residence    ``cycle 3455: irq is 1, expected 0 in cycles 12 to
-                       at 2^37 units, ``wrap`` on the ECO RTL     5154``, 343 rows
+``irq`` (late copy)    model with the late residence at 2^37      ``cycle 3456: irq is 1, expected 0 in cycles 12 to
+                       units, ``wrap`` on the ECO RTL             3692``
+``irq`` (``late``)     release 1.1's RTL patches, ``wrap``        ``cycle 6004: irq is 1, expected 0``, 113 rows
+``irq`` (``late``)     the first time jump one unit higher        ``cycle 358: irq is 1, expected 0``
+``irq`` (``late``)     a model that keeps a set falling in reset  ``cycle 1736: irq is 0, expected 1``
+``irq`` (``late``)     port 7's start word taken one cycle after  ``cycle 1341: irq is 1, expected 0``
+                       its port fell, not three
+``case-file``          the first two ``TSEG`` records swapped     ``late.case: TSEG records out of order``
+``uplink-waiting``     the wait register loaded from the          ``cycle 501: u_scheduler.uplink_waiting is 0, the
+                       registers' outputs, not their next state   form of release 1.1 gives 1``, in all 12 runs
+uplink check target    every run without ``tc_uplink_check.sv``   ``eco-uplink-check: build/eco/sim_uplink/run1.log
+                       (``make eco-uplink-check``)                compared no cycle or found a difference``
 ``case-file``          a ``UPL`` record naming frame 153, which   ``bad UPL record for frame 153``
                        ``concurrent`` lacks
 model, quiet run       the ``workload`` case with a time step of  ``quiet run: frame 4: port 1: late copy``
@@ -373,15 +433,19 @@ model, ``UPL``         a probe on port 8 for frame 66, which      ``concurrent: 
 
 Against the base revision's RTL the patched bench fails three runs
 (``concurrent``, ``wrap`` and ``resets``, which ends with ``wrap``) and passes
-the other nine.
+the other nine. Release 1.1's RTL passes ``wrap`` itself, since its set two
+cycles earlier still falls in the window, and fails only in ``late``. The
+patched ``tb/README.rst`` gives every row with its full message.
 
 Results
 -------
 
-The figures of this section were taken with the first form of the precedence
-patch, which ranked uplinks ahead inside the port ranks. With the form in
-place now, the ECO revision's sign-off passed all twelve runs of its bench
-check (``runs/eco_2.rst``), and the per-copy counts below were not taken
+With the patches of release 1.2 the twelve runs pass in the simulator (11 s
+in all) and in sign-off's bench check, and ``make eco-uplink-check`` found
+the wait register equal to release 1.1's term in every cycle compared, for
+example 6,546 cycles of one run, 425 of them with an uplink copy waiting.
+The rest of this section was taken with the first form of the precedence
+patch, which ranked uplinks ahead inside the port ranks, and was not taken
 again.
 
 A copy of the base tree with ``eco/late_copy.patch``,
@@ -417,8 +481,15 @@ Limits
   later uplink copy can go ahead of older edge-port copies, which the run's
   slack covers in every case so far, but the model does not widen their
   bounds for it.
-* The late window of four cycles after the acceptance is the model's reading,
-  because the specification gives no latency for setting a status bit.
+* Outside the case ``late`` the model gives the set a window, since the
+  random cases do not fix the cycle of each acceptance. The interface now
+  gives the set's cycle, and ``late`` checks it exactly.
+* A ``status_clear`` is applied two cycles after its frame's end word in
+  ``late``, as measured at the pins. The interface allows up to four, so a
+  design that applies it at another cycle within that bound would fail the
+  case.
+* The ``uplink-waiting`` check runs outside sign-off's bench, which refuses a
+  bench that reaches inside the design, and only on the RTL.
 * The base revision's RTL also passes the ``uplink-precedence`` check on 18 of
   the 20 uplink copies, because an edge port with a copy on an engine does not
   compete, so only a few edge ports wait at a time. The check catches round
