@@ -279,7 +279,7 @@ Register                               Spare flop                  Clock leaf   
 Each takes its reset from a buffer of the block's reset tree. Each was bound
 to the free spare flop nearest the place that the netlist update gave its
 register, beside the logic that it takes: 27, 177, 33 and 177 um away for
-engines 0 to 3, where the two nearer groups were already taken, and 41 um
+engines 0 to 3, and 41 um
 from ``eligible_q[8]`` for the wait register. Their D pins meet setup by
 +1.050 ns or more (the late flags) and +0.097 ns (the wait register). 34,214 flops
 are on the 16 chains, and the other four are the stages of the reset
