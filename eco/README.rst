@@ -227,9 +227,11 @@ The buffer's name is that of the base layout of releases 1.1 and 1.2
 proof, rerun on the mapped netlist of run ``metal 5c`` changed this way
 (``ECO_LATE_NETLIST=build/eco/mutant/7_eco_mapped.v``), failed with a
 difference at ``tx0_valid`` after 118 s, exit 1, and named the inverter as
-the suspect. On release 1.1 the changed netlists failed the same way after
-130 s (``eco-equiv-late``) and 122 s (``eco-equiv-final``). The final proof
-was not run on a bad input in release 1.2. The runs on an RTL that lacks a
+the suspect. The final proof, rerun on the final netlist changed the same
+way (``ECO_FINAL_NETLIST=build/eco/mutant/6_final.v``), failed with a
+difference at ``tx0_valid`` after 107 s, exit 1. On release 1.1 the changed
+netlists failed the same way after 130 s (``eco-equiv-late``) and 122 s
+(``eco-equiv-final``). The runs on an RTL that lacks a
 patch, in the table below, were made on release 1.0 and not repeated: such a
 difference shows only after a frame has been received and sent, and ended
 undecided after about 40 minutes.
