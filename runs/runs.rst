@@ -61,6 +61,8 @@ metal 5b       3ce07ca   176,619      ECO, GDS, views      +0.014      0.00     
 metal 5c       add2ada   176,619      ECO, GDS, views      +0.085      0.00         +0.113      0           0                                         ``metal_2.rst``
 eco signoff 4  601637d   176,619      full sign-off        +0.121      0.00         +0.113      0           0           5,685,248       69%           ``eco_6.rst``
 eco signoff 5  d85a772   176,619      full sign-off        +0.121      0.00         +0.113      0           0           5,685,248       69%           ``eco_6.rst``
+release 3      83c78fd   176,619      release sign-off     +0.121      0.00         +0.113      0           0           5,685,248       69%           ``release_3.rst``
+release 3 ECO  83c78fd   176,619      release sign-off     +0.121      0.00         +0.113      0           0           5,685,248       69%           ``release_3.rst``
 =============  ========  ===========  ===================  ==========  ===========  ==========  ==========  ==========  ==============  ============  ========================
 
 The hand-off views of both revisions, written from the layouts of sign-off 5 and eco 2 and read back
