@@ -43,17 +43,18 @@ The figures are those of release 1.2: the base from sign-off run 6 on the
 layout of run ``spares 3`` (commit a63eeca), which release run 2 rebuilt
 from a clean checkout of commit 6161ffc and passed with ``--release``, and
 the ECO revision from ECO sign-off 5 on the layout of run ``metal 5c``
-(commit add2ada). Both gave ``SIGNOFF PASS``. Release 1.2's release run has
-not been made yet, so release 1.1 stays the signed-off release. *Kutchel-TC layout runs*
-gives the commit of every run.
+(commit add2ada). Both gave ``SIGNOFF PASS``, and release run 3, from a
+clean checkout of commit 83c78fd, rebuilt both layouts byte for byte and
+passed both with ``--release``. Release 1.2 is the signed-off release.
+*Kutchel-TC layout runs* gives the commit of every run.
 
 Revisions
 ---------
 
 Both revisions ship, and you choose one of them for the top:
 
-* The base revision is signed off (release 1.1: sign-off run 6, layout
-  commit a63eeca). Its layout carries 136 groups of spare cells, tied off
+* The base revision is signed off (release 1.1's layout, unchanged in
+  release 1.2: sign-off run 6, layout commit a63eeca, and release run 3). Its layout carries 136 groups of spare cells, tied off
   and out of every path, so that a later change can be made in metal alone
   (*Kutchel-TC floorplan*, Spare cells). They change nothing at the pins.
 * The ECO revision adds uplink precedence and the late-copy status bit, as
@@ -61,8 +62,8 @@ Both revisions ship, and you choose one of them for the top:
   metal-only change on the routed base layout: its new logic and its five
   new registers are the base layout's spare cells, and every cell, its place
   and the fill are the base's (*Kutchel-TC ECO revision*, Layout). It passed
-  ECO sign-off 5 (layout of run ``metal 5c``, commit add2ada) with the frozen
-  check's ``base_layers`` kept. Release 1.1's ECO revision added and resized
+  ECO sign-off 5 (layout of run ``metal 5c``, commit add2ada) and release
+  run 3 with the frozen check's ``base_layers`` kept. Release 1.1's ECO revision added and resized
   cells in every layer (ECO sign-off 3, layout commit 5bddaec).
 
 If the switch top was built with release 1.1's ECO revision, release 1.2

@@ -36,10 +36,21 @@ Interface                       none                            ``irq`` for a la
 The ECO revision passed ECO sign-off 5 (``runs/eco_6.rst``) on the layout of
 run ``metal 5c`` (commit add2ada). ECO sign-off 4 before it passed every
 check but ``record``, which found release 1.1's figures in
-``runs/signoff.csv``. Release 1.2 is released once one ``make signoff
-SIGNOFF_FLAGS=--release`` from a clean checkout with an empty build folder,
-run alone on the machine, gives ``SIGNOFF PASS`` for both revisions. That
-run has not been made yet, so release 1.1 stays the signed-off release.
+``runs/signoff.csv``.
+
+Release 1.2 is the signed-off release, at commit 83c78fd. Release run 3
+(``runs/release_3.rst``) checked that commit out into an empty build folder
+and ran ``make signoff SIGNOFF_FLAGS=--release`` as the first run of its
+session, with nothing else on the machine. It rebuilt the base netlist and
+DEF byte for byte as release run 2 (SHA-256 ``1a7404eb...`` and
+``d0d74502...``) and the ECO DEF as ECO sign-off 5 (``8481d940...``),
+passed every own check (clock tree, TopMetal2, reset, scan shift through 16
+chains, ECO flops, spare use, both ECO proofs, the uplink wait check) and the
+view check of both hand-off sets, and gave ``SIGNOFF PASS`` for the base (30
+checks, 67 minutes) and for the ECO revision (31 checks, 71 minutes, frozen
+check with ``base_layers`` kept and 0 cells added, resized, removed or
+moved) with ``--release``, in 2 h 44 min in all at four jobs. The machine's
+memory in use peaked at 40.9 GB, and the largest process at 25.1 GB.
 
 Release 1.1
 -----------
@@ -79,7 +90,7 @@ written at commit d860dd6 from those layouts, and ``make check-views`` read
 them back and passed: 913 pins each as in the DEF, Metal1 to TopMetal1
 closed over the whole block, and every timing figure within its tolerance.
 
-Release 1.1 is the signed-off release, at commit 6161ffc. Release run 2
+Release 1.1 was released at commit 6161ffc. Release run 2
 (``runs/release_2.rst``) checked that commit out into an empty build folder
 and ran ``make signoff SIGNOFF_FLAGS=--release`` with nothing else on the
 machine. It rebuilt both layouts byte for byte as sign-off run 6 and ECO

@@ -154,6 +154,11 @@ limits, the synthesis of both patches as the netlist to compare with, a
 ``[frozen]`` table against the base layout that keeps ports, pins, pin order,
 outline, clock tree and ``base_layers`` (the same cells in the same places,
 fill too), and goals of no cell added, resized, removed or moved.
+ECO sign-off 5 passed it (``runs/eco_6.rst``), and release run 3 passed it
+again with ``--release`` from a clean checkout of commit 83c78fd, which
+rebuilt the ECO DEF byte for byte (``runs/release_3.rst``): 0 cells added,
+resized, removed or moved, 346 nets routed anew, setup +0.121 ns and hold
++0.113 ns.
 
 Earlier releases
 ----------------

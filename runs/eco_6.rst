@@ -92,4 +92,5 @@ on the transmit streams, +2.981 ns on the time bus, +0.927 ns on
 ``port_state`` and +2.339 ns on ``irq``.
 
 Not run here: the base revision's sign-off, which release 1.1's release run
-passed on the same base layout, and the release run of release 1.2.
+passed on the same base layout, and the release run of release 1.2, which
+came later (``release_3.rst``).
