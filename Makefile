@@ -132,7 +132,8 @@ signoff: synth flow flow-handoff
 SIGNOFF ?= signoff
 CI_DIR ?= build/ci
 CI_BENCH_STEPS = ci-lint ci-bench ci-eco-bench ci-eco-uplink ci-selftest
-CI_FLOW_STEPS = ci-synth ci-flow ci-gate ci-equiv ci-early ci-floorplan ci-xcheck ci-eco ci-eco-gate ci-eco-equiv
+CI_FLOW_STEPS = ci-synth ci-flow ci-gate ci-equiv ci-early ci-floorplan ci-xcheck ci-eco ci-eco-gate ci-eco-equiv \
+                ci-eco-reset
 CI_STEPS = $(CI_BENCH_STEPS) $(CI_FLOW_STEPS)
 
 .PHONY: ci ci-lane $(CI_STEPS)
@@ -197,3 +198,9 @@ ci-eco-gate:
 	$(MAKE) --no-print-directory flow-gate CHECKS_FLOW=$(ECO_FLOW)
 
 ci-eco-equiv: eco-equiv
+
+# every register with a reset from logic in the base layout cleared by rst_n in the ECO netlist, and the
+# check seen to fail with spare flop 73's reset tied
+ci-eco-reset:
+	$(MAKE) --no-print-directory check-reset-flops $(ECO_RESET_FLOPS)
+	$(MAKE) --no-print-directory check-selftest-reset-flops $(ECO_RESET_FLOPS)

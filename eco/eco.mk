@@ -193,8 +193,9 @@ eco-flops-selftest:
 	@echo "eco-flops-selftest: PASS, the spliced flop was placed, the loose one and the spare off its leaf and reset failed"
 
 # The own checks on the ECO layout: its flops, the spares that each ECO uses, the scan shift through the final database's chains against the
-# base's lengths, and control outputs free of X after reset on the final netlist. The netlist runs on the
-# scan check's cell models, whose clock-to-Q delay keeps flops behind a clock gate from racing.
+# base's lengths, control outputs free of X after reset on the final netlist, and every register with a reset
+# from logic in the base cleared by rst_n with the clock stopped. The netlist runs on the scan check's cell
+# models, whose clock-to-Q delay keeps flops behind a clock gate from racing.
 eco-checks:
 	@failed=0; \
 	$(MAKE) --no-print-directory eco-flops || failed=1; \
@@ -203,11 +204,18 @@ eco-checks:
 	  SCAN_FLOW_LOG=$(ECO_BASE)/logs/3_place.log || failed=1; \
 	$(CHECKS_MAKE) $(ECO_CHECKS)/scan_cells.v check-xcheck CHECKS_DIR=$(ECO_CHECKS) RTL_FILES=$(ECO_FLOW)/6_final.v \
 	  CELL_MODELS="$(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(ECO_CHECKS)/scan_cells.v" || failed=1; \
+	$(CHECKS_MAKE) check-reset-flops $(ECO_RESET_FLOPS) || failed=1; \
 	if [ $$failed -ne 0 ]; then echo "eco-checks: FAIL"; exit 1; fi; \
 	echo "eco-checks: PASS"
 
-# the scan and X checks' own self-tests on the ECO layout: a chain with one scan input moved, a run without reset
+# The reset check of the ECO netlist takes its list of registers with a reset from logic from the base
+# netlist, so that each spare flop in use must still take the block reset.
+ECO_RESET_FLOPS = CHECKS_DIR=$(ECO_CHECKS) RESET_FLOPS_LIST=$(ECO_BASE)/6_final.v RESET_FLOPS_NETLIST=$(ECO_FLOW)/6_final.v
+
+# the scan, X and reset checks' own self-tests on the ECO layout: a chain with one scan input moved, a run
+# without reset, spare flop 73 with its reset tied
 eco-checks-selftest:
+	$(CHECKS_MAKE) check-selftest-reset-flops $(ECO_RESET_FLOPS)
 	$(CHECKS_MAKE) check-selftest-scan CHECKS_FLOW=$(ECO_FLOW) CHECKS_DIR=$(ECO_CHECKS) SCAN_DB=$(ECO_FLOW)/6_final.odb
 	$(CHECKS_MAKE) $(ECO_CHECKS)/scan_cells.v check-selftest-xcheck CHECKS_DIR=$(ECO_CHECKS) RTL_FILES=$(ECO_FLOW)/6_final.v \
 	  CELL_MODELS="$(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(ECO_CHECKS)/scan_cells.v"

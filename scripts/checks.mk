@@ -10,9 +10,9 @@ CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
               $(if $(shell grep -s 'scripts/checks.mk' $(firstword $(MAKEFILE_LIST))),,-f scripts/checks.mk)
 
 .PHONY: check-views check-views-revision check-selftest-views flow-gate check-selftest-gate checks check-clock check-clock-trial check-tm2 check-tm2-sample check-xcheck check-scan \
-        check-selftest check-selftest-clock check-selftest-tm2 check-selftest-xcheck check-selftest-scan
+        check-reset-flops check-selftest-reset-flops check-selftest check-selftest-clock check-selftest-tm2 check-selftest-xcheck check-selftest-scan
 
-checks: check-clock check-tm2 check-xcheck check-scan
+checks: check-clock check-tm2 check-xcheck check-scan check-reset-flops
 
 # clock tree: both modes at both corners, on the latest database that has a tree
 CLOCK_DB ?= $(firstword $(wildcard $(CHECKS_FLOW)/*final*.odb $(CHECKS_FLOW)/*route*.odb $(CHECKS_FLOW)/*cts*.odb))
@@ -84,6 +84,42 @@ check-xcheck:
 	  if [ $$status -eq 0 ] && grep -qx 'XCHECK PASS' $(CHECKS_DIR)/xcheck.log; then echo "check-xcheck: PASS"; \
 	  else grep -E "^(ERROR|XCHECK)" $(CHECKS_DIR)/xcheck.log | head -n 5; echo "check-xcheck: FAIL"; exit 1; fi
 
+# Registers with a reset from logic, cleared by rst_n in test mode with the clock stopped, on a routed
+# netlist. The list comes from RESET_FLOPS_LIST, the base layout's netlist, so that a reset tied or cut in
+# the netlist under test (RESET_FLOPS_NETLIST) is found; RESET_FLOPS_BREAK names an instance whose reset is
+# tied in a copy of that netlist, the bad input on which the check must fail.
+RESET_FLOPS_LIST ?= $(CHECKS_FLOW)/6_final.v
+RESET_FLOPS_NETLIST ?= $(CHECKS_FLOW)/6_final.v
+RESET_FLOPS_DIR = $(CHECKS_DIR)/reset_flops$(if $(RESET_FLOPS_BREAK),_broken)
+RESET_FLOPS_TESTED = $(if $(RESET_FLOPS_BREAK),$(RESET_FLOPS_DIR)/netlist.v,$(RESET_FLOPS_NETLIST))
+
+check-reset-flops: BENCH_TOP = reset_flops_tb
+check-reset-flops: BENCH_FILES = scripts/reset_flops_tb.sv
+check-reset-flops: BENCH_INC = $(RESET_FLOPS_DIR)
+check-reset-flops: CELL_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(CHECKS_DIR)/scan_cells.v
+check-reset-flops: RTL_FILES = $(RESET_FLOPS_TESTED)
+
+check-reset-flops: $(CHECKS_DIR)/scan_cells.v
+	@mkdir -p $(RESET_FLOPS_DIR)
+	@$(CHECKS_PYTHON) scripts/reset_flops.py list $(RESET_FLOPS_LIST) $(RESET_FLOPS_DIR)/reset_flops.svh
+	@$(if $(RESET_FLOPS_BREAK),$(CHECKS_PYTHON) scripts/reset_flops.py break $(RESET_FLOPS_NETLIST) \
+	  $(RESET_FLOPS_DIR)/netlist.v $(RESET_FLOPS_BREAK),true)
+	@$(SIM_COMMAND) > $(RESET_FLOPS_DIR)/reset_flops.log 2>&1; status=$$?; \
+	  grep '^reset_flops:' $(RESET_FLOPS_DIR)/reset_flops.log; \
+	  if [ $$status -eq 0 ] && grep -qx 'RESET_FLOPS PASS' $(RESET_FLOPS_DIR)/reset_flops.log; then \
+	    echo "check-reset-flops: PASS"; \
+	  else grep -E "^(ERROR|RESET_FLOPS)" $(RESET_FLOPS_DIR)/reset_flops.log | head -n 5; echo "check-reset-flops: FAIL"; exit 1; fi
+
+# the self-test ties the reset of one register: by default spare flop 73, which the ECO revision uses
+RESET_FLOPS_SELFTEST ?= spare_73_sdfrbpq_1_0
+
+check-selftest-reset-flops:
+	@if $(CHECKS_MAKE) check-reset-flops RESET_FLOPS_BREAK=$(RESET_FLOPS_SELFTEST) \
+	      RESET_FLOPS_LIST=$(RESET_FLOPS_LIST) RESET_FLOPS_NETLIST=$(RESET_FLOPS_NETLIST) CHECKS_DIR=$(CHECKS_DIR); then \
+	  echo "check-selftest-reset-flops: FAIL, $(RESET_FLOPS_SELFTEST) with its reset tied passed"; exit 1; fi
+	@grep -q '^reset_flops: MISS $(RESET_FLOPS_SELFTEST) ' $(CHECKS_DIR)/reset_flops_broken/reset_flops.log
+	@echo "check-selftest-reset-flops: PASS, $(RESET_FLOPS_SELFTEST) with its reset tied failed"
+
 # scan shift through the stitched netlist
 SCAN_DB ?= $(CHECKS_FLOW)/3_place.odb
 SCAN_FLOW_LOG ?= $(CHECKS_FLOW)/logs/3_place.log
@@ -119,10 +155,10 @@ check-scan: $(CHECKS_DIR)/scan_cells.v
 	  else tail -n 5 $(SCAN_DIR)/scan_shift.log; echo "check-scan: FAIL"; exit 1; fi
 
 # Each check must fail on a bad input: a database without a tree, the sample with two pairs too close,
-# a missing reset, a chain with one scan input moved, a hand-off set with a pin moved and an abstract with
+# a missing reset, a register with its reset tied, a chain with one scan input moved, a hand-off set with a pin moved and an abstract with
 # TopMetal1 open.
 check-selftest: check-selftest-clock check-selftest-tm2 check-selftest-xcheck check-selftest-scan check-selftest-gate \
-                check-selftest-views
+                check-selftest-views check-selftest-reset-flops
 
 check-selftest-clock:
 	@if $(CHECKS_MAKE) check-clock CLOCK_DB=$(CHECKS_FLOW)/3_place.odb \
