@@ -373,7 +373,8 @@ library's tables without extraction.
      - Spare insertion (``runs/spares_1.rst``), whose placement log names
        the net. No check fails on a tie-driven spare reset, and no change
        was made with a spare flop, so the reset X check has not seen one in
-       use.
+       use. Release 1.2: the register reset check (commit c4114ad) fails on
+       a spare flop whose reset is tied.
    * - P4
      - The plan counts about 30 buffers for the repair round. Release 1.0's
        round added 44 buffers (one a buf_16, larger than any spare) and
@@ -570,7 +571,9 @@ centres.
        spare flop 73 tied off also passed, because every used spare flop
        loads zero while the block is in reset, so that check cannot show
        their resets. ``make eco-flops`` holds that each takes its reset from
-       logic.
+       logic, and the register reset check of ``make eco-checks`` (commit
+       c4114ad, after release run 3) fails on a netlist with any used spare flop's
+       reset tied (``make eco-checks-selftest``).
    * - R9
      - Could fail. The finding read the late copy's proof as taking the
        netlist before the spare binding, and the ECO sign-off as reading the

@@ -52,6 +52,14 @@ check with ``base_layers`` kept and 0 cells added, resized, removed or
 moved) with ``--release``, in 2 h 44 min in all at four jobs. The machine's
 memory in use peaked at 40.9 GB, and the largest process at 25.1 GB.
 
+After release run 3, commit c4114ad added the register reset check to
+``make checks``, ``make eco-checks`` and CI: every register whose reset the
+base netlist drives from logic must be cleared by ``rst_n`` in test mode with
+the clock stopped. It passed on both layouts of release 1.2, as release run 3
+had rebuilt them, and failed on the ECO netlist with the reset of any of the
+five used spare flops tied. It changes no design file, netlist or layout, so
+release 1.2 stays at commit 83c78fd.
+
 Release 1.1
 -----------
 

@@ -301,11 +301,22 @@ Scan and reset checks
 ---------------------
 
 ``make eco-checks`` runs the flop check, the spare count, the scan shift
-through the final database's 16 chains, and the reset X check on the final
-netlist (``build/eco/flow/6_final.v``), in ``build/checks/eco``. The chain
-lengths are compared with those that the base flow reported at placement.
-The X check runs the netlist on the scan check's cell models, whose
-clock-to-Q delay of 1 ns keeps flops behind a clock gate from racing.
+through the final database's 16 chains, the reset X check and the register
+reset check on the final netlist (``build/eco/flow/6_final.v``), in
+``build/checks/eco``. The chain lengths are compared with those that the
+base flow reported at placement. The X check runs the netlist on the scan
+check's cell models, whose clock-to-Q delay of 1 ns keeps flops behind a
+clock gate from racing.
+
+The register reset check (``scripts/reset_flops.py``,
+``scripts/reset_flops_tb.sv``) lists every register of the base netlist whose
+reset pin is driven by logic, not by a tie cell or a constant, through
+buffers, delay cells and inverters: 11,307 registers, the 136 spare flops
+among them. It starts the ECO netlist with every register unknown, never
+toggles the clock, sets ``test_mode`` (whose bypass lets ``rst_n`` drive the
+block reset) and pulls ``rst_n`` low. Every listed register must be unknown
+before and known after, by instance name, so a spare flop whose reset the
+ECO tied or cut stays unknown and fails it.
 
 The table gives run ``metal 5c`` (``runs/metal_2.rst``).
 
@@ -320,19 +331,29 @@ scan shift   16 chains of 2,138 or 2,139 flops (34,214), not inverting,    pass
              each, 0 misses
 reset X      ``rst_n`` low for 4 cycles, 601 cycles checked after, 0       pass
              with an unknown control output
+reset        11,307 registers listed from the base netlist, all unknown    pass
+registers    before reset, 0 unknown with ``rst_n`` low, the clock
+             stopped, and 0 after ``rst_n`` rose
 ===========  ===========================================================  =======
 
 The five used spare flops feed ``irq`` and the grant logic, so the X check
-now runs with them in use. Note that it cannot show that their resets are
-connected: with the reset of ``spare_73_sdfrbpq_1_0`` tied off, the check
-still passed, because every used spare flop loads zero while the block is in
-reset. The flop check holds that each takes its reset from logic.
+runs with them in use. It cannot show that their resets are connected: with
+the reset of ``spare_73_sdfrbpq_1_0`` tied off, it still passed, because
+every used spare flop loads zero while the block is in reset and the clock
+runs. The register reset check shows it, with the clock stopped: with the
+reset of each of the five used spare flops tied in turn (spares 33, 63, 73,
+123 and 133), it failed and named that flop, and it passed on the netlist
+as built. The register reset figures above are from commit c4114ad on the
+ECO layout of run ``metal 5c``, which release run 3 rebuilt byte for byte;
+release run 3 itself ran before that check existed.
 
 ``make eco-checks-selftest`` runs the scan and X checks' own self-tests on
 the ECO layout. With the scan input of ``g_tap[2].u_tap.cls_domain`` moved
 two places up chain 5, the shift found 136 misses on that chain. Without a
 reset, the check found 41 control outputs unknown at the fourth edge
-(``tx0_valid``, ``irq`` and others). Both failed, as they must.
+(``tx0_valid``, ``irq`` and others). With the reset of spare flop 73 tied,
+the register reset check found that flop unknown. All three failed, as they
+must.
 
 Testbench and model
 -------------------
