@@ -195,7 +195,7 @@ ci-eco-uplink: eco-uplink-check
 ci-eco: eco-final
 
 ci-eco-gate:
-	$(MAKE) --no-print-directory flow-gate CHECKS_FLOW=$(ECO_FLOW)
+	$(MAKE) --no-print-directory flow-gate CHECKS_FLOW=$(ECO_FLOW) FLOW_DRC_REPORTS="$(ECO_DRC_REPORTS)"
 
 ci-eco-equiv: eco-equiv
 

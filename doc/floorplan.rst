@@ -467,8 +467,11 @@ Target                      Does                                               W
 ``FLOW_NETLIST``, ``FLOW_SDC`` and ``FLOW_BUILD`` choose another netlist,
 constraints file or build folder, and ``FLOW_ROUTED=5_eco`` makes the final
 stage read the ECO stage's database in place of the detailed route's. The
-settings that the sizes above come from are in ``flow/settings.tcl``, grouped
-by stage. Every stage runs on 4 threads, except detailed routing and the ECO
+final stage adds up the markers of the router reports that
+``FLOW_DRC_REPORTS`` names, by default those of the detailed route and of
+the ECO stage where it ran, and stops before it writes anything when one of
+them is missing. The settings that the sizes above come from are in
+``flow/settings.tcl``, grouped by stage. Every stage runs on 4 threads, except detailed routing and the ECO
 stage's route, which run on 8.
 
 The ECO stage works on the routed database. It times the design on

@@ -86,9 +86,12 @@ $(ECO_FLOW)/7_fix.odb: $(ECO_FLOW)/7_repair.odb
 	ECO_METAL_ONLY=$(ECO_METAL_ONLY) ECO_REPAIR_FROM=7_repair ECO_REPAIR_TO=7_fix \
 	  $(ECO_RUN) -log $(ECO_FLOW)/logs/7_fix.log flow/7_repair.tcl
 
+# Each ECO route writes its markers over those of the one before, so the report holds the last route's.
+ECO_DRC_REPORTS = 7_eco_drc.rpt
+ECO_FINAL_SETTINGS = FLOW_BUILD=$(ECO_FLOW) FLOW_ROUTED=7_fix FLOW_DRC_REPORTS="$(ECO_DRC_REPORTS)" FLOW_NETLIST=$(ECO_SCAN)/$(TOP).v
+
 eco-final: eco-layout
-	$(MAKE) --no-print-directory flow-gds flow-views FLOW_BUILD=$(ECO_FLOW) FLOW_ROUTED=7_fix \
-	  FLOW_NETLIST=$(ECO_SCAN)/$(TOP).v
+	$(MAKE) --no-print-directory flow-gds flow-views $(ECO_FINAL_SETTINGS)
 
 # Equivalence of the ECO layout's netlists, scan held off as in equiv-final: the netlist that the mapping
 # leaves against the RTL with the late copy alone, and the final netlist against the RTL with both patches.
@@ -221,8 +224,7 @@ eco-checks-selftest:
 	  CELL_MODELS="$(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(ECO_CHECKS)/scan_cells.v"
 
 # the ECO revision's hand-off set, as the base's
-ECO_HANDOFF = $(MAKE) --no-print-directory flow-handoff FLOW_BUILD=$(ECO_FLOW) FLOW_ROUTED=7_fix \
-              FLOW_NETLIST=$(ECO_SCAN)/$(TOP).v HANDOFF_REVISION=eco
+ECO_HANDOFF = $(MAKE) --no-print-directory flow-handoff $(ECO_FINAL_SETTINGS) HANDOFF_REVISION=eco
 
 eco-handoff: eco-final
 	$(ECO_HANDOFF)

@@ -12,6 +12,16 @@ set ::clock_tree_built 1
 set block [open_stage $build/$::env(FLOW_ROUTED).odb]
 global_connect
 
+# Count the markers of the routes that this database carries before anything is written, so that a
+# missing report stops the stage without a final database.
+if {![llength $::env(FLOW_DRC_REPORTS)]} {
+  error "final: FLOW_DRC_REPORTS names no router violation report"
+}
+set violations 0
+foreach name $::env(FLOW_DRC_REPORTS) {
+  incr violations [drc_markers $reports/$name]
+}
+
 # save before extraction, which drops the router's patches
 write_db $build/6_final.odb
 write_def $build/6_final.def
@@ -35,8 +45,6 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 report_clock_latency -scenes slow
 report_clock_latency -scenes fast
 report_design_area
-set violations [drc_markers $reports/5_route_drc.rpt]
-incr violations [drc_markers $reports/5_eco_drc.rpt]
 progress final 0 $violations
 
 # stop on a cell off its site, an unconstrained endpoint, a loose supply pin or an unrouted net

@@ -283,10 +283,11 @@ proc overflow_edges {report} {
   return $count
 }
 
-# Count the markers of a router's violation report; a missing report counts as none only after a clean route.
+# Count the markers of a router's violation report. A missing report is an error, never a clean route,
+# because a stage that counts the wrong stage's report would otherwise read 0.
 proc drc_markers {report} {
   if {![file exists $report]} {
-    return 0
+    error "no router violation report $report"
   }
   set stream [open $report]
   set count [regexp -all -line {^\s*violation type:} [read $stream]]

@@ -5,11 +5,13 @@ FLOW_NETLIST ?= build/synth/kutchel_tc.v
 FLOW_SDC ?= constraints/func.sdc
 FLOW_SHIFT_SDC ?= constraints/shift.sdc
 FLOW_ROUTED ?= 5_eco
+# router reports of the routes behind the final database, each of which must exist
+FLOW_DRC_REPORTS ?= 5_route_drc.rpt $(if $(filter 5_eco,$(FLOW_ROUTED)),5_eco_drc.rpt)
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
 PYTHON ?= python3
 
-export FLOW_BUILD FLOW_NETLIST FLOW_SDC FLOW_ROUTED FLOW_REPAIR_SETTINGS
+export FLOW_BUILD FLOW_NETLIST FLOW_SDC FLOW_ROUTED FLOW_DRC_REPORTS FLOW_REPAIR_SETTINGS
 
 FLOW_RUN = $(PNR) -exit -no_splash
 FLOW_COMMON = flow/settings.tcl flow/common.tcl flow/scale_spef.py $(FLOW_REPAIR_SETTINGS)

@@ -14,8 +14,8 @@ CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
 
 checks: check-clock check-tm2 check-xcheck check-scan check-reset-flops
 
-# clock tree: both modes at both corners, on the latest database that has a tree
-CLOCK_DB ?= $(firstword $(wildcard $(CHECKS_FLOW)/*final*.odb $(CHECKS_FLOW)/*route*.odb $(CHECKS_FLOW)/*cts*.odb))
+# clock tree: both modes at both corners, on the final database
+CLOCK_DB ?= $(CHECKS_FLOW)/6_final.odb
 CLOCK_MODES = func shift
 CLOCK_CORNERS = slow fast
 # On the final database the flow's extraction is read at each corner with the capacitance that sign-off
@@ -25,7 +25,7 @@ CLOCK_SPEF_slow ?= $(if $(CLOCK_FINAL),$(CHECKS_FLOW)/6_final_slow.spef)
 CLOCK_SPEF_fast ?= $(if $(CLOCK_FINAL),$(CHECKS_FLOW)/6_final_fast.spef)
 
 check-clock:
-	@test -n "$(CLOCK_DB)" || { echo "check-clock: no database with a clock tree in $(CHECKS_FLOW); give CLOCK_DB"; exit 1; }
+	@test -f "$(CLOCK_DB)" || { echo "check-clock: missing $(CLOCK_DB); give CLOCK_DB"; exit 1; }
 	@mkdir -p $(CHECKS_DIR)/clock
 	@failed=0; \
 	for mode in $(CLOCK_MODES); do \
@@ -120,8 +120,9 @@ check-selftest-reset-flops:
 	@grep -q '^reset_flops: MISS $(RESET_FLOPS_SELFTEST) ' $(CHECKS_DIR)/reset_flops_broken/reset_flops.log
 	@echo "check-selftest-reset-flops: PASS, $(RESET_FLOPS_SELFTEST) with its reset tied failed"
 
-# scan shift through the stitched netlist
-SCAN_DB ?= $(CHECKS_FLOW)/3_place.odb
+# scan shift through the final netlist, with the repair and port buffers that it carries; the chain lengths
+# are compared with those that the stitching reported
+SCAN_DB ?= $(CHECKS_FLOW)/6_final.odb
 SCAN_FLOW_LOG ?= $(CHECKS_FLOW)/logs/3_place.log
 SCAN_DIR = $(CHECKS_DIR)/scan$(if $(SCAN_BREAK),_broken)
 
@@ -186,24 +187,56 @@ check-selftest-scan:
 	@grep -q 'MISS chain 5' $(CHECKS_DIR)/selftest/scan_broken/scan_shift.log
 	@echo "check-selftest-scan: PASS, the broken chain failed"
 
-# router violations and slack of the final stage against the open items, and constraint names that matched nothing
+# Router violations and slack of the final stage against the open items, the markers of the router reports
+# behind it, and constraint names that matched nothing. The reports are those that the final stage counts.
 GATE_PROGRESS ?= $(CHECKS_FLOW)/progress.txt
 GATE_LOGS ?= $(CHECKS_FLOW)/logs
+GATE_DRC ?= $(addprefix $(CHECKS_FLOW)/reports/,$(FLOW_DRC_REPORTS))
+GATE_PENDING ?= signoff/pending
 
 flow-gate:
-	$(CHECKS_PYTHON) scripts/flow_gate.py --progress $(GATE_PROGRESS) --logs $(GATE_LOGS) --pending signoff/pending
+	$(CHECKS_PYTHON) scripts/flow_gate.py --progress $(GATE_PROGRESS) --logs $(GATE_LOGS) --pending $(GATE_PENDING) \
+	  $(addprefix --drc ,$(GATE_DRC))
+
+# The gate must pass a clean stage and fail each bad one: negative slack with violations and an unmatched
+# name, a final line with violations, a final line of DRC 0 beside a report with markers, and a missing report.
+GATE_SELFTEST = $(CHECKS_DIR)/selftest/gate
+GATE_LINE = 2026-01-01 00:00:00  final        WNS  %s  TNS      %s  hold   0.010  overflow 0  DRC %s\n
+GATE_MARKER = violation type: Short\n\tsrcs: net_a net_b\n\tbbox = ( 10, 10 ) - ( 11, 11 ) on Layer Metal2\n
 
 check-selftest-gate:
-	@mkdir -p $(CHECKS_DIR)/selftest/gate_logs
-	@printf '2026-01-01 00:00:00  final        WNS  -0.100  TNS      -1.00  hold   0.010  overflow 0  DRC 3\n' \
-	  > $(CHECKS_DIR)/selftest/gate_progress.txt
-	@printf '[WARNING STA-0366] port '"'"'no_such_port'"'"' not found.\n' > $(CHECKS_DIR)/selftest/gate_logs/1_floorplan.log
-	@if $(CHECKS_MAKE) flow-gate GATE_PROGRESS=$(CHECKS_DIR)/selftest/gate_progress.txt \
-	      GATE_LOGS=$(CHECKS_DIR)/selftest/gate_logs > $(CHECKS_DIR)/selftest/gate.log 2>&1; then \
-	  echo "check-selftest-gate: FAIL, a stage with negative slack, violations and an unmatched name passed"; exit 1; fi
-	@grep -q 'MISS 3 router violations' $(CHECKS_DIR)/selftest/gate.log
-	@grep -q 'MISS 1 constraint names matched nothing' $(CHECKS_DIR)/selftest/gate.log
-	@echo "check-selftest-gate: PASS, the bad stage failed"
+	@rm -rf $(GATE_SELFTEST)
+	@mkdir -p $(GATE_SELFTEST)/logs $(GATE_SELFTEST)/bad_logs
+	@printf '[INFO GRT-0001] clean stage.\n' > $(GATE_SELFTEST)/logs/1_floorplan.log
+	@printf '[WARNING STA-0366] port '"'"'no_such_port'"'"' not found.\n' > $(GATE_SELFTEST)/bad_logs/1_floorplan.log
+	@printf '' > $(GATE_SELFTEST)/clean_drc.rpt
+	@printf '' > $(GATE_SELFTEST)/pending
+	@printf '$(GATE_MARKER)$(GATE_MARKER)$(GATE_MARKER)' > $(GATE_SELFTEST)/three_drc.rpt
+	@printf '$(GATE_LINE)' ' 0.100' '0.00' 0 > $(GATE_SELFTEST)/clean.txt
+	@printf '$(GATE_LINE)' '-0.100' '-1.00' 3 > $(GATE_SELFTEST)/bad.txt
+	@printf '$(GATE_LINE)' ' 0.100' '0.00' 3 > $(GATE_SELFTEST)/violations.txt
+	@echo "check-selftest-gate: a clean stage"
+	@$(CHECKS_MAKE) flow-gate GATE_PENDING=$(GATE_SELFTEST)/pending GATE_PROGRESS=$(GATE_SELFTEST)/clean.txt \
+	  GATE_LOGS=$(GATE_SELFTEST)/logs GATE_DRC=$(GATE_SELFTEST)/clean_drc.rpt > $(GATE_SELFTEST)/clean.log 2>&1 \
+	  || { cat $(GATE_SELFTEST)/clean.log; echo "check-selftest-gate: FAIL, the clean stage failed"; exit 1; }
+	@set -e; \
+	for case in bad:bad.txt:bad_logs:three_drc.rpt violations:violations.txt:logs:clean_drc.rpt \
+	            markers:clean.txt:logs:three_drc.rpt missing:clean.txt:logs:no_such_drc.rpt; do \
+	  name=$${case%%:*}; rest=$${case#*:}; progress=$${rest%%:*}; rest=$${rest#*:}; logs=$${rest%%:*}; report=$${rest#*:}; \
+	  echo "check-selftest-gate: $$name stage, $$progress with $$report"; \
+	  if $(CHECKS_MAKE) flow-gate GATE_PENDING=$(GATE_SELFTEST)/pending GATE_PROGRESS=$(GATE_SELFTEST)/$$progress \
+	       GATE_LOGS=$(GATE_SELFTEST)/$$logs GATE_DRC=$(GATE_SELFTEST)/$$report > $(GATE_SELFTEST)/$$name.log 2>&1; then \
+	    echo "check-selftest-gate: FAIL, the $$name stage passed"; exit 1; fi; \
+	  grep 'MISS' $(GATE_SELFTEST)/$$name.log; \
+	done
+	@grep -q 'MISS 3 router violations' $(GATE_SELFTEST)/bad.log
+	@grep -q 'MISS setup slack' $(GATE_SELFTEST)/bad.log
+	@grep -q 'MISS 1 constraint names matched nothing' $(GATE_SELFTEST)/bad.log
+	@grep -q 'MISS 3 router violations' $(GATE_SELFTEST)/violations.log
+	@grep -q 'MISS 3 markers in the router reports' $(GATE_SELFTEST)/markers.log
+	@grep -q 'MISS the final line counts 0 router violations, the reports hold 3' $(GATE_SELFTEST)/markers.log
+	@grep -q 'MISS no router report .*no_such_drc.rpt' $(GATE_SELFTEST)/missing.log
+	@echo "check-selftest-gate: PASS, the clean stage passed and each bad one failed"
 
 # Hand-off views of both revisions, each read back by the router with a one-instance parent: the abstract
 # against the routed DEF, then each timing model with its resolved constraints against the block's own

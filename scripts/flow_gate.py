@@ -11,6 +11,8 @@ parser.add_argument("--progress", required=True, help="the flow's progress file"
 parser.add_argument("--logs", required=True, help="folder of the flow's stage logs")
 parser.add_argument("--pending", required=True, help="the sign-off's list of open items")
 parser.add_argument("--stage", default="final", help="stage whose last line is judged")
+parser.add_argument("--drc", action="append", required=True, metavar="REPORT",
+                    help="router violation report of the routes behind that stage, once for each")
 args = parser.parse_args()
 
 failures = []
@@ -31,6 +33,22 @@ print(f"flow_gate: {len(pending)} open items in {args.pending}")
 
 def listed(pattern):
     return any(re.search(pattern, key) for key in pending)
+
+# count the markers of the router reports; a missing report is a miss, never a clean route
+markers = 0
+missing = False
+for report in args.drc:
+    try:
+        with open(report) as stream:
+            count = len(re.findall(r"^\s*violation type:", stream.read(), re.MULTILINE))
+    except OSError as error:
+        fail(f"no router report {report}: {error.strerror}")
+        missing = True
+        continue
+    print(f"flow_gate: {count} markers in {report}")
+    markers += count
+if markers > 0 and not listed(r":routing:"):
+    fail(f"{markers} markers in the router reports, and no routing item is open")
 
 # take the stage's last line of figures
 line_format = re.compile(r"^\S+ \S+\s+(\S+)\s+WNS\s+(\S+)\s+TNS\s+(\S+)\s+hold\s+(\S+)\s+overflow\s+(\S+)\s+DRC\s+(\S+)\s*$")
@@ -58,6 +76,8 @@ else:
               f"{violations} router violations")
         if violations > 0 and not listed(r":routing:"):
             fail(f"{violations} router violations, and no routing item is open")
+        if violations != markers and not missing:
+            fail(f"the {args.stage} line counts {violations} router violations, the reports hold {markers}")
         if setup < 0 and not listed(r":slack:setup/"):
             fail(f"setup slack {setup:+.3f} ns, and no setup item is open")
         if hold < 0 and not listed(r":slack:hold/"):
