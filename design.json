@@ -47,14 +47,14 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=formats +cases=formats +engines=4",
-      "+test=config +cases=config +engines=4",
+      "+test=config +cases=config,configtake +engines=4",
       "+test=concurrent +cases=concurrent +engines=4",
       "+test=cutthrough +cases=cutthrough +engines=4",
       "+test=workload +cases=workload +engines=4",
-      "+test=overload +cases=overload,staged +engines=4",
+      "+test=overload +cases=overload,staged,moveup +engines=4",
       "+test=ready +cases=ready +engines=4",
-      "+test=portstate +cases=portstate +engines=4",
-      "+test=reset +cases=reset +engines=4",
+      "+test=portstate +cases=portstate,fallgrant,fallstart,tailcut +engines=4",
+      "+test=reset +cases=reset,abandon +engines=4",
       "+test=wrap +cases=wrap +engines=4",
       "+test=twostep +cases=twostep +engines=4",
       "+test=resets +cases=workload,reset,config,concurrent,overload,ready,portstate,cutthrough,wrap +chop +seed=7 +engines=4"

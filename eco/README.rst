@@ -369,7 +369,10 @@ base tree before or after the RTL patches, from the top of the tree::
 
 The generator then rewrites the cases exactly as the patch holds them. The
 bench keeps its twelve runs and their plusargs, and every check of the base
-revision stays as it was.
+revision stays as it was. The patched model changes only ``concurrent.case``
+and ``wrap.case`` and adds ``late.case``, so the other cases, ``abandon``,
+``moveup``, ``fallgrant``, ``fallstart``, ``tailcut`` and ``configtake``
+among them, are the base revision's.
 
 ============================  ===========================================================
 Change                        Contents
@@ -464,9 +467,12 @@ model, ``UPL``         a probe on port 8 for frame 66, which      ``concurrent: 
                        sends nothing there                        port 8``
 =====================  =========================================  ===================================================
 
-Against the base revision's RTL the patched bench fails three runs
-(``concurrent``, ``wrap`` and ``resets``, which ends with ``wrap``) and passes
-the other nine. Release 1.1's RTL passes ``wrap`` itself, since its set two
+Against the base revision's RTL the patched bench fails ``concurrent``,
+``wrap`` and ``resets`` (which ends with ``wrap``) in the checks that the
+patch adds. The runs ``config``, ``overload``, ``portstate`` and ``reset``
+fail on the RTL of both revisions, in the cases ``configtake``, ``moveup``,
+``fallgrant``, ``fallstart``, ``tailcut`` and ``abandon`` alone, as the base
+bench does. Release 1.1's RTL passes ``wrap`` itself, since its set two
 cycles earlier still falls in the window, and fails only in ``late``. The
 patched ``tb/README.rst`` gives every row with its full message.
 

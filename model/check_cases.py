@@ -13,7 +13,7 @@ from model.gen_cases import HEADER
 
 COUNTS = {"RUN": 1, "TIME": 2, "ENG": 1, "END": 1, "RST": 2, "PS": 2, "RDY": 4,
           "RX": 6, "EXP": 13, "CP": 5, "KAT": 3, "IRQ": 2, "IRQS": 3,
-          "QUIET": 1, "TM": 2, "SE": 2,
+          "QUIET": 1, "TM": 2, "SE": 2, "CUT": 3,
           "DONE": 0}
 
 
@@ -143,6 +143,8 @@ def check_file(path, rng, engines):
         if due_count > bin(due_mask).count("1") or (due_count == 0) != (due == 0):
             raise ValueError("frame %d: bounded copy count" % ident)
         data = frames.from_words(words, end_be)
+        if flags & 2:
+            data = tc.open_frame(data, cf_offset - 8)
         if t_in != (base + start * step) & tc.TIME_MASK:
             raise ValueError("frame %d: ingress time" % ident)
         overlong = len(words) > tc.FRAME_WORDS

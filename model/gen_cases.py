@@ -810,9 +810,199 @@ def case_twostep(rng, engines):
     return finish(scenario)
 
 
+def case_abandon(rng, engines):
+    scenario = base_scenario("abandon", 0, rng, engines=engines)
+    cycle = 12
+
+    def truncated(words):
+        return lambda ident: ptp(tlv=32)(ident)[:4 * words]
+
+    # An untagged Layer 2 Sync of 24 words, abandoned after its k-th word by
+    # a whole Sync at line rate. Its flags word is word 5, so it is
+    # classified for every k from 6 on. A reset ends each round, because a
+    # copy that waits for the abandoned frame's next word holds its port.
+    plan = [(3, 0x080, words) for words in (6, 7, 8, 12, 20)] \
+        + [(9, 0x1FF, 10)]
+    for port, mask, words in plan:
+        last = configure(scenario, domain_entries(0, 0, False, 0x000100, mask)
+                         + delay_entries({port: 200 * NS}, {7: 90 * NS}),
+                         start=cycle)
+        begin = last.last + 40
+        first = scenario.add(port, begin, truncated(words), ended=False,
+                             label="abandoned after word %d" % words)
+        gaps = run_model.line_gaps(port, 2, len(first.gaps))
+        second = scenario.add(port, first.last + gaps[0], ptp(),
+                              label="whole Sync after it")
+        probe = second
+        if port == 9:
+            probe = scenario.add(1, second.last + 100, ptp(),
+                                 label="from another port, once both ended")
+        low = probe.last + 150
+        scenario.reset(low, 8)
+        cycle = low + 8 + 3 + 1
+    return finish(scenario)
+
+
+def case_moveup(rng, engines):
+    scenario = base_scenario("moveup", 0, rng, engines=engines)
+    setup = domain_entries(0, 0, False, 0x000200, 0x178) \
+        + domain_entries(1, 7, False, 0x000200, 0x300) + standard_delays(rng)
+    configure(scenario, setup, start=20)
+
+    def other(ident):
+        head = frames.ethernet_header(bytes.fromhex("0a0b0c0d0e0f"), ident,
+                                      0x88B5)
+        return frames.finish(head + bytes(range(0x40, 0x40 + 66)), pad_to=80)
+
+    def paused(port, pause):
+        def gaps(count):
+            line = run_model.line_gaps(port, count)
+            line[5] = pause
+            return line
+        return gaps
+
+    # Port 2 sends two frames that are admitted in turn, so that neither A
+    # nor B is. Seven frames of domain 1 are classified before A and then
+    # pause. A's words up to the 15th are written as they come, and the
+    # paused frames go on just before A's late end word, so that it waits in
+    # the tap's output while B is received whole behind it. C then finds A
+    # unwritten and B's first word on its own buffer word.
+    for spacing in (4, 8):
+        start = scenario.after(300) + 120
+        first = scenario.add(2, start - 110, ptp(domain=7, pad_to=140),
+                             label="admitted while A is classified")
+        for number, port in enumerate((0, 1, 3, 4, 6, 8, 9)):
+            begin = start - 85 + 4 * number
+            early = sum(run_model.line_gaps(port, 6))
+            resume = start + MOVEUP_RESUME + (0, 1, 2, 3, 0, 0, 1)[number]
+            scenario.add(port, begin, ptp(domain=7, pad_to=140),
+                         gaps=paused(port, resume - begin - early),
+                         label="classified before A, paused")
+        scenario.add(2, first.last + 24, ptp(domain=7, pad_to=140),
+                     label="admitted while B is classified")
+        head = scenario.add(5, start, ptp(kind=E2E_REQ),
+                            gaps=[4] * 14 + [24],
+                            label="A, staged, its end word late")
+        second = scenario.add(5, head.last + 4,
+                              ptp(tc.TRANSPORT_IPV6, None, E2E_REQ, 0,
+                                  pad_to=140),
+                              label="B, waits behind A")
+        scenario.add(5, second.last + spacing, other,
+                     label="C, %d cycles after B" % spacing)
+        configure(scenario, [(0x0050, 0x03)], start=scenario.after(1200))
+    return finish(scenario, irq=False)
+
+
+def short_fall(scenario, port, cycle, count):
+    scenario.set_ports(cycle, 0x3FF & ~(1 << port))
+    scenario.set_ports(cycle + count, 0x3FF)
+
+
+def case_fallgrant(rng, engines):
+    scenario = base_scenario("fallgrant", 0, rng, engines=engines)
+    configure(scenario, standard_delays(rng), start=20)
+    cycle = scenario.after(40)
+    flags = 14 + 7
+    # port_state of the destination low for one cycle, three cycles after
+    # the flags word, or ten cycles before the start word of a copy to an
+    # uplink
+    for source, destination, offset in ((9, 4, 3), (2, 5, 3), (3, 8, None)):
+        last = configure(scenario, domain_entries(0, 0, False, 0x000300,
+                                                  1 << destination),
+                         start=cycle)
+        frame = scenario.add(source, last.last + 40, ptp(),
+                             label="port %d low for one cycle" % destination)
+        if offset is None:
+            fall = frame.last + FALL_TO_UPLINK
+        else:
+            fall = frame.word_cycle(flags) + offset
+        short_fall(scenario, destination, fall, 1)
+        cycle = scenario.after(120)
+        clear = configure(scenario, [(0x0050, 0x10)], start=cycle)
+        cycle = clear.last + 40
+    return finish(scenario, irq=False)
+
+
+def case_fallstart(rng, engines):
+    scenario = base_scenario("fallstart", 0, rng, engines=engines)
+    setup = domain_entries(0, 0, False, 0x000300, 0x010) \
+        + standard_delays(rng)
+    configure(scenario, setup, start=20)
+    cycle = scenario.after(40)
+    # port_state[4] low for one or two cycles, three or four cycles before
+    # the start word would be offered
+    for before, count in ((4, 1), (4, 2), (3, 1), (3, 2)):
+        frame = scenario.add(9, cycle, ptp(),
+                             label="port 4 low for %d cycles, %d before the "
+                             "start word" % (count, before))
+        short_fall(scenario, 4, frame.start + START_AFTER_SOP - before, count)
+        cycle = scenario.after(120)
+        clear = configure(scenario, [(0x0050, 0x10)], start=cycle)
+        cycle = clear.last + 40
+    return finish(scenario, irq=False)
+
+
+def case_tailcut(rng, engines):
+    scenario = base_scenario("tailcut", 0, rng, engines=engines)
+    setup = domain_entries(0, 0, False, 0x000300, 0x010) \
+        + standard_delays(rng)
+    configure(scenario, setup, start=20)
+    cycle = scenario.after(40)
+    # port_state[4] falls for 30 cycles while the copy's last words wait in
+    # the transmit port, with the MAC ready in every cycle or every other
+    for pattern, after in ((1, 13), (1, 12), (1, 14), (2, 24), (2, 25),
+                           (2, 26), (2, 27)):
+        scenario.set_ready(4, cycle - 10, 1, pattern)
+        frame = scenario.add(9, cycle, ptp(),
+                             label="port 4 falls %d cycles after the start "
+                             "word" % after)
+        short_fall(scenario, 4, frame.start + START_AFTER_SOP + after, 30)
+        cycle = scenario.after(100)
+        clear = configure(scenario, [(0x0050, 0x10)], start=cycle)
+        cycle = clear.last + 40
+    scenario.set_ready(4, cycle, 1, 1)
+    return finish(scenario, irq=False)
+
+
+def case_configtake(rng, engines):
+    scenario = base_scenario("configtake", 0, rng, engines=engines)
+    setup = domain_entries(0, 0x22, True, 0x000400, 0x008) \
+        + domain_entries(1, 0, False, 0x000400, 0x008) + standard_delays(rng)
+    configure(scenario, setup, start=20)
+    cycle = scenario.after(40)
+    # port 3's MAC holds an earlier copy, so the copy from port 2 waits while
+    # one configuration frame changes all four values that it uses
+    for number, release in enumerate(range(RELEASE_FIRST, RELEASE_LAST + 1)):
+        scenario.set_ready(3, cycle - 10, 0, 1)
+        scenario.add(1, cycle, ptp(), label="held on port 3")
+        scenario.add(2, cycle + 40, ptp(kind=AS_SYNC, domain=0x22),
+                     label="waits behind it, released %d cycles after the "
+                     "configuration" % release)
+        values = (number + 1) * 0x0011_0000
+        change = [(tc.ADDR_INGRESS + 2, 150 * NS + values),
+                  (tc.ADDR_EGRESS + 3, 70 * NS + 3 * values),
+                  (tc.ADDR_LINK + 2, 400 * NS + 5 * values),
+                  (tc.ADDR_DOMAIN + 1, (0x000400 + 0x1000 * (number + 1))
+                   & 0xFFFFFF)]
+        last = configure(scenario, change, start=scenario.after(30))
+        scenario.set_ready(3, last.last + release, 1, 1)
+        cycle = scenario.after(150)
+    return finish(scenario)
+
+
+# cycles from a start word on the receive pins to the copy's start word, the
+# release window of case_configtake and the cycle after A's start word at
+# which case_moveup's paused frames go on, all from the block as it stands
+START_AFTER_SOP = 19
+FALL_TO_UPLINK = 6
+RELEASE_FIRST = -36
+RELEASE_LAST = -20
+MOVEUP_RESUME = 66
+
 CASES = [case_formats, case_config, case_concurrent, case_cutthrough,
          case_workload, case_overload, case_ready, case_staged, case_portstate,
-         case_reset, case_wrap, case_twostep]
+         case_reset, case_wrap, case_twostep, case_abandon, case_moveup,
+         case_fallgrant, case_fallstart, case_tailcut, case_configtake]
 
 
 # output
@@ -830,6 +1020,9 @@ def write_case(scenario, model, path):
         lines.append("SE %x %x" % (cycle, count))
     for cycle, mask in sorted(scenario.port_states):
         lines.append("PS %x %03x" % (cycle, mask))
+    for port, cycle, count in sorted(model.fall_windows(),
+                                     key=lambda item: item[1]):
+        lines.append("CUT %x %x %x" % (port, cycle, count))
     ready = sorted((cycle, port, pattern, length)
                    for port, segments in scenario.ready.items()
                    for cycle, pattern, length in segments)

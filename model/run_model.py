@@ -26,6 +26,9 @@ DROP_LAG = 2
 DUE_CYCLES = 8
 # Copy engines of the design.
 ENGINES = 4
+# Cycles from a frame's abandoning start word to the abort word that closes a
+# started copy of it, as for a fall of port_state.
+ABANDON_LAG = 4
 
 GBE_GAP = 4
 UPLINK_GAPS = (1, 2, 1, 2, 2)
@@ -187,7 +190,7 @@ class Scenario:
             if frame.last >= self.end:
                 raise ValueError("%s: frame %d ends after the run"
                                  % (self.name, frame.ident))
-            if len(frame.words) < 16:
+            if len(frame.words) < 16 and frame.ended:
                 raise ValueError("%s: frame %d is shorter than 16 words"
                                  % (self.name, frame.ident))
 
@@ -427,6 +430,11 @@ class RunModel:
             if transport is None:
                 expect.verdict = "not event: " + reason
                 continue
+            if len(frame.data) < header + 8:
+                expect.verdict = "abandoned before its flags word"
+                continue
+            data = frame.data if frame.ended \
+                else tc.open_frame(frame.data, header)
             domain_cycle = frame.word_cycle(header + 4)
             flag_cycle = frame.word_cycle(header + 7)
             class_early = flag_cycle
@@ -435,7 +443,7 @@ class RunModel:
             # domain number after it
             verdicts = []
             for config in self.configs_between(domain_cycle, flag_cycle):
-                verdict = tc.classify(frame.data, config, True, frame.port)
+                verdict = tc.classify(data, config, True, frame.port)
                 verdicts.append((verdict, config))
             kinds = {(verdict.event.domain if verdict.event else None,
                       verdict.reason) for verdict, _ in verdicts}
@@ -535,6 +543,7 @@ class RunModel:
                     + self.scenario.slack
             info["risk"] = False
             info["push"] = None
+            info["overrun"] = None
             if info["admit_must"]:
                 continue
             later = sorted((other for other in self.scenario.frames
@@ -555,12 +564,18 @@ class RunModel:
                     info["risk"] = True
                     info["push"] = (waiting, other)
                     break
-                # the words of the arriving frame overwrite this one where
-                # they and the event frame waiting exceed the staging buffer
+                # The words of the arriving frame overwrite this one where
+                # they and the event frame waiting exceed the staging buffer.
+                # An event frame that does so still waits for the next start
+                # word if this one is not dropped first.
                 if held + min(len(other.words), tc.FRAME_WORDS) > \
                         tc.FRAME_WORDS:
                     info["risk"] = True
-                    break
+                    if info["overrun"] is None:
+                        info["overrun"] = other.cycles[
+                            max(0, tc.FRAME_WORDS - held)]
+                    if not (other.ended and other.ident in self.event_frames):
+                        break
                 if other.ended and other.ident in self.event_frames:
                     waiting = self.event_frames[other.ident]
                     held += waiting["words"]
@@ -569,23 +584,27 @@ class RunModel:
                     ("set", later[0].start, info["drain_late"],
                      1 << tc.ST_FRAME_DROPPED, False))
 
-    def drain_early(self, info):
+    def drain_early(self, info, count=None):
         """Earliest cycle in which the last word of a staged frame can be
         written. An older or admitted frame that heads its tap and surely
         took a slot goes ahead of it with every word received BUS_LATENCY
         cycles before, and the bus moves one word per cycle. So between any
         cycle and the last, the bus must write every word of either frame
         received from that cycle on, up to BUS_LATENCY before the last for
-        the frames ahead."""
+        the frames ahead. With count, the bound is for the frame's first
+        count words, and the frames of its own tap are left out."""
         frame = info["frame"]
         ahead = [other for other in self.events
                  if other is not info and other["epoch"] == info["epoch"]
                  and other.get("on_bus") and self.heads(other)
                  and (other["admit_must"] or self.before(other, info))]
-        own = sorted(frame.cycles[:info["words"]])
+        own = sorted(frame.cycles[:info["words"] if count is None else count])
+        if count is not None:
+            ahead = [other for other in ahead
+                     if other["frame"].port != frame.port]
         words = sorted((cycle, other["class_late"]) for other in ahead
                        for cycle in other["frame"].cycles[:other["words"]])
-        last = frame.last
+        last = frame.last if count is None else own[-1]
         while last < self.horizon:
             seen = last - BUS_LATENCY
             counted = [cycle for cycle, classified in words
@@ -627,6 +646,25 @@ class RunModel:
         if frame.start + DROP_LAG >= self.drain_early(info):
             return None
         return frame
+
+    def moved_drop(self, info):
+        """The start word that surely drops a frame that moves up in its tap
+        when the frame ahead of it is dropped, or None. The frame fills the
+        staging buffer, so that the next start word lands on its first word,
+        and that word cannot have been written by then."""
+        if info["admit_may"] or not info["certain"] or info["mask_must"] == 0 \
+                or info["words"] < tc.FRAME_WORDS:
+            return None
+        for other in self.events:
+            if other.get("push") is None or other["push"][0] is not info:
+                continue
+            frame = self.staged_drop(other)
+            if frame is None:
+                continue
+            if frame.start + DROP_LAG >= self.drain_early(info, 1):
+                return None
+            return frame
+        return None
 
     def simulate_bus(self):
         """Nominal write bus, the later of two schedules for each frame."""
@@ -711,21 +749,30 @@ class RunModel:
             if not frame.ended:
                 # Copies of a frame that is not admitted start after its end
                 # word, which an abandoned frame never has.
-                if info["admit_may"]:
-                    raise ValueError("%s: abandoned event frame %d may be "
-                                     "admitted, so its copies have no defined "
-                                     "outcome" % (self.scenario.name,
-                                                  frame.ident))
-                expect.notes.append("abandoned before its end word, never "
-                                    "admitted: no copy starts")
+                if not info["admit_may"]:
+                    expect.notes.append("abandoned before its end word, never "
+                                        "admitted: no copy starts")
+                    continue
+                self.plan_abandoned(info)
+                self.fill_image(info)
                 continue
             drop = self.staged_drop(info)
             info["on_bus"] = False
+            drop_early = None
             if drop is not None:
                 expect.notes.append("dropped at the start word of frame %d, "
                                     "with frame %d waiting: no copy"
                                     % (drop.ident,
                                        info["push"][0]["frame"].ident))
+                drop_early = info["overrun"]
+            else:
+                drop = self.moved_drop(info)
+                if drop is not None:
+                    expect.notes.append("moved up and overwritten at its "
+                                        "first word by frame %d: no copy"
+                                        % drop.ident)
+            if drop is not None and drop_early is None:
+                drop_early = drop.start
             engine_late = self.engine_bounds(info)
             for port in range(tc.PORTS):
                 if not info["mask_may"] >> port & 1:
@@ -770,7 +817,8 @@ class RunModel:
                 # frame surely took a slot, and so the write bus.
                 if drop is not None:
                     self.status_events.append(
-                        ("set", drop.start, drop.start + DROP_LAG + 2,
+                        ("set", min(drop.start, drop_early),
+                         drop.start + DROP_LAG + 2,
                          1 << tc.ST_FRAME_DROPPED, slotted))
                     self.port_copies[port].append(CopyPlan(
                         port, False, INF, INF, INF, INF, INF,
@@ -873,6 +921,47 @@ class RunModel:
                     expect.must |= 1 << port
             self.fill_image(info)
 
+    def plan_abandoned(self, info):
+        """An admitted frame abandoned after its flags word: a copy that has
+        started is closed by an abort word, the others are discarded, and
+        every slot and engine is free again soon after the abandoning start
+        word."""
+        frame = info["frame"]
+        expect = self.expect[frame.ident]
+        later = [other.start for other in self.scenario.frames
+                 if other.port == frame.port and other.start > frame.start]
+        if not later:
+            raise ValueError("%s: frame %d is never abandoned"
+                             % (self.scenario.name, frame.ident))
+        abandon = min(later)
+        expect.notes.append("abandoned at cycle %d after its flags word: "
+                            "copies may start and be cut" % abandon)
+        ports = [port for port in range(tc.PORTS)
+                 if info["mask_may"] >> port & 1]
+        release = 0
+        for port in ports:
+            chain_early = 0
+            for copy in self.port_copies[port]:
+                if copy.exists and copy.class_late < info["class_early"]:
+                    chain_early = max(chain_early,
+                                      min(copy.end_early + 1, copy.cut_at))
+            start_early = self.walk(port, max(info["class_early"] + 1,
+                                              chain_early), 1)
+            free_late = self.walk(port, abandon + ABANDON_LAG, 1) \
+                + self.scenario.slack // 4
+            release = max(release, free_late)
+            copy = CopyPlan(port, False, start_early, INF, INF, free_late,
+                            free_late, free_late, info["class_early"],
+                            info["class_late"], False, abandon)
+            copy.params = self.copy_params(info, port, free_late)
+            self.port_copies[port].append(copy)
+            expect.copies[port] = copy
+            expect.may |= 1 << port
+        pool = sorted(self.engine_pool)
+        for index in range(min(len(ports), self.engines)):
+            pool[index] = max(pool[index], release)
+        self.engine_pool = pool
+
     def late_base(self, info, port):
         """Latest start of a copy with an engine free, and its engine time."""
         frame = info["frame"]
@@ -955,12 +1044,36 @@ class RunModel:
         frame = info["frame"]
         expect = self.expect[frame.ident]
         event = info["event"]
-        expect.image = tc.copy_image(frame.data, event, expect.overlong)
-        expect.end_be = 0xF if expect.overlong else frame.end_be
+        data = frame.data if frame.ended \
+            else tc.open_frame(frame.data, event.header)
+        expect.image = tc.copy_image(data, event, expect.overlong)
+        expect.end_be = 0xF if expect.overlong or not frame.ended \
+            else frame.end_be
         expect.cf_offset = event.cf_offset
         expect.trailer_offset = event.trailer_offset
         expect.invert = frame.error or expect.overlong
         expect.t_in = self.scenario.time_at(frame.start) & tc.TIME_MASK
+
+    # start words forbidden by a fall of port_state
+
+    def fall_windows(self):
+        """Cycles in which no start word may be offered on a port, because
+        its port_state fell: a fall acts at most STATE_LAG cycles late, and
+        the next copy that may start on the port belongs to a frame that may
+        be classified once the bit is high again."""
+        windows = []
+        for port in range(tc.PORTS):
+            for fall in self.falls[port]:
+                rise = next((cycle for cycle, mask in self.state_changes
+                             if cycle > fall and mask >> port & 1), INF)
+                last = min([info["class_early"] for info in self.events
+                            if info["mask_may"] >> port & 1
+                            and info["class_late"] >= rise]
+                           + [self.next_reset(fall) - 1, self.scenario.end])
+                first = fall + STATE_LAG + 1
+                if last >= first:
+                    windows.append((port, first, last - first + 1))
+        return windows
 
     # order
 

@@ -280,6 +280,14 @@ def copy_image(data, event, overlong=False):
     return bytes(image)
 
 
+def open_frame(data, header):
+    """The bytes of a frame abandoned before its end word, with zeros after
+    the last word received, so that its header and an FCS can be placed. No
+    copy reaches the zeros."""
+    data = bytes(data)
+    return data + bytes(max(4, header + 38 - len(data)))
+
+
 def patch(image, cf_offset, trailer_offset, correction_value, invert):
     """Insert the corrected field, the IPv6 trailer and the FCS."""
     copy = bytearray(image)

@@ -60,6 +60,18 @@ module tc_scoreboard (
     return -1;
   endfunction
 
+  // start word that abandons a frame with no end word: the port's next start word in the same case, or -1
+  function automatic longint abandoned_at(tc_frame f);
+    longint next = -1;
+    if (!f.no_end)
+      return -1;
+    foreach (frames[key])
+      if (frames[key].case_index == f.case_index && frames[key].port == f.port && frames[key].start > f.start
+          && (next < 0 || frames[key].start < next))
+        next = frames[key].start;
+    return next;
+  endfunction
+
   function automatic void check_copy(tc_copy copy);
     int          q = copy.port;
     int          case_index;
@@ -74,6 +86,7 @@ module tc_scoreboard (
     logic [63:0] nominal;
     int          gaps;
     string       gap_text;
+    longint      abandon;
 
     if (copy.checked)
       return;
@@ -143,14 +156,22 @@ module tc_scoreboard (
     if (f.dmask[q] && f.due != 0)
       f.offered_at[q] = copy.offered;
 
-    // a gap only while the copy waits for its frame
+    // a gap only while the copy waits for its frame: a word is owed 16 cycles after the frame's next
+    // word (words 35 and 36 of a longer frame: its 37th) or, for the end word, after itself
     gaps = 0;
+    abandon = abandoned_at(f);
     foreach (copy.gap_cycle[i]) begin
-      int k = copy.gap_word[i];
-      if (k < f.at.size() && f.at[k] + GAP_SLACK <= copy.gap_cycle[i]) begin
+      int     k = copy.gap_word[i];
+      int     shows = k == 34 && f.at.size() > 36 ? 36 : k + 1;
+      longint owed = -1;
+      if (shows < f.at.size())
+        owed = f.at[shows] + GAP_SLACK;
+      else if (k < f.at.size() && !f.no_end)
+        owed = f.at[k] + GAP_SLACK;
+      if (owed >= 0 && owed <= copy.gap_cycle[i] && (abandon < 0 || copy.gap_cycle[i] < abandon)) begin
         if (gaps == 0)
           gap_text = $sformatf("no word at cycle %0d, but word %0d was received at cycle %0d and is owed by cycle %0d",
-                               copy.gap_cycle[i], k, f.at[k], f.at[k] + GAP_SLACK);
+                               copy.gap_cycle[i], k, f.at[k], owed);
         gaps++;
       end
     end
@@ -256,6 +277,12 @@ module tc_scoreboard (
         fail("irq", $sformatf("cycle %0d: irq is %b, expected %b", now, irq, irq_plan[irq_next].value));
       irq_next++;
     end
+
+    // irq after an abort word that a port's fall caused
+    for (int i = 0; i < cut_irq_due.size(); i++)
+      if (cut_irq_due[i].cycle == now && irq !== 1'b1 && !status_may_clear(cut_irq_due[i].fall, now))
+        fail("cut-irq", $sformatf("port %0d: copy closed by an abort word at cycle %0d after port_state fell at cycle %0d, but irq is %b at cycle %0d",
+                                  cut_irq_due[i].port, cut_irq_due[i].abort, cut_irq_due[i].fall, irq, now));
 
     // irq in every cycle in which the model fixes it
     while (span_next < irq_span_plan.size() && irq_span_plan[span_next].to < now)

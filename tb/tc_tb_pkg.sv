@@ -129,6 +129,19 @@ package tc_tb_pkg;
   } reset_t;
 
   typedef struct {
+    int          port;
+    longint      from;
+    longint      to;
+  } cut_t;
+
+  typedef struct {
+    longint      cycle;
+    int          port;
+    longint      fall;
+    longint      abort;
+  } cut_irq_t;
+
+  typedef struct {
     int          index;
     string       name;
     longint      offset;
@@ -176,6 +189,8 @@ package tc_tb_pkg;
   reset_t      scan_en_plan[$];
   irq_t        irq_plan[$];
   irq_span_t   irq_span_plan[$];
+  cut_t        cut_plan[$];
+  cut_irq_t    cut_irq_due[$];
   longint      run_last;
   bit          jitter;
   string       case_folder;
@@ -417,12 +432,35 @@ package tc_tb_pkg;
     return 1'b0;
   endfunction
 
-  // port_state bit of a port fell within the last few cycles
-  function automatic bit port_fell_near(int port, longint cycle, int window);
-    for (longint c = cycle - window; c <= cycle; c++) begin
+  // cycle in which port_state of a port last fell, from first to last, or -1
+  function automatic longint port_fell_in(int port, longint first, longint last);
+    longint fall = -1;
+    for (longint c = first; c <= last; c++) begin
       logic [9:0] earlier = port_state_at(c - 1);
       logic [9:0] later = port_state_at(c);
       if (c > 0 && earlier[port] && !later[port])
+        fall = c;
+    end
+    return fall;
+  endfunction
+
+  // no start word may be offered here, since the port's state fell
+  function automatic bit in_cut_window(int port, longint cycle);
+    foreach (cut_plan[i])
+      if (cut_plan[i].port == port && cycle >= cut_plan[i].from && cycle <= cut_plan[i].to)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // a reset or a configuration frame's end word, which may clear a status bit, in a stretch
+  function automatic bit status_may_clear(longint first, longint last);
+    foreach (reset_plan[i])
+      if (reset_plan[i].from <= last && reset_plan[i].from + reset_plan[i].length + 3 >= first)
+        return 1'b1;
+    foreach (frames[key]) begin
+      tc_frame f = frames[key];
+      if (f.port == 0 && f.data.size() > 3 && f.data[3][31:16] == 16'h88B5 && f.at[$] >= first - 4
+          && f.at[$] <= last)
         return 1'b1;
     end
     return 1'b0;
@@ -553,6 +591,13 @@ package tc_tb_pkg;
           s.from = offset + longint'(read_hex(fd, path, keyword));
           s.mask = 10'(read_hex(fd, path, keyword));
           port_state_plan.push_back(s);
+        end
+        "CUT": begin
+          cut_t w;
+          w.port = int'(read_hex(fd, path, keyword));
+          w.from = offset + longint'(read_hex(fd, path, keyword));
+          w.to = w.from + longint'(read_hex(fd, path, keyword)) - 1;
+          cut_plan.push_back(w);
         end
         "RDY": begin
           int     port = int'(read_hex(fd, path, keyword));
@@ -773,6 +818,17 @@ package tc_tb_pkg;
       if (irq_plan[i].cycle < cut)
         checks.push_back(irq_plan[i]);
     irq_plan = checks;
+    begin
+      cut_t windows[$];
+      foreach (cut_plan[i])
+        if (cut_plan[i].from < cut) begin
+          cut_t w = cut_plan[i];
+          if (w.to >= cut)
+            w.to = cut - 1;
+          windows.push_back(w);
+        end
+      cut_plan = windows;
+    end
     cases[k].last = cut - 1;
     $display("case %s cut short by reset at cycle %0d", cases[k].name, cut);
   endfunction

@@ -62,6 +62,7 @@ module tc_tx_mac #(
     bit     take;
     bit     quiet;
     bit     abort;
+    longint fall;
     cycle = now;
     take = ready_at(PORT, cycle);
     quiet = reset_quiet(cycle);
@@ -78,9 +79,8 @@ module tc_tx_mac #(
       if (quiet && valid !== 1'b0)
         fail("reset-valid", $sformatf("port %0d cycle %0d: txP_valid is %b during reset", PORT, cycle, valid));
 
-      // an offered word holds until accepted
+      // an offered word, a start word included, holds until accepted
       if (last_valid && !last_ready && !reset_entry(cycle)
-          && !(last_sop && !(last_eop && last_be == 4'h0) && port_fell_near(PORT, cycle, 3))
           && (valid !== 1'b1 || data !== last_data || sop !== last_sop || eop !== last_eop || be !== last_be))
         fail("tx-hold", $sformatf("port %0d cycle %0d: offered word changed before acceptance: %s, then valid=%b %s",
                                   PORT, cycle, word_text(last_data, last_sop, last_eop, last_be), valid,
@@ -120,13 +120,17 @@ module tc_tx_mac #(
         if (sop && !abort && !sop_pending) begin
           sop_pending = 1'b1;
           sop_offered = cycle;
+          if (in_cut_window(PORT, cycle))
+            fail("copy-after-fall", $sformatf("port %0d cycle %0d: start word offered after port_state[%0d] fell at cycle %0d, when every copy waiting for the port was discarded",
+                                              PORT, cycle, PORT, port_fell_in(PORT, cycle - 64, cycle)));
         end
       end
       if (valid !== 1'b1 || !sop || abort)
         sop_pending = 1'b0;
 
-      // a gap inside a copy
-      if (open && valid !== 1'b1 && !reset_entry(cycle) && !abort_due) begin
+      // a gap inside a copy, unless the port's state fell and the copy is abandoned
+      fall = open ? port_fell_in(PORT, copy.offered, cycle) : -1;
+      if (open && valid !== 1'b1 && !reset_entry(cycle) && !abort_due && fall < 0) begin
         copy.gap_cycle.push_back(cycle);
         copy.gap_word.push_back(copy.data.size());
         if (!ready_fast(PORT, cycle) && !gap_reported) begin
@@ -140,6 +144,16 @@ module tc_tx_mac #(
       if (valid === 1'b1 && take && !quiet) begin
         if (abort) begin
           if (open) begin
+            fall = port_fell_in(PORT, copy.offered - 4, cycle);
+            // an abort word after a fall of the port's state sets copy_cut
+            if (!abort_due && fall >= 0) begin
+              cut_irq_t due;
+              due.cycle = cycle + 8;
+              due.port = PORT;
+              due.fall = fall;
+              due.abort = cycle;
+              cut_irq_due.push_back(due);
+            end
             copy.cut = 1'b1;
             copy.cut_by_reset = abort_due;
             done_copies.push_back(copy);
