@@ -216,6 +216,7 @@ module kutchel_tc
   logic [PORTS-1:0]                         write_fire;
   logic [PORTS-1:0][SLOT_W-1:0]             write_slot;
   logic                                     copy_cut;
+  logic                                     schedule_cut;
 
   // scheduler and read crossbar to the engines
   logic [ENGINES-1:0]                       grant_valid;
@@ -255,6 +256,7 @@ module kutchel_tc
   logic [PORTS-1:0][3:0]                    port_be;
   logic [PORTS-1:0][2:0]                    port_fill;
   logic [PORTS-1:0]                         port_start;
+  logic [PORTS-1:0]                         port_cut;
 
   assign rx_data[0] = rx0_data;
   assign rx_valid[0] = rx0_valid;
@@ -546,8 +548,11 @@ module kutchel_tc
     .done_valid        (done_valid),
     .done_port         (done_port),
     .done_slot         (done_slot),
-    .copy_cut          (copy_cut)
+    .copy_cut          (schedule_cut)
   );
+
+  // copies cut in the scheduler, and tails cut in the transmit ports
+  assign copy_cut = schedule_cut | (|port_cut);
 
   tc_read_xbar u_read_xbar (
     .clk               (clk),
@@ -647,6 +652,7 @@ module kutchel_tc
       .in_be     (port_be[port]),
       .fill      (port_fill[port]),
       .start     (port_start[port]),
+      .cut       (port_cut[port]),
       .tx_data   (tx_data[port]),
       .tx_valid  (tx_valid[port]),
       .tx_sop    (tx_sop[port]),

@@ -96,6 +96,12 @@ module tc_scheduler
   logic [PORTS-1:0][SLOTS-1:0]              fall_discard;
   logic [PORTS-1:0][SLOTS-1:0]              other_discard;
   logic [PORTS-1:0][SLOTS-1:0]              free_now;
+  logic [PORTS-1:0]                         fell;
+  logic [PORTS-1:0]                         abandoned;
+  logic [PORTS-1:0]                         release_held;
+  logic [PORTS-1:0]                         release_candidate;
+  logic [PORTS-1:0]                         abort_here;
+  logic [ENGINES-1:0]                       withdraw_fall;
 
   // head of each port: the oldest copy still held
   always_comb begin
@@ -120,16 +126,18 @@ module tc_scheduler
   end
 
   // grants still waiting in the grant registers, and grants to withdraw
-  // because their port fell before the engine took them
+  // because their port fell or their frame was abandoned before the engine took them
   always_comb begin
     pending = '0;
     withdraw_here = '0;
     for (int engine = 0; engine < ENGINES; engine++) begin
       withdraw[engine] = 1'b0;
+      withdraw_fall[engine] = 1'b0;
       for (int port = 0; port < PORTS; port++) begin
         if (grant_valid[engine] && grant_port[engine] == PORT_W'(port)) begin
           pending[port] = 1'b1;
-          withdraw[engine] = ~grant_ready[engine] & ~port_state[port];
+          withdraw[engine] = ~grant_ready[engine] & (~port_state[port] | abandoned[port]);
+          withdraw_fall[engine] = ~grant_ready[engine] & ~port_state[port];
         end
       end
       for (int port = 0; port < PORTS; port++) begin
@@ -265,11 +273,12 @@ module tc_scheduler
     end
   end
 
-  // abort copies held by engines on ports that fell, one port per engine
-  // and cycle
+  // abort copies held by engines on ports that fell or of frames that were
+  // abandoned, one port per engine and cycle
   always_comb begin
     for (int port = 0; port < PORTS; port++) begin
-      abort_need[port] = granted[port] & ~pending[port] & ~port_state[port] & ~abort_sent[port] & ~done_here[port];
+      abort_need[port] = granted[port] & ~pending[port] & (~port_state[port] | fell[port] | abandoned[port])
+                       & ~abort_sent[port] & ~done_here[port];
     end
     abort_issue = '0;
     abort_issue_port = '0;
@@ -281,14 +290,26 @@ module tc_scheduler
         end
       end
     end
+    abort_here = '0;
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      for (int port = 0; port < PORTS; port++) begin
+        if (abort_issue[engine] && abort_issue_port[engine] == PORT_W'(port)) begin
+          abort_here[port] = 1'b1;
+        end
+      end
+    end
   end
 
   // discard waiting copies of fallen ports, over-long frames and dropped frames
   always_comb begin
+    release_held = '0;
+    release_candidate = '0;
     for (int port = 0; port < PORTS; port++) begin
+      release_candidate[port] = |(candidate[port] & slot_release[port]);
       for (int slot = 0; slot < SLOTS; slot++) begin
         logic held;
         held = granted[port] & (granted_slot[port] == SLOT_W'(slot));
+        release_held[port] = release_held[port] | (held & slot_release[port][slot]);
         fall_discard[port][slot] = busy[port][slot] & ~held & ~port_state[port];
         other_discard[port][slot] = busy[port][slot] & ~held
                                   & ((slot_ended[port][slot] & slot_overlong[port][slot]) | slot_release[port][slot]);
@@ -347,6 +368,30 @@ module tc_scheduler
             granted_engine[port] <= ENGINE_W'(engine);
             abort_sent[port] <= 1'b0;
           end
+        end
+      end
+    end
+  end
+
+  // A fall or a released slot can come while the grant waits or as the engine
+  // takes it, when neither a withdrawal nor an abort can act. Keep it until
+  // the abort is issued or the grant ends. A slot released as its candidate is
+  // granted is kept as well, because the grant takes that slot a cycle later.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fell <= '0;
+      abandoned <= '0;
+    end else begin
+      for (int port = 0; port < PORTS; port++) begin
+        if (done_here[port] || withdraw_here[port] || abort_here[port]) begin
+          fell[port] <= 1'b0;
+          abandoned[port] <= 1'b0;
+        end else if (granted[port]) begin
+          fell[port] <= fell[port] | ~port_state[port];
+          abandoned[port] <= abandoned[port] | release_held[port];
+        end else begin
+          fell[port] <= 1'b0;
+          abandoned[port] <= release_candidate[port];
         end
       end
     end
@@ -414,7 +459,7 @@ module tc_scheduler
       head_valid <= head_any;
       head_slot <= head_index;
       slot_free <= free_now;
-      copy_cut <= (|fall_discard) | (|withdraw) | (|abort_issue);
+      copy_cut <= (|fall_discard) | (|withdraw_fall) | (|(abort_here & (~port_state | fell)));
     end
   end
 

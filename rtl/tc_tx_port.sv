@@ -14,6 +14,7 @@ module tc_tx_port (
   input  logic [3:0]  in_be,
   output logic [2:0]  fill,
   output logic        start,
+  output logic        cut,
 
   // MAC pins
   output logic [31:0] tx_data,
@@ -42,10 +43,15 @@ module tc_tx_port (
   logic        stale;
   logic        frame_open;
   logic        abort_due;
+  logic [1:0]  abort_ahead;
   logic        discard;
+  logic [1:0]  up_count;
 
   logic        flush;
+  logic        close;
+  logic        settled;
   logic        take;
+  logic        ring_send;
   logic        free;
   logic        open_after;
   logic        send_abort;
@@ -56,16 +62,22 @@ module tc_tx_port (
   // count entries from the pointers, so that ready reaches only the read pointer's enable
   assign skid_count = 2'({1'b0, skid_write} - {1'b0, skid_read} + ((write_lap != read_lap) ? 3'd3 : 3'd0));
 
-  // sort the incoming word: a token or a fallen port flushes, stray words are dropped
-  assign flush = ~port_up | (in_valid & in_abort);
-  assign take = in_valid & ~in_abort & port_up & (~discard | in_sop);
+  // Sort the incoming word: a fallen port flushes, a token closes the copy behind the words
+  // already held, and stray words are dropped. An engine learns of a fall a few cycles after
+  // this port does, so after a fall a start word is taken only once the port has been up for
+  // three cycles. Until then it can only belong to a copy that the scheduler aborts.
+  assign flush = ~port_up;
+  assign close = in_valid & in_abort & port_up;
+  assign settled = up_count == 2'd3;
+  assign take = in_valid & ~in_abort & port_up & (~discard | (in_sop & settled));
   assign in_word = '{data: in_data, sop: in_sop, eop: in_eop, be: in_be};
 
   // choose the next word from registers alone; ready only enables the load
   assign free = (~tx_valid | tx_ready) & ~tx_hold;
   assign open_after = tx_valid ? ~tx_eop : frame_open;
-  assign send_abort = abort_due & open_after;
+  assign send_abort = abort_due & (abort_ahead == 2'd0) & open_after;
   assign send_word = ~send_abort & ~flush & ((skid_count != 2'd0) | take);
+  assign ring_send = free & send_word & (skid_count != 2'd0);
   always_comb begin
     case (skid_read)
       2'd0: next_word = skid[0];
@@ -146,15 +158,42 @@ module tc_tx_port (
     if (!rst_int_n) begin
       frame_open <= 1'b1;
       abort_due <= 1'b1;
+      abort_ahead <= '0;
       discard <= 1'b0;
+      up_count <= '0;
       start <= 1'b0;
+      cut <= 1'b0;
     end else begin
       if (tx_valid && tx_ready) begin
         frame_open <= ~tx_eop;
       end
-      abort_due <= flush | (abort_due & ~free);
-      discard <= ~port_up | (discard & ~(in_valid & (in_abort | in_sop)));
-      start <= tx_valid & tx_ready & tx_sop & ~tx_eop & ~stale;
+
+      // owe an abort word after the words ahead of it
+      if (flush) begin
+        abort_due <= 1'b1;
+        abort_ahead <= '0;
+      end else if (close) begin
+        abort_due <= 1'b1;
+        abort_ahead <= skid_count - {1'b0, ring_send};
+      end else if (abort_ahead != 2'd0) begin
+        abort_ahead <= abort_ahead - {1'b0, ring_send};
+      end else if (free) begin
+        abort_due <= 1'b0;
+      end
+
+      discard <= ~port_up | (discard & ~(in_valid & (in_abort | (in_sop & settled))));
+      if (!port_up) begin
+        up_count <= '0;
+      end else if (!settled) begin
+        up_count <= up_count + 2'd1;
+      end
+
+      // Words accepted ahead of an owed abort word belong to the closed copy, so their start
+      // word must not freeze the residence of the copy behind it.
+      start <= tx_valid & tx_ready & tx_sop & ~tx_eop & ~stale & ~abort_due;
+
+      // report a copy that loses words to a fall
+      cut <= (~port_up & ((skid_count != 2'd0) | (tx_valid & ~tx_eop))) | (in_valid & ~in_abort & ~take);
     end
   end
 
