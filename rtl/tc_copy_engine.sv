@@ -292,8 +292,8 @@ module tc_copy_engine
 
   logic [PORT_W+SLOT_W:0] select;
   logic [PORT_W+SLOT_W:0] select_q;
-  logic [PORT_W-1:0] origin;
-  logic              origin_as;
+  logic [31:0]       origin_ingress;
+  logic [31:0]       origin_link;
   logic              push_prev;
   logic [PORT_W-1:0] push_prev_port;
 
@@ -332,10 +332,32 @@ module tc_copy_engine
     end
   end
 
-  always_ff @(posedge gclk) begin
-    if (status_take) begin
-      origin <= status.desc.ingress_port;
-      origin_as <= status.desc.profile_as;
+  // Take the ingress and link delays with the egress delay and the ratio, so that one
+  // configuration frame counts for a copy whole or not at all.
+  logic [31:0] status_ingress;
+  logic [31:0] status_link;
+
+  always_comb begin
+    status_ingress = '0;
+    status_link = '0;
+    for (int port = 0; port < PORTS; port++) begin
+      if (status.desc.ingress_port == PORT_W'(port)) begin
+        status_ingress = cfg.ingress_delay[port];
+        status_link = cfg.link_delay[port];
+      end
+    end
+    if (!status.desc.profile_as) begin
+      status_link = '0;
+    end
+  end
+
+  always_ff @(posedge gclk or negedge rst_int_n) begin
+    if (!rst_int_n) begin
+      origin_ingress <= '0;
+      origin_link <= '0;
+    end else if (status_take) begin
+      origin_ingress <= status_ingress;
+      origin_link <= status_link;
     end
   end
 
@@ -372,22 +394,8 @@ module tc_copy_engine
     taken_layout.trailer_lane = trailer[1:0];
   end
 
-  always_comb begin
-    logic [31:0] ingress;
-    logic [31:0] link;
-    ingress = '0;
-    link = '0;
-    for (int port = 0; port < PORTS; port++) begin
-      if (origin == PORT_W'(port)) begin
-        ingress = cfg.ingress_delay[port];
-        link = cfg.link_delay[port];
-      end
-    end
-    if (!origin_as) begin
-      link = '0;
-    end
-    prepared_offset = (head.params_due ? head.offset : next.offset) + {16'd0, ingress} + {16'd0, link};
-  end
+  assign prepared_offset = (head.params_due ? head.offset : next.offset) + {16'd0, origin_ingress}
+                         + {16'd0, origin_link};
 
   // residence and scaled residence, multiplied in every cycle until the start word is accepted
   logic [TIME_W-1:0] residence_now;

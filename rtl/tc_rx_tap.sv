@@ -508,6 +508,12 @@ module tc_rx_tap
   assign source_cf_done = source_held ? rx_cf_done : rx_cf_done_d;
   assign source_correction = source_held ? rx_correction : rx_correction_d;
 
+  // A waiting frame that fills the buffer has its first word under the start word that moves it
+  // up. It is dropped in that cycle and cancelled as the tap's youngest, since no check after
+  // the switch can see a write that is already past its read index.
+  logic head_lost;
+  assign head_lost = source_held & write_now & (write_at == rx_base);
+
   // Offer each descriptor word as soon as it is known: the first two at
   // classification, the third with the correctionField's high half and the
   // last once the field is complete. Descriptor words go ahead of frame words,
@@ -622,7 +628,7 @@ module tc_rx_tap
 
       // switch to the classified frame, or give up the present one
       if (switch_now) begin
-        p_active <= 1'b1;
+        p_active <= ~head_lost;
       end else if (drop_now || p_finish) begin
         p_active <= 1'b0;
       end
@@ -682,8 +688,8 @@ module tc_rx_tap
         cls_domain <= rx_domain;
       end
       frame_drop <= drop_now;
-      frame_cancel <= pending_cut;
-      frame_dropped <= conflict_now | push_now;
+      frame_cancel <= pending_cut | head_lost;
+      frame_dropped <= conflict_now | push_now | head_lost;
       frame_overlong <= overlong_now & rx_cls;
     end
   end
