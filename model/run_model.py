@@ -12,6 +12,10 @@ INF = 1 << 60
 CLASS_TAIL = 3
 # A fall of port_state may act this many cycles late.
 STATE_LAG = 3
+# port_state is registered at the pins, so a start word loaded at the edge
+# that samples the first low cycle is on offer in the next cycle; a start
+# word first offered later than that is an error.
+OFFER_LAG = 1
 # A staged frame counts as at risk if its tap's next frame starts this soon
 # after the nominal end of its writing.
 DRAIN_GUARD = 40
@@ -1058,9 +1062,10 @@ class RunModel:
 
     def fall_windows(self):
         """Cycles in which no start word may be offered on a port, because
-        its port_state fell: a fall acts at most STATE_LAG cycles late, and
-        the next copy that may start on the port belongs to a frame that may
-        be classified once the bit is high again."""
+        its port_state fell: only a start word already loaded when the first
+        low cycle is sampled may be offered, and the next copy that may start
+        on the port belongs to a frame that may be classified once the bit is
+        high again."""
         windows = []
         for port in range(tc.PORTS):
             for fall in self.falls[port]:
@@ -1070,7 +1075,7 @@ class RunModel:
                             if info["mask_may"] >> port & 1
                             and info["class_late"] >= rise]
                            + [self.next_reset(fall) - 1, self.scenario.end])
-                first = fall + STATE_LAG + 1
+                first = fall + OFFER_LAG + 1
                 if last >= first:
                     windows.append((port, first, last - first + 1))
         return windows
