@@ -434,7 +434,7 @@ These parts of the plan were checked and found sound:
   gates and flops need no entry. No equivalence proof and no equiv, rtl or
   gatesim check was run on the layout with spares.
 * The 16 chains hold 34,174 flops, 2,135 or 2,136 each, with all 96 spare
-  flops. The scan shift check traces the chains in the placed database and
+  flops. The scan shift check traces the chains in the layout's database and
   compares them with the lengths in the placement log, so it needs no
   change. It was not run on this layout. Every spare flop is on a clock leaf
   of at most 8 sinks (9 of them alone on a leaf), and the clock report gives

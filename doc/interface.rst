@@ -67,9 +67,11 @@ only read in such a cycle. The MAC keeps to its port's line rate:
 A frame begins with ``rxP_sop`` and ends with ``rxP_eop`` (one word may carry
 both). A frame holds at least 16 words (64 bytes). ``rxP_err`` on the end word
 marks a frame that the MAC received bad (FCS, alignment or a symbol error).
-A start word while a frame is still open abandons the open frame. The MAC
-adds a fixed latency between the wire and the start word, which the port's
-ingress delay removes (see `Correction`_).
+A start word while a frame is still open abandons the open frame. A frame
+abandoned after its flags word is discarded: copies that have not started are
+discarded and their slots freed, and a started copy is closed by an abort
+word, which takes the place of the words not yet offered. The MAC adds a fixed latency between the wire and the start word, which
+the port's ingress delay removes (see `Correction`_).
 
 The time of a frame is the value on ``ptp_time`` in the cycle in which its
 start word is on the receive pins.
@@ -92,11 +94,12 @@ word per cycle unless ``txP_ready`` drops. The one exception is a cut-through
 copy (see `Admission and cut-through`_) whose MAC takes words faster than the
 port's line rate: its ``txP_valid`` can then fall while the copy waits for its
 frame's next word to be received. A word that such a copy waits for is offered
-at most 16 cycles after the same word of the frame was on the receive pins.
-Words that were received before the copy reached them go at one per cycle, so
-a late word of a copy that started at the request bound can leave more than
-16 cycles after its receipt. A MAC that
-takes words at most at its line rate never sees such a gap.
+at most 16 cycles after the next word of the frame, or the end word itself,
+was on the receive pins (for words 35 and 36 of a longer frame, its 37th
+word). Words that were received before the copy reached them go at one per
+cycle, so a late word of a copy that started at the request bound can leave
+more than 16 cycles after its receipt. A MAC that takes words at most at its
+line rate never sees such a gap.
 
 The egress time of a copy is the value on ``ptp_time`` in the cycle in which
 its start word is accepted, plus the port's egress delay.
@@ -107,8 +110,10 @@ cut short, and the MAC ends that frame on the wire with a bad FCS. With no
 frame open, the MAC drops an abort word. The block offers an abort word:
 
 * on every port, once, after each reset;
-* on port Q, when a copy on Q is abandoned after its start word was accepted
-  (its port's state fell, see `Port state`_).
+* on port Q, when a copy on Q is abandoned after its start word was offered
+  (its port's state fell, see `Port state`_);
+* on port Q, when a started copy on Q belongs to a frame that is abandoned
+  after its flags word (see `Receive streams`_).
 
 Any other start word while a frame is open on the MAC also ends that frame as
 bad, but the block never sends one: every copy it starts is finished or closed
@@ -132,15 +137,22 @@ Port state
 every cycle:
 
 * A frame is only classified if its ingress port's bit is high when its
-  domain number is read. Only ports whose bit is high when the frame is
-  classified, at most three cycles after its flags word (the word after the
-  domain number) is on the receive pins, join its destination mask.
+  domain number is read. Every frame is classified the same number of cycles,
+  at most three, after its flags word (the word after the domain number) is on
+  the receive pins. Only ports whose bit is high when the frame is classified
+  join its destination mask.
 * When bit Q falls, every copy waiting for Q is discarded and its slot freed,
   and a copy in flight on Q is abandoned: its engine is released at once, and
-  if its start word was already accepted, port Q offers an abort word. A
-  copy that is discarded or abandoned sets the status bit ``copy_cut``.
-* A copy whose start word has not yet been accepted when bit Q falls is
-  discarded. A copy that has already offered its end word is finished.
+  if its start word was already accepted, port Q offers an abort word. A copy
+  that is discarded or abandoned sets the status bit ``copy_cut``.
+* A start word already on offer when bit Q falls stays on offer until it is
+  taken, and an abort word follows it. Because the block registers
+  ``port_state``, this includes a start word that is first on offer in the
+  cycle after the first low cycle. A copy whose start word is not yet on
+  offer then is discarded, and that start word is never offered. A copy that
+  has already offered its end word is finished.
+* The abort word is offered within 4 cycles of the fall, or of the acceptance
+  of a word on offer then.
 
 Event frames
 ------------
@@ -165,7 +177,8 @@ address. ``V`` is 4 when a VLAN tag is present and 0 otherwise.
 
 * In the PTP header, ``versionPTP`` (low nibble of byte 1) is 2, and
   ``domainNumber`` (byte 4) equals the domain number of an enabled domain D
-  (domain 0 is tried first).
+  (domain 0 is tried first, and a domain whose profile the message does not
+  fit is passed over).
 * The message fits the domain's profile:
 
   ========  =======================  =========================  ========================
@@ -208,9 +221,10 @@ classified in the same cycle and compete for a port's last free slots, the
 lower-numbered ingress port is served first. A frame with an empty mask is
 not written.
 
-A port's SRAM holds twelve slots. A slot is freed when its copy has left (its
-end word was accepted) or was discarded, and can take a frame classified in
-the next cycle.
+A port's SRAM holds twelve slots. A slot is freed when its engine has passed
+the copy's end word to the transmit port, up to four words before the MAC
+accepts it, or when the copy is discarded. A freed slot can take a frame
+classified in the next cycle.
 
 Copies
 ------
@@ -247,9 +261,9 @@ All times are in units of 2^-16 ns. For a frame received on port P at time
 ratio register, a signed 24-bit fraction, so that the rate ratio is
 ``1 + ratio[D] / 2^32`` (about plus or minus 1950 ppm at its limits). The
 floor rounds towards minus infinity. The delays and the ratio are the values
-in force when the copy's engine takes them, which is at some cycle between
-the copy's grant and the acceptance of its start word (see `Ordering and
-contention`_).
+in force when the copy's engine takes them, at some cycle after its frame is
+classified and no later than the acceptance of its start word (see `Ordering
+and contention`_).
 
 IPv6 trailer
 ------------
@@ -263,8 +277,8 @@ trailer, the trailer leaves as
 
    T_out = add(add(T, S(cf_in)), 0xFFFF - S(cf_out))
 
-A frame whose UDP checksum was right on receive then has a right UDP checksum
-on transmit.
+A frame whose UDP checksum was right on receive, and whose ``messageLength``
+is even as IEEE 1588 requires, then has a right UDP checksum on transmit.
 
 Over-long frames
 ----------------
@@ -274,8 +288,10 @@ slot holds (trailing padding past 36 words). Words after the 36th are not
 written. The frame is then treated as having ended in error at its 36th word:
 a copy that has started sends words 1 to 36, the 36th with ``txP_eop`` and
 ``txP_be = 4'b1111``, with the FCS (its last four bytes) computed over the
-words before it and inverted. Copies that have not started are discarded. The
-frame sets ``frame_overlong``. No other slot is touched.
+words before it and inverted. Copies that have not started are discarded. A
+copy has started once its start word has been passed to the transmit port,
+where it can wait behind the end of the port's previous copy. The frame sets
+``frame_overlong``. No other slot is touched.
 
 Admission and cut-through
 -------------------------
@@ -313,10 +329,13 @@ sets ``frame_dropped``, in either of these cases:
 * A start word, of any frame, is on the tap's receive pins while an event
   frame that was received up to its end word waits behind it. The waiting
   frame takes the dropped frame's place at once, and the new frame is received
-  and classified as usual.
+  and classified as usual. An event frame waits behind the frame being written
+  even if its destination mask turns out empty.
 * A word of a later frame is received into the buffer word that holds the
   frame's next unwritten word. This can only happen where the unwritten words,
   the waiting frame's words and the arriving frame's words together exceed 36.
+  Only the words of the arriving frame up to the one that shows it is not an
+  event frame are kept in the buffer.
 
 The first case drops the frame even where the write bus would have written its
 last word before any word of the new frame reached it. A frame whose last word
@@ -363,9 +382,9 @@ Status and interrupt
 --------------------
 
 Status bits are sticky. ``irq`` is high while any status bit is set, and is
-registered next to its pin. A ``status_clear`` write clears the bits it names
-when its frame is applied. A bit that is set and cleared in the same cycle
-stays set.
+registered next to its pin. It rises within 8 cycles of the event that sets a
+status bit. A ``status_clear`` write clears the bits it names when its frame
+is applied. A bit that is set and cleared in the same cycle stays set.
 
 ===  ==================  =========================================================
 Bit  Name                Set when
@@ -375,7 +394,9 @@ Bit  Name                Set when
 2    ``frame_overlong``  an event frame carried more than 36 words
 3    ``late_copy``       a copy left late (ECO revision only, see `Revisions`_);
                          stays zero in the base revision
-4    ``copy_cut``        a copy was discarded or abandoned because its port fell
+4    ``copy_cut``        a copy was discarded or abandoned because its port fell,
+                         including one whose last words were waiting in the
+                         transmit port
 ===  ==================  =========================================================
 
 Latencies and throughput
@@ -394,9 +415,15 @@ Once the start word is accepted, the copy's words follow one per cycle while
 ``txQ_ready`` stays high, so the rewritten correctionField of an untagged
 Layer 2 Sync begins in its sixth word.
 
-Each engine moves one word per cycle while copies wait. With every MAC ready in
-every cycle and every port backlogged, ``ENGINES`` engines move
-``ENGINES * 4.0`` Gb/s of copies (eight engines, 32 Gb/s).
+The block is built with four copy engines (``ENGINES`` = 4), each of which
+moves one word per cycle while copies wait. With every MAC ready in every
+cycle and every port backlogged, the four engines move 16.000 Gb/s of copies
+(bench run ``test=workload``). Engine counts other than four are not
+characterized.
+
+An engine passes a copy's last words to the transmit port, which holds up to
+four, and can then begin its next copy, so more than ``ENGINES`` copies can be
+open at MACs that stall.
 
 Ordering and contention
 -----------------------
@@ -404,7 +431,8 @@ Ordering and contention
 =============================================  =====================================================
 Requests that meet                             Outcome
 =============================================  =====================================================
-Two frames, one port's last free slot          the lower-numbered ingress port gets it
+Two frames classified in the same cycle, one   the lower-numbered ingress port gets it
+port's last free slot
 Several copies for one port                    one copy at a time on the port, in the order in which
                                                their frames were classified (frames classified in
                                                one cycle: lower ingress port first)
@@ -419,9 +447,10 @@ A configuration frame and a frame being        a frame whose flags word is on th
 classified                                     config end word uses the old settings, one whose
                                                domain number comes more than four cycles after
                                                it the new; between, order free
-A configuration frame and a waiting copy       the delays and ratio are taken between the copy's
-                                               grant and its start word's acceptance; a frame applied
-                                               in that window may or may not count (order free)
+A configuration frame and a waiting copy       the delays and ratio are taken after the copy's
+                                               frame is classified and no later than its start
+                                               word's acceptance; a frame applied in that window
+                                               may or may not count (order free)
 A copy of a frame still being received and     the copy whose frame's end word is written gets the
 a copy whose frame's end word is written,      engine first; the other takes only a free engine
 both waiting for an engine                     (see `Admission and cut-through`_)
@@ -500,7 +529,8 @@ Late copy
    `Reset`_) comes at the end of cycle ``T`` + 3 or earlier loses the set, so
    ``irq`` stays low when the block leaves reset. If ``port_state[P]`` is
    first low in cycle ``F``, a start word taken on ``txP`` in cycle ``F`` + 2
-   or later belongs to a discarded copy and sets nothing, while one taken in
-   cycle ``F`` or ``F`` + 1 still counts. Like every status bit it is sticky and raises
-   ``irq``. It is a diagnostic for the next stepping and changes no copy. In
-   release 1.1 the bit was set at the edge that ends cycle ``T`` + 2.
+   or later belongs to a copy that the fall abandons and sets nothing, while
+   one taken in cycle ``F`` or ``F`` + 1 still counts. Like every status bit
+   it is sticky and raises ``irq``. It is a diagnostic for the next stepping
+   and changes no copy. In release 1.1 the bit was set at the edge that ends
+   cycle ``T`` + 2.

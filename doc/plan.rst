@@ -35,8 +35,9 @@ Unit                   Count    Job
 wrappers                        ``tc_sram_512x32``, ``tc_clock_gate``, ``tc_reset_sync``
 =====================  =======  ==============================================================
 
-``ENGINES`` is a parameter of ``tc_pkg``, planned at 8 and accepted from 4 to
-10.
+``ENGINES`` is a parameter of ``tc_pkg``. The RTL accepts values from 4 to 10,
+and the block is built with 4 (see `Sizes`_). Engine counts other than four are
+not characterized.
 
 Data flow
 ---------
@@ -279,8 +280,9 @@ written, the admitted frame's words follow at one per cycle until they catch
 up with the receive stream, so each word reaches the buffer in the cycle
 before it is needed, and the sixth word follows the start word five cycles
 later. After that, a word is on the bus four cycles after it is received and
-at the pin three cycles later, well within the 16 cycles that the
-specification allows.
+at the pin three cycles later. A word that may hold FCS bytes waits for the
+next word of the frame and reaches the pin six cycles after that word is
+received, well within the 16 cycles that the specification allows.
 
 A copy whose engine is granted after frame word 0 has crossed the bus reads
 its words through port B, nine cycles from the bus to the pin. Its reads
@@ -300,14 +302,13 @@ Throughput
 ----------
 
 Each engine moves one word per cycle, 32 bits at 125 MHz, or 4.0 Gb/s. With
-every MAC ready in every cycle and every port backlogged, ``ENGINES`` engines
-move ``4.0 * ENGINES`` Gb/s (32 Gb/s with eight). This needs no idle cycle
-between an engine's copies. Because the descriptor does not take read cycles,
-and an engine is granted its next copy, on a port with no granted copy, while
-its current copy drains, the next start word follows the last end word at
-once. With ten ports and at most eight granted at a time, two SRAM ports are
-always free to fill their descriptor registers. MACs paced at their line
-rates take at most 13 Gb/s between them.
+every MAC ready in every cycle and every port backlogged, the four engines
+move 16.000 Gb/s (bench run ``test=workload``, below). Engine counts other
+than four are not characterized. The figure needs no idle cycle between an
+engine's copies. Because the descriptor does not take read cycles, and an
+engine is granted its next copy, on a port with no granted copy, while its
+current copy drains, the next start word follows the last end word at once.
+MACs paced at their line rates take at most 13 Gb/s between them.
 
 The descriptor of a new head used to be read through port A only, in cycles
 without a bus write. While all ten taps receive event frames together, the bus
