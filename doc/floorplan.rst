@@ -237,7 +237,10 @@ stands in. The trunk cells are fixed and kept from repair. The tree builder
 then builds a tree behind each of the 447 clock gates first, and below each
 of the four taps after that, so that the tap trees are balanced against the
 delay behind the gates. Leaves drive at most 8 pins, the kit's fanout limit,
-and the builder keeps skew within 150 ps.
+and the builder keeps skew within 150 ps. The trees below the two south taps,
+which hold the taps, ports and engines with over 11,000 registers each, start
+with an sg13g2_buf_16 root, since the builder's own sg13g2_buf_8 root took
+0.29 ns to drive the south-east tree and set the block's insertion delay.
 
 The four quadrant trees come out unequal, because each holds different gated
 branches. ``flow/balance.tcl`` therefore times the tree and puts sg13g2_buf_16

@@ -40,8 +40,19 @@ foreach inst [$block getInsts] {
 puts "cts: trees on [llength $gated_nets] gated nets, then on [dict size $tap_nets] taps"
 set start [clock seconds]
 clock_tree_synthesis -clk_nets $gated_nets -sink_clustering_size $tree_cluster_size -max_skew $tree_max_skew
-clock_tree_synthesis -clk_nets [lmap net [dict values $tap_nets] {$net getName}] \
-  -sink_clustering_size $tree_cluster_size -max_skew $tree_max_skew
+# The south quadrants hold the taps, ports and engines, over 11,000 registers each, and take a strong root.
+set south {}
+set north {}
+dict for {quadrant net} $tap_nets {
+  if {[string match s* $quadrant]} {
+    lappend south [$net getName]
+  } else {
+    lappend north [$net getName]
+  }
+}
+clock_tree_synthesis -clk_nets $south -sink_clustering_size $tree_cluster_size -max_skew $tree_max_skew \
+  -root_buf $tree_root_cell
+clock_tree_synthesis -clk_nets $north -sink_clustering_size $tree_cluster_size -max_skew $tree_max_skew
 puts "cts: tree built in [expr {[clock seconds] - $start}] s"
 
 # time with the tree: the port budgets follow it

@@ -125,6 +125,8 @@ set trunk_cell sg13g2_buf_16
 set trunk_step 800.0
 set tree_cluster_size 8
 set tree_max_skew 0.15
+# the root of a quadrant's tree drives the whole quadrant, up to 13,000 registers below it
+set tree_root_cell sg13g2_buf_16
 set sram_clock_cell sg13g2_buf_8
 set sram_clock_gap 20.0
 set sram_clock_lead 0.8
