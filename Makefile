@@ -200,7 +200,7 @@ ci-eco-gate:
 ci-eco-equiv: eco-equiv
 
 # every register with a reset from logic in the base layout cleared by rst_n in the ECO netlist, and the
-# check seen to fail with spare flop 73's reset tied
+# check seen to fail with the reset of the wait register's spare flop tied
 ci-eco-reset:
 	$(MAKE) --no-print-directory check-reset-flops $(ECO_RESET_FLOPS)
 	$(MAKE) --no-print-directory check-selftest-reset-flops $(ECO_RESET_FLOPS)

@@ -212,11 +212,14 @@ eco-checks:
 	echo "eco-checks: PASS"
 
 # The reset check of the ECO netlist takes its list of registers with a reset from logic from the base
-# netlist, so that each spare flop in use must still take the block reset.
-ECO_RESET_FLOPS = CHECKS_DIR=$(ECO_CHECKS) RESET_FLOPS_LIST=$(ECO_BASE)/6_final.v RESET_FLOPS_NETLIST=$(ECO_FLOW)/6_final.v
+# netlist, so that each spare flop in use must still take the block reset. Its self-test ties the reset of
+# the spare flop that holds the uplink wait register, as the mapping report names it.
+ECO_WAIT_FLOP = $(shell awk '$$3 == "eco_uplink_waiting" {print $$1}' $(ECO_FLOW)/reports/7_eco_spares.rpt 2>/dev/null)
+ECO_RESET_FLOPS = CHECKS_DIR=$(ECO_CHECKS) RESET_FLOPS_LIST=$(ECO_BASE)/6_final.v RESET_FLOPS_NETLIST=$(ECO_FLOW)/6_final.v \
+                  RESET_FLOPS_SELFTEST=$(ECO_WAIT_FLOP)
 
 # the scan, X and reset checks' own self-tests on the ECO layout: a chain with one scan input moved, a run
-# without reset, spare flop 73 with its reset tied
+# without reset, the wait register's spare flop with its reset tied
 eco-checks-selftest:
 	$(CHECKS_MAKE) check-selftest-reset-flops $(ECO_RESET_FLOPS)
 	$(CHECKS_MAKE) check-selftest-scan CHECKS_FLOW=$(ECO_FLOW) CHECKS_DIR=$(ECO_CHECKS) SCAN_DB=$(ECO_FLOW)/6_final.odb

@@ -110,7 +110,8 @@ check-reset-flops: $(CHECKS_DIR)/scan_cells.v
 	    echo "check-reset-flops: PASS"; \
 	  else grep -E "^(ERROR|RESET_FLOPS)" $(RESET_FLOPS_DIR)/reset_flops.log | head -n 5; echo "check-reset-flops: FAIL"; exit 1; fi
 
-# the self-test ties the reset of one register: by default spare flop 73, which the ECO revision uses
+# The self-test ties the reset of one register, by default spare flop 73 of the base. The ECO revision's
+# self-test ties a spare flop that it uses.
 RESET_FLOPS_SELFTEST ?= spare_73_sdfrbpq_1_0
 
 check-selftest-reset-flops:
