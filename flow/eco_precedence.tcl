@@ -49,6 +49,33 @@ proc scan_only {iterm} {
   return 1
 }
 
+# Scan inputs behind a load of a net, through buffers, delay cells and inverters, each with whether an odd
+# number of inverters lies before it
+proc scan_behind {iterm {inverted 0}} {
+  if {[[$iterm getMTerm] getName] eq "SCD"} {
+    return [list [list $iterm $inverted]]
+  }
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if {![regexp {^sg13g2_(buf|dlygate|inv)} $master]} {
+    return {}
+  }
+  if {[string match sg13g2_inv* $master]} {
+    set inverted [expr {!$inverted}]
+  }
+  set found {}
+  foreach other [$inst getITerms] {
+    if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+      foreach load [[$other getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          lappend found {*}[scan_behind $load $inverted]
+        }
+      }
+    }
+  }
+  return $found
+}
+
 # The net on a register's D pin, its next state
 proc register_d {block name} {
   return [[[register_inst $block $name] findITerm D] getNet]
@@ -90,8 +117,24 @@ for {set port 0} {$port < 8} {incr port} {
   set masked [odb::dbNet_create $block eco_eligible_${port}_net]
   set inverted [odb::dbNet_create $block eco_eligible_n_${port}_net]
   set moved 0
+  set scans 0
   foreach iterm [$eligible getITerms] {
     if {[$iterm isInputSignal] && ![scan_only $iterm]} {
+      # A repair buffer or inverter pair can feed the next flop's scan input beside logic. That scan input
+      # then takes the register's own Q through a spare buffer (an inverter where the pair inverts), so
+      # that the chain keeps the register and the buffers carry the masked value to the logic alone.
+      foreach found [scan_behind $iterm] {
+        lassign $found scan odd
+        set net [odb::dbNet_create $block eco_scan_${port}_${scans}_net]
+        $scan disconnect
+        $scan connect $net
+        set master [expr {$odd ? "sg13g2_inv_1" : "sg13g2_buf_1"}]
+        set output [expr {$odd ? "Y" : "X"}]
+        add_gate $block $master eco_scan_${port}_$scans [$scan getInst] [list A $eligible $output $net]
+        puts "eco: edge port $port: scan input [[$scan getInst] getName] kept on the register through $master"
+        incr scans
+        incr count
+      }
       $iterm disconnect
       $iterm connect $masked
       incr moved
