@@ -70,7 +70,7 @@ def main():
     for spare, (cell, gate, part) in used.items():
         if part in ("BOOST", "STRONG"):
             continue
-        kind = "uplink precedence" if gate.startswith(("eco_uplink", "eco_eligible")) else "late copy"
+        kind = "uplink precedence" if gate.startswith(("eco_uplink", "eco_eligible", "eco_scan")) else "late copy"
         kinds[find(spare)].add(kind)
     counts = defaultdict(int)
     for spare in used:
