@@ -887,8 +887,10 @@ def case_moveup(rng, engines):
                               ptp(tc.TRANSPORT_IPV6, None, E2E_REQ, 0,
                                   pad_to=140),
                               label="B, waits behind A")
-        scenario.add(5, second.last + spacing, other,
-                     label="C, %d cycles after B" % spacing)
+        third = scenario.add(5, second.last + spacing, other,
+                             label="C, %d cycles after B" % spacing)
+        scenario.add(5, third.last + 60, ptp(kind=E2E_REQ),
+                     label="D, after A and B are dropped")
         configure(scenario, [(0x0050, 0x03)], start=scenario.after(1200))
     return finish(scenario, irq=False)
 
