@@ -10,9 +10,9 @@ the scan chains, with the sizes derived from the netlist. The layout scripts
 in ``flow/`` compute every size below from the netlist each time they run, so
 the figures change with it. The outline and grid figures given here are those of the first
 placement of the synthesized netlist (295,961 cells, 42,287 registers),
-recorded in ``runs/placement_1.rst``, and the clock figures those of the
-first routed layout (173,899 cells), recorded in ``runs/route_1.rst``. The
-picture shows that routed layout.
+recorded in ``runs/placement_1.rst``. The clock, scan chain and spare counts
+are those of the base layout of run ``repair 3a`` (``runs/repair_1.rst``),
+which the picture shows.
 
 .. image:: layout.png
    :width: 600
@@ -256,17 +256,17 @@ its pins by about 0.8 ns at the slow corner (4 to 6 cells). The lead lets the
 SRAM's 6.9 ns read reach its registers and keeps its input hold (1.04 ns on
 A_DIN) to what the registers' clock-to-output gives.
 
-The figures at the slow corner, on the extracted wires of the routed layout
-of the frozen RTL (layout run ``closure 3`` in ``runs/``, with the 12% higher
-capacitance that sign-off takes at that corner, derates included):
+The figures at the slow corner, on the extracted wires of the base layout
+of run ``repair 3a``, which sign-off run 7 read, with the 12% higher
+capacitance that sign-off takes at that corner, derates included:
 
 =========================================  ======================
 Figure                                     Value
 =========================================  ======================
-Insertion delay, SRAMs and registers       1.60 to 2.87 ns
-Port registers (1,309) around their mean   -0.08 to +0.12 ns
-SRAM clock                                 1.60 to 1.79 ns
-SRAM lead over its pin registers           0.98 to 1.12 ns
+Insertion delay, SRAMs and registers       1.54 to 2.85 ns
+Port registers (1,329) around their mean   -0.11 to +0.11 ns
+SRAM clock                                 1.54 to 1.76 ns
+SRAM lead over its pin registers           0.96 to 1.05 ns
 =========================================  ======================
 
 The insertion delay must stay at or below 3.0 ns and the port registers
@@ -283,11 +283,12 @@ synchronizer are left out: the first stage samples ``rst_n`` asynchronously
 and must feed only the second stage, and ``test_mode`` bypasses the
 synchronizer anyway.
 
-After a first global placement the 42,283 scan flops are sorted by height and
-cut into 16 chains of equal count, and each chain is walked in five lanes,
+After a first global placement the scan flops are sorted by height and cut
+into 16 chains of equal count, and each chain is walked in five lanes,
 alternately west to east and east to west, from ``scan_in[i]`` on the west
-edge to ``scan_out[i]`` on the east edge. The chains hold 2,642 or 2,643
-flops, and none passes an odd number of inverters.
+edge to ``scan_out[i]`` on the east edge. The base layout's 34,531 scan
+flops, the 147 spare flops among them, make chains of 2,158 or 2,159 flops,
+and none passes an odd number of inverters.
 
 Spare cells
 -----------
@@ -348,13 +349,13 @@ because a spare cannot be resized: the first metal-only trial of the ECO
 revision (``runs/metal_1.rst``) lost most of its slack on NOR4_1 and O21AI
 gates driving wires of 150 to 500 um between groups.
 
-The groups stand on a grid of 360 um over the core. In the base layout of
-release 1.1 a register lies a median of 132 um (Manhattan) from the nearest
-group, 99% of the registers within 361 um, and the farthest 462 um. The 345
-registers beyond 360 um are mostly configuration registers along the north
-edge (figures read from the final DEF of layout run ``spares 3`` and the
-insertion report, not held by any check). Beside
-the logic that changes most often, the grid is twice as fine (180 um): the
+The groups stand on a grid of 360 um over the core. Of the 34,388 registers
+of the base layout of run ``repair 3a`` other than spare flops, half lie
+within 123 um of the nearest group, 99% within 323 um, and the farthest
+389 um away. The 30 registers beyond 360 um are mostly in the receive taps,
+the transmit ports, the SRAM ports and the write arbiter's ``push_slot``
+(figures read from the final DEF, not held by any check). Beside the logic
+that changes most often, the grid is twice as fine (180 um): the
 scheduler, the engines' correction and residence registers, their copy index
 registers, and the status register. Each unit's box runs from the 2nd to the
 98th percentile of its registers' places after the first global placement,
@@ -383,8 +384,11 @@ still. The stitch takes the spare flop into a chain like any other scan flop.
 A metal-only change that needs a register then needs no new clock, reset or
 scan connection.
 
-Sign-off run 6 (``runs/signoff_6.rst``) passed every check on the base
-layout with its spares, with no allow entry or exception for them. The
+Sign-off has no allow entry or exception for the spares. Sign-off run 6
+(``runs/signoff_6.rst``) passed every check on the base layout of release 1.1
+with its 136 spare groups, and sign-off run 7 (``runs/signoff_7.rst``)
+passed every check but the die-area goal on the base layout of run
+``repair 3a`` with its 147. In sign-off run 6 the
 structure check took the tied inputs and open outputs as they are. The equiv
 and rtl checks and the project's own proof compare with ``scan_en`` low, in
 which a spare flop only reloads its tie-low and reaches nothing but the next
@@ -399,27 +403,26 @@ since the base freezes nothing.
 .. image:: spares.png
    :width: 600
 
-The map shows each group of the base layout of release 1.1 over the SRAMs
+The map shows each group of the base layout of run ``repair 3a`` over the SRAMs
 (grey): the coarse grid in blue, the fine grids of the engines in yellow,
 of their copy index registers in orange, of the scheduler in green and of
 the status register in pink, and the groups beside single registers in
 white (``make flow-image``).
 
 The insertion writes each group's place to
-``build/flow/reports/3_spares.rpt`` and its totals to the placement log. At
-release 1.1 the base layout holds 136 groups, 3,944 cells and 51,573 um2 of
-spares, 1.7% of the placed cells and 0.6% of the core, and 9 points of the
-fine grid found no site (``runs/spares_1.rst``). The
-count is above the first guide of 1% because the first metal-only trial drew
-the late copy and uplink precedence from eight groups each. The metal-only ECO
-(``flow/eco_spares.tcl``, ``eco/README.rst``) rebuilds each new cell from
-the nearest free spare that can take its function, puts back every cell that
-the change takes out with its output left open, and leaves cells and fill
-where they are. A new register takes the nearest free spare flop on its clock
-leaf and in its chain. The ECO revision of release 1.2 is made this way: it
-uses 132 spares (96 for the late copy and 36 for uplink precedence, 5 of
-them flops), and 2,860 of the 2,992 spare gates and flops are left for the
-next change (run ``metal 5c``, ``runs/metal_2.rst``).
+``build/flow/reports/3_spares.rpt`` and its totals to the placement log. The
+base layout of run ``repair 3a`` holds 147 groups, 4,263 cells and
+55,744 um2 of spares, 0.7% of the core, and 9 points found no free site.
+The spares are more than the first guide of 1% of the cells, because the
+first metal-only trial drew the late copy and uplink precedence from eight
+groups each. The metal-only ECO (``flow/eco_spares.tcl``,
+``eco/README.rst``) rebuilds each new cell from the nearest free spare that
+can take its function, puts back every cell that the change takes out with
+its output left open, and leaves cells and fill where they are. A new register takes the nearest free spare flop on its clock
+leaf and in its chain. The ECO revision is made this way: it uses 153
+spares (113 for the late copy and 40 for uplink precedence, 5 of them
+flops), and 3,081 of the 3,234 spare gates and flops are left for the next
+change (run ``repair 4``, ``runs/repair_1.rst``).
 
 Running the layout
 ------------------

@@ -90,7 +90,7 @@ sg13g2_a22oi_1 at 9.395 ns, and the wait register's D took 1.144 ns more
 through two spare buffers, a spare nand4 and a spare buf_8 to
 ``spare_61_sdfrbpq_1_0``, whose clock arrives early. Starting the wait
 register and its last gate halfway between the two uplinks' eligibility
-registers instead (run ``repair 1 eco b``, working copy of commit 7f13f38, not
+registers instead (run ``repair 1b ECO``, working copy of commit 7f13f38, not
 kept) bound them to spare 142 and made the ECO repair worse, at
 -2.192 ns through port 8's term. On the base of run ``repair 3a`` the ECO as
 committed met setup by +0.049 ns.
@@ -124,5 +124,5 @@ the X check, a shift through all 16 chains of the final base netlist
 reset check (11,644 registers with a reset from logic) and the equivalence
 of the base netlist all passed, and each self-test failed as it must. On the
 ECO layout the ECO flop check, the scan shift, the X check, the register
-reset check and the late copy's proof passed. Sign-off of both layouts is
-release run 4 (``release_4.rst``).
+reset check and the late copy's proof passed. Both layouts were signed off
+in sign-off run 7 and ECO sign-off 6 (``signoff_7.rst``).

@@ -16,10 +16,11 @@ bf37d7e and 3ce07ca. Spares 1 and 2 and metal 1 to
 which holds the scripts of the last run of its kind, and metal 1 to 3 ran
 with ``ECO_METAL_ONLY=1`` in ``build/eco``. Closure 1 and 2
 were steps of the change that commit 7b51ace holds whole, made in the working
-copy of commit 510b106, so no commit rebuilds them. The base layout of commit
-7b51ace is also that of every later commit: later commits changed no RTL,
-constraint or base flow script, and the synthesis script's later change
-leaves the base netlist byte for byte as it was. The ECO layout of commit
+copy of commit 510b106, so no commit rebuilds them. The RTL repairs of commits
+1ff1d71 and be4bf5c changed the base netlist, and from commit dd029ab on the
+base layout is that of run ``repair 3a``. Repair 2 and 3b were made with
+working copies of commit 7f13f38, and repair 1b ECO with a working copy of
+the same commit. The ECO layout of commit
 86d59c8 was rebuilt at commit 923633a and came out the same.
 
 =============  ========  ===========  ===================  ==========  ===========  ==========  ==========  ==========  ==============  ============  ========================
@@ -63,6 +64,15 @@ eco signoff 4  601637d   176,619      full sign-off        +0.121      0.00     
 eco signoff 5  d85a772   176,619      full sign-off        +0.121      0.00         +0.113      0           0           5,685,248       69%           ``eco_6.rst``
 release 3      83c78fd   176,619      release sign-off     +0.121      0.00         +0.113      0           0           5,685,248       69%           ``release_3.rst``
 release 3 ECO  83c78fd   176,619      release sign-off     +0.121      0.00         +0.113      0           0           5,685,248       69%           ``release_3.rst``
+repair 1       be4bf5c   n/a          final, GDS, views    +0.066      0.00         +0.112      0           0                                         ``repair_1.rst``
+repair 1 ECO   be4bf5c   n/a          ECO, GDS, views      -0.321      -0.32        +0.112      0           0                                         ``repair_1.rst``
+repair 1b ECO  none      n/a          ECO, GDS, views      -2.192      -120.49      +0.112      0           0                                         ``repair_1.rst``
+repair 2       none      n/a          final, GDS, views    +0.049      0.00         +0.112      0           0                                         ``repair_1.rst``
+repair 3a      dd029ab   n/a          final, GDS, views    +0.102      0.00         +0.111      0           0           5,742,024       69%           ``repair_1.rst``
+repair 3a ECO  dd029ab   n/a          ECO, GDS, views      +0.049      0.00         +0.111      0           0                                         ``repair_1.rst``
+repair 3b      none      n/a          final, GDS, views    -0.000      -0.00        +0.111      0           0                                         ``repair_1.rst``
+repair 3b ECO  none      n/a          ECO, GDS, views      -0.673      -9.68        +0.111      0           0                                         ``repair_1.rst``
+repair 4       73e9512   n/a          ECO, GDS, views      +0.040      0.00         +0.111      0           0                                         ``repair_1.rst``
 =============  ========  ===========  ===================  ==========  ===========  ==========  ==========  ==========  ==============  ============  ========================
 
 The hand-off views of both revisions, written from the layouts of sign-off 5 and eco 2 and read back
