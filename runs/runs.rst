@@ -73,6 +73,8 @@ repair 3a ECO  dd029ab   n/a          ECO, GDS, views      +0.049      0.00     
 repair 3b      none      n/a          final, GDS, views    -0.000      -0.00        +0.111      0           0                                         ``repair_1.rst``
 repair 3b ECO  none      n/a          ECO, GDS, views      -0.673      -9.68        +0.111      0           0                                         ``repair_1.rst``
 repair 4       73e9512   n/a          ECO, GDS, views      +0.040      0.00         +0.111      0           0                                         ``repair_1.rst``
+signoff 7      9cdf9b1   177,773      full sign-off        +0.134      0.00         +0.112      0           0           5,742,024       69%           ``signoff_7.rst``
+eco signoff 6  9cdf9b1   177,455      full sign-off        +0.134      0.00         +0.112      0           0           5,742,024       69%           ``signoff_7.rst``
 =============  ========  ===========  ===================  ==========  ===========  ==========  ==========  ==========  ==============  ============  ========================
 
 The hand-off views of both revisions, written from the layouts of sign-off 5 and eco 2 and read back
