@@ -1,8 +1,8 @@
 Kutchel-TC integration
 ======================
 
-Kutchel-TC is delivered as one flat hard block, ``kutchel_tc``, of 3,696.96
-by 2,336.04 um in IHP SG13G2. It runs on one clock, ``clk``, at 125 MHz and
+Kutchel-TC is delivered as one flat hard block, ``kutchel_tc``, of 3,704.64
+by 2,339.82 um in IHP SG13G2. It runs on one clock, ``clk``, at 125 MHz and
 holds its ten SRAMs inside. The MAC ports line the south edge in port order,
 and the time bus, port state, clock, reset and interrupt sit at the centre of
 the north edge. The 16 scan chains run from the west edge to the east edge,
@@ -30,22 +30,20 @@ room that each gap leaves.
 ==================================  ===================================  ===================================
 Figure                              Base revision                        ECO revision
 ==================================  ===================================  ===================================
-Outline                             3,696.96 x 2,336.04 um (8.636 mm2)   the same
-Placed cells                        231,600 (68.7% of the core), with    the base's, 132 of the spare cells
-                                    3,944 spare cells                    in use
-Power, workload, typical corner     229.6 mW at 1.2 V                    229.5 mW at 1.2 V
-Setup slack, slow corner            +0.121 ns                            +0.121 ns
-Hold slack, fast corner             +0.113 ns                            +0.113 ns
-Static IR drop                      0.066% on VSS, 0.065% on VDD         0.066% on VSS, 0.065% on VDD
+Outline                             3,704.64 x 2,339.82 um (8.668 mm2)   the same
+Spare cells                         4,263 in 147 groups (55,744 um2)     the base's, 153 of them in use
+Power, workload, typical corner     233.3 mW at 1.2 V                    233.2 mW at 1.2 V
+Setup slack, slow corner            +0.134 ns                            +0.134 ns
+Hold slack, fast corner             +0.112 ns                            +0.112 ns
+Static IR drop                      VDD 0.077%, VSS 0.086%               VDD 0.076%, VSS 0.086%
 ==================================  ===================================  ===================================
 
-The figures are those of release 1.2: the base from sign-off run 6 on the
-layout of run ``spares 3`` (commit a63eeca), which release run 2 rebuilt
-from a clean checkout of commit 6161ffc and passed with ``--release``, and
-the ECO revision from ECO sign-off 5 on the layout of run ``metal 5c``
-(commit add2ada). Both gave ``SIGNOFF PASS``, and release run 3, from a
-clean checkout of commit 83c78fd, rebuilt both layouts byte for byte and
-passed both with ``--release``. Release 1.2 is the signed-off release.
+The table gives release 1.3 (commit 9cdf9b1). Its sign-off figures are
+those of sign-off run 7 on the base layout of run ``repair 3a`` (commit
+dd029ab) and of ECO sign-off 6 on the ECO layout of run ``repair 4`` (commit
+73e9512). A clean checkout of commit 9cdf9b1 with an empty build folder
+rebuilt both layouts byte for byte and passed every own check, and the two
+sign-offs ran on that build: each passed every check but the die-area goal, which ``signoff/pending`` lists, so release 1.3 is not signed off.
 *Kutchel-TC layout runs* gives the commit of every run.
 
 Revisions
@@ -53,36 +51,44 @@ Revisions
 
 Both revisions ship, and you choose one of them for the top:
 
-* The base revision is signed off (release 1.1's layout, unchanged in
-  release 1.2: sign-off run 6, layout commit a63eeca, and release run 3). Its layout carries 136 groups of spare cells, tied off
-  and out of every path, so that a later change can be made in metal alone
+* The base revision is laid out from the RTL of release 1.3 (run
+  ``repair 3a``). Its layout carries 147 groups of spare cells, tied off and
+  out of every path, so that a later change can be made in metal alone
   (*Kutchel-TC floorplan*, Spare cells). They change nothing at the pins.
 * The ECO revision adds uplink precedence and the late-copy status bit, as
-  *Kutchel-TC interface*, Revisions, describes. In release 1.2 it is a
-  metal-only change on the routed base layout: its new logic and its five
-  new registers are the base layout's spare cells, and every cell, its place
-  and the fill are the base's (*Kutchel-TC ECO revision*, Layout). It passed
-  ECO sign-off 5 (layout of run ``metal 5c``, commit add2ada) and release
-  run 3 with the frozen check's ``base_layers`` kept. Release 1.1's ECO revision added and resized
-  cells in every layer (ECO sign-off 3, layout commit 5bddaec).
+  *Kutchel-TC interface*, Revisions, describes. It is a metal-only change on
+  the routed base layout: its new logic and its five new registers are 153 of
+  the base layout's spare cells (113 for the late copy and 40 for uplink
+  precedence), and every cell, its place and the fill are the base's
+  (*Kutchel-TC ECO revision*, Layout). Its layout (run ``repair 4``) adds,
+  removes, resizes and moves no cell.
 
-If the switch top was built with release 1.1's ECO revision, release 1.2
-changes only two things for it. Its masks differ from the base revision's in
-the metal and via layers alone, so a stepping that carries the base
-revision's masks can take the ECO revision by new metal masks. ``irq``
-rises one cycle later for a late copy: the start word moves on ``txP`` in
-cycle T and ``irq`` is high from cycle T + 4, where release 1.1 gave T + 3,
-and a ``status_clear`` of bit 3 in cycle T + 3 now leaves the bit set
-(*Kutchel-TC interface*, Revisions). Uplink precedence is unchanged, cycle
-for cycle. The pins, the abstract and the timing budgets are release 1.1's.
+Because the ECO revision differs from the base in the metal and via layers
+alone, a stepping that carries release 1.3's base masks can take the ECO
+revision by new metal masks.
+
+If the switch top was built with release 1.1's ECO revision, note that from
+release 1.2 on ``irq`` rises one cycle later for a late copy. The start word
+moves on ``txP`` in cycle T and ``irq`` is high from cycle T + 4, where
+release 1.1 gave T + 3, and a ``status_clear`` of bit 3 in cycle T + 3
+leaves the bit set (*Kutchel-TC interface*, Revisions). Uplink precedence is
+unchanged, cycle for cycle.
+
+If the switch top was built with release 1.1 or 1.2, release 1.3 changes the
+behaviour that *Kutchel-TC releases*, Release 1.3, lists, in both revisions.
+The pin names, their order, edges and layers and the timing budgets are
+unchanged. The outline has grown to 3,704.64 by 2,339.82 um, however, and
+the pins have moved with it by up to 7.68 um, so update the top's floorplan
+and its wiring to the pins from the tables in `Pins`_ and `Supplies`_. The
+layouts and netlists are new, so take every view, the abstract, timing
+models, SPEF and GDS among them, from release 1.3's hand-off set. A stepping
+that carries an earlier release's base masks cannot take release 1.3 by new
+metal masks alone.
 
 Both revisions have the same ports, pins and outline, so you can swap one
 for the other without touching the top's floorplan or its wiring to the pins.
-Their abstracts hold the same 911 signal pins and the same supply pins at the
-same places, and their routed netlists and final DEF files declare the same
-911 signal ports. ECO sign-off 5's frozen check also found the ports, pins,
-pin order, outline and clock tree as the base's, and every cell in its place
-with the fill (``base_layers``). The two abstracts are the
+Their routed netlists declare the same 911 signal ports, the view check found
+each abstract's 913 pins as in its own layout, and the two abstracts are the
 same file, byte for byte, so a top routed against one fits the other. The
 Liberty models, the netlist, the GDS and the parasitics differ, so take every
 view from the same revision's hand-off set.
@@ -143,22 +149,23 @@ timing tables. Run it again rather than editing them::
    python3 scripts/integration_tables.py --lef build/flow/views/kutchel_tc.lef \
      --timing build/signoff/kutchel_tc/timing/func
 
-The tables were generated from the base revision's abstract of layout run
-``closure 3`` (commit 7b51ace). The ECO revision's pins are the same.
+The pin and supply tables were generated from the base revision's abstract
+of release 1.3, which is also the ECO revision's. The slack table comes from
+sign-off run 7.
 
-The north edge, at y = 2,336.04 um:
+The north edge, at y = 2,339.82 um:
 
 .. begin generated north
 
 ============================  ======  ======  ============  ===========  ==========
 Pins                          Dir     Layer   First x (um)  Last x (um)  Pitch (um)
 ============================  ======  ======  ============  ===========  ==========
-``port_state[0]`` to ``[9]``  input   Metal4  1593.12       1653.60      6.72
-``ptp_time[0]`` to ``[31]``   input   Metal4  1660.32       1868.64      6.72
-``clk``                       input   Metal4  1875.36
-``rst_n``                     input   Metal4  1882.08
-``ptp_time[32]`` to ``[63]``  input   Metal4  1888.80       2097.12      6.72
-``irq``                       output  Metal4  2103.84
+``port_state[0]`` to ``[9]``  input   Metal4  1596.96       1657.44      6.72
+``ptp_time[0]`` to ``[31]``   input   Metal4  1664.16       1872.48      6.72
+``clk``                       input   Metal4  1879.20
+``rst_n``                     input   Metal4  1885.92
+``ptp_time[32]`` to ``[63]``  input   Metal4  1892.64       2100.96      6.72
+``irq``                       output  Metal4  2107.68
 ============================  ======  ======  ============  ===========  ==========
 
 .. end generated north
@@ -172,22 +179,22 @@ table gives where each port starts and ends.
 ====  ===============  =======  ================  =======
 Port  First pin        x (um)   Last pin          x (um)
 ====  ===============  =======  ================  =======
-0     ``rx0_data[0]``  79.20    ``tx0_data[31]``  344.64
-1     ``rx1_data[0]``  443.04   ``tx1_data[31]``  708.48
-2     ``rx2_data[0]``  806.88   ``tx2_data[31]``  1072.32
-3     ``rx3_data[0]``  1170.24  ``tx3_data[31]``  1435.68
-4     ``rx4_data[0]``  1534.08  ``tx4_data[31]``  1799.52
-5     ``rx5_data[0]``  1897.44  ``tx5_data[31]``  2162.88
-6     ``rx6_data[0]``  2261.28  ``tx6_data[31]``  2526.72
-7     ``rx7_data[0]``  2625.12  ``tx7_data[31]``  2890.56
-8     ``rx8_data[0]``  2988.48  ``tx8_data[31]``  3253.92
-9     ``rx9_data[0]``  3352.32  ``tx9_data[31]``  3617.76
+0     ``rx0_data[0]``  79.68    ``tx0_data[31]``  345.12
+1     ``rx1_data[0]``  444.00   ``tx1_data[31]``  709.44
+2     ``rx2_data[0]``  808.80   ``tx2_data[31]``  1074.24
+3     ``rx3_data[0]``  1173.12  ``tx3_data[31]``  1438.56
+4     ``rx4_data[0]``  1537.44  ``tx4_data[31]``  1802.88
+5     ``rx5_data[0]``  1901.76  ``tx5_data[31]``  2167.20
+6     ``rx6_data[0]``  2266.08  ``tx6_data[31]``  2531.52
+7     ``rx7_data[0]``  2630.88  ``tx7_data[31]``  2896.32
+8     ``rx8_data[0]``  2995.20  ``tx8_data[31]``  3260.64
+9     ``rx9_data[0]``  3359.52  ``tx9_data[31]``  3624.96
 ====  ===============  =======  ================  =======
 
 .. end generated south-ports
 
 The second table gives each pin of port P as an offset from the port's first
-pin. For example, ``tx3_valid`` lies at 1,170.24 + 137.76 = 1,308.00 um.
+pin. For example, ``tx3_valid`` lies at 1,173.12 + 137.76 = 1,310.88 um.
 
 .. begin generated south-signals
 
@@ -210,7 +217,7 @@ Pins of port P               Dir     Layer   First offset (um)  Last offset (um)
 
 .. end generated south-signals
 
-The west edge, at x = 0, and the east edge, at x = 3,696.96 um, hold the
+The west edge, at x = 0, and the east edge, at x = 3,704.64 um, hold the
 test pins. Each chain's input and output stand at the same height.
 
 .. begin generated west-east
@@ -219,23 +226,23 @@ test pins. Each chain's input and output stand at the same height.
 y (um)   West edge (Metal3)  East edge (Metal3)
 =======  ==================  ==================
 101.64   ``scan_in[0]``      ``scan_out[0]``
-172.62   ``test_mode``
-243.60   ``scan_in[1]``      ``scan_out[1]``
-315.00   ``scan_en``
-385.98   ``scan_in[2]``      ``scan_out[2]``
-528.36   ``scan_in[3]``      ``scan_out[3]``
-670.32   ``scan_in[4]``      ``scan_out[4]``
-812.70   ``scan_in[5]``      ``scan_out[5]``
-955.08   ``scan_in[6]``      ``scan_out[6]``
-1097.04  ``scan_in[7]``      ``scan_out[7]``
-1239.42  ``scan_in[8]``      ``scan_out[8]``
-1381.38  ``scan_in[9]``      ``scan_out[9]``
-1523.76  ``scan_in[10]``     ``scan_out[10]``
-1666.14  ``scan_in[11]``     ``scan_out[11]``
-1808.10  ``scan_in[12]``     ``scan_out[12]``
-1950.48  ``scan_in[13]``     ``scan_out[13]``
-2092.86  ``scan_in[14]``     ``scan_out[14]``
-2234.82  ``scan_in[15]``     ``scan_out[15]``
+173.04   ``test_mode``
+244.02   ``scan_in[1]``      ``scan_out[1]``
+315.42   ``scan_en``
+386.40   ``scan_in[2]``      ``scan_out[2]``
+529.20   ``scan_in[3]``      ``scan_out[3]``
+671.58   ``scan_in[4]``      ``scan_out[4]``
+813.96   ``scan_in[5]``      ``scan_out[5]``
+956.34   ``scan_in[6]``      ``scan_out[6]``
+1098.72  ``scan_in[7]``      ``scan_out[7]``
+1241.52  ``scan_in[8]``      ``scan_out[8]``
+1383.90  ``scan_in[9]``      ``scan_out[9]``
+1526.28  ``scan_in[10]``     ``scan_out[10]``
+1668.66  ``scan_in[11]``     ``scan_out[11]``
+1811.04  ``scan_in[12]``     ``scan_out[12]``
+1953.84  ``scan_in[13]``     ``scan_out[13]``
+2096.22  ``scan_in[14]``     ``scan_out[14]``
+2238.60  ``scan_in[15]``     ``scan_out[15]``
 =======  ==================  ==================
 
 .. end generated west-east
@@ -253,10 +260,10 @@ lines of each net's ring that run along the south and north edges.
 =======  =========  =====  ==========  ================  =================  ==========
 Net      Layer      Lines  Width (um)  x (um)            Centre y (um)      Pitch (um)
 =======  =========  =====  ==========  ================  =================  ==========
-``VDD``  TopMetal2  22     8.00        5.24 to 3691.72   110.64 to 2227.44  100.80
-``VDD``  TopMetal2  2      8.00        5.24 to 3691.72   9.24, 2326.80
-``VSS``  TopMetal2  23     8.00        5.24 to 3691.72   60.24 to 2277.84   100.80
-``VSS``  TopMetal2  2      8.00        18.24 to 3678.72  22.24, 2313.80
+``VDD``  TopMetal2  22     8.00        5.24 to 3699.40   110.64 to 2227.44  100.80
+``VDD``  TopMetal2  2      8.00        5.24 to 3699.40   9.24, 2330.58
+``VSS``  TopMetal2  23     8.00        5.24 to 3699.40   60.24 to 2277.84   100.80
+``VSS``  TopMetal2  2      8.00        18.24 to 3686.40  22.24, 2317.58
 =======  =========  =====  ==========  ================  =================  ==========
 
 .. end generated supplies
@@ -271,45 +278,41 @@ of the top that runs outside the outline keeps the kit's 5 um spacing to them
 
 The specification limits the static IR drop to 3% of the supply (36 mV). The
 drop of the block and the drop of the top's grid up to the block's pins add,
-so the limit is shared between the two levels. Sign-off run 6 found 0.066% on
-``VSS`` (0.79 mV) and 0.065% on ``VDD`` (0.78 mV) at the workload's 229.6 mW,
-with every pin line held at its ideal voltage. ECO sign-off 5 found
-0.066% (0.79 mV) and 0.065% (0.78 mV) at 229.5 mW in the ECO revision. That leaves 2.93% (35.2 mV) for the top's grid between the supply and the block's
-pins, as long as the top feeds every line. The layout flow's own static
-analysis of the placement of the same layout (layout run ``closure 3``,
-commit 7b51ace) reads higher, 3.1 mV on ``VSS`` at 180 mW, or 0.36% when
-scaled to the planned 250 mW. If you budget the block at that figure, the top
-keeps 2.64%.
+so the limit is shared between the two levels. Sign-off finds the block's
+drop given in the first table, with every pin line held at its ideal
+voltage, and the rest of the 3% is left for the top's grid between the
+supply and the block's pins, as long as the top feeds every line. The layout
+flow's own static analysis of the base placement gives 14.4 mV on ``VDD`` and
+12.3 mV on ``VSS`` at 265 mW, or 1.14% and 0.97% when scaled to the planned
+250 mW. If you budget the block at the larger figure, the top keeps 1.86%
+(22.3 mV).
 
 Clock
 -----
 
-``clk`` enters at x = 1,875.36 um on the north edge. Inside, a placed trunk of
+``clk`` enters at x = 1,879.20 um on the north edge. Inside, a placed trunk of
 strong buffers carries it to the core's centre and each quadrant, and the
 tree below each quadrant reaches the registers, clock gates and SRAMs.
 
-=====================  ============  ============  =====================
-Corner                 Mean arrival  Mean arrival  Earliest and latest
-                       at the        at the        clock pin, base
-                       registers,    registers,    (ns)
-                       base (ns)     ECO (ns)
-=====================  ============  ============  =====================
-slow, 1.08 V, 125 C    2.686         2.687         1.591 to 2.978
-typical, 1.2 V, 25 C   1.724         1.724         not measured
-fast, 1.32 V, -40 C    1.181         1.181         0.695 to 1.250
-=====================  ============  ============  =====================
+=====================  ===================  ===================  ===================
+Corner                 Mean arrival at the  Earliest and latest  Earliest and latest
+                       port registers,      clock pin, base      clock pin, ECO
+                       both revisions (ns)  (ns)                 (ns)
+=====================  ===================  ===================  ===================
+slow, 1.08 V, 125 C    2.700                1.541 to 2.853       1.541 to 2.854
+typical, 1.2 V, 25 C   1.690                not measured         not measured
+fast, 1.32 V, -40 C    1.133                0.683 to 1.187       0.683 to 1.187
+=====================  ===================  ===================  ===================
 
-The mean arrivals are from sign-off run 6 and ECO sign-off 5,
-which found the 949 port registers within 0.159 ns and 0.160 ns of their
-mean at the slow corner (release 1.0: 2.62, 1.68 and 1.16 ns). The earliest
-and latest clock pins are from the clock check of the base layout (``make
-checks`` on layout run ``spares 3``, commit a63eeca), which found the port
-registers within 203 ps of their mean. Both take the slow corner's
-capacitance 12% higher and the fast corner's 12% lower than the kit's
-nominal extraction. The specification limits the insertion delay to 3.0 ns,
-which the base layout meets by 22 ps. In the ECO revision the clock tree is
-the base's, and the clock check of layout run ``metal 5c`` (commit add2ada)
-found the latest clock pin at 2.979 ns (slow) and 1.250 ns (fast).
+The slow and fast figures are from the own clock check of release 1.3's two
+layouts, in both modes, which found the 968 port registers (969 in the ECO
+revision) within 168 ps of their mean at the slow corner and within 66 ps at
+the fast corner. The typical corner's mean is from sign-off run 7 and ECO
+sign-off 6, and its earliest and latest clock pins were not measured. The
+slow and fast figures take the capacitance 12% higher and 12% lower than the
+kit's nominal extraction. The specification limits the insertion
+delay to 3.0 ns, which the base layout meets by 147 ps and the ECO layout,
+whose clock tree is the base's, by 146 ps.
 
 Every port budget of the block counts from the mean clock arrival at its
 registers, not from the ``clk`` pin. Build the top's clock tree so that the
@@ -318,15 +321,16 @@ other logic that talk to it see the same edge. In other words, balance the
 ``clk`` pin as a sink whose own delay is the mean arrival of the table, at
 each corner. The functional Liberty models of both hand-off sets carry the
 block's clock delay on ``clk`` as minimum and maximum clock tree path tables.
-For a sharp edge at the pin the maximum lies within 0.1 ns of the mean arrival
-at every corner in both revisions (hand-off views of commit 62eff81), so a
-tree builder that balances on it treats the block as it should.
+For a sharp rising edge at the pin the maximum is 2.625 ns at the slow corner
+(2.626 ns in the ECO revision) and 1.096 ns at the fast corner, within
+0.08 ns of the mean arrival, so a tree builder that balances on it treats the
+block as it should. At the typical corner it is 1.649 ns.
 
 The specification caps the insertion delay because clock latency comes out of
 the MAC output budget. If the top delivers the clock to the ``clk`` pin at the
-same time as to the MACs, the block's registers clock 2.62 ns later than the
+same time as to the MACs, the block's registers clock 2.70 ns later than the
 MACs at the slow corner. Every transmit word then reaches its MAC that much
-later, and the 5.2 ns that the budgets leave the MAC shrinks to about 2.6 ns.
+later, and the 5.2 ns that the budgets leave the MAC shrinks to about 2.5 ns.
 The inputs gain the same time for setup but lose it for hold, so a MAC would
 then have to hold its receive words for the block's insertion delay after its
 own edge.
@@ -371,7 +375,7 @@ The budgets assume this of the blocks on the other side:
 
 ``rst_n`` has no budget. See `Reset`_.
 
-Sign-off run 6 left this much slack in the base revision on the paths that
+Sign-off run 7 left this much slack in the base revision on the paths that
 start or end at each group of ports, in the functional mode. Each figure is
 the worst over the endpoints whose worst path starts or ends at those ports. The
 ``rst_n`` figure is taken against its internal bound of 2.0 ns, and
@@ -382,31 +386,30 @@ the worst over the endpoints whose worst path starts or ends at those ports. The
 ==========================  ======================  =====================
 Ports                       Setup slack, slow (ns)  Hold slack, fast (ns)
 ==========================  ======================  =====================
-MAC receive (``rxP_*``)     +0.901                  +0.200
-``txP_ready``               +0.121                  +0.200
-MAC transmit (``txP_*``)    +1.170                  +0.249
-``ptp_time``                +2.982                  +0.242
-``port_state``              +0.934                  +0.189
-``irq``                     +2.339                  +0.410
-``rst_n``                   +1.623                  no timed path
+MAC receive (``rxP_*``)     +0.838                  +0.150
+``txP_ready``               +0.134                  +0.220
+MAC transmit (``txP_*``)    +1.162                  +0.182
+``ptp_time``                +2.983                  +0.183
+``port_state``              +1.528                  +0.197
+``irq``                     +2.380                  +0.402
+``rst_n``                   +1.626                  no timed path
 ``test_mode``, ``scan_en``  no timed path           no timed path
-``scan_in``                 +3.920                  +0.176
-``scan_out``                +4.370                  +0.215
+``scan_in``                 +4.089                  +0.180
+``scan_out``                +4.210                  +0.191
 ==========================  ======================  =====================
 
 .. end generated port-slack
 
-In the ECO revision, ECO sign-off 5 left every figure of the table within
-0.018 ns of the base's, taken over the same groups from its timing tables.
-The largest change is in the ``port_state`` hold slack (+0.207 ns, at
-``port_state[2]``), and its setup slack is +0.927 ns (at ``port_state[6]``).
-The ECO taps the D nets of ``port_state_q[8]`` and ``[9]``, which meet
-setup by +2.1 ns.
+The ECO taps the D nets of ``port_state_q[8]`` and ``[9]`` for the uplink
+wait register. In the block's own timing of the view check the
+``port_state`` inputs keep 1.034 ns of setup slack at the slow corner in the
+ECO revision, against 1.560 ns in the base. ECO sign-off 6's figures for the
+groups of the table: at the slow corner every group is within 0.015 ns of the base (interrupt setup +2.365 ns against +2.380 ns).
 
 Reset
 -----
 
-``rst_n`` is active low and enters at x = 1,882.08 um on the north edge,
+``rst_n`` is active low and enters at x = 1,885.92 um on the north edge,
 beside ``clk``. In functional mode (``test_mode`` low) it passes through a
 synchronizer of four plain flops placed within 40 um of the pin, and both of
 its edges take effect only through that synchronizer, so ``clk`` must run
@@ -422,10 +425,8 @@ while the block is reset.
 * ``rst_n`` may rise at any time. The clear is released at the fourth rising
   edge at which ``rst_n`` is high, synchronously to ``clk``. The release from
   the synchronizer's last flop to every register is timed inside the block
-  (recovery +1.374 ns at the slow corner and removal +0.525 ns at the fast
-  one in release 1.0's sign-off run 5, and +1.372 ns and +0.525 ns in its ECO
-  sign-off 2; release 1.1's sign-offs found every recovery and removal check
-  met).
+  (recovery +0.888 ns at the slow corner and removal +0.449 ns at the fast
+  one in sign-off run 7, +0.888 ns and +0.449 ns in ECO sign-off 6).
 * A receive start word on the pins in the cycle after that edge, or later, is
   seen. A frame whose start word came earlier is ignored whole. Every port
   then offers one abort word, and every configuration register and status bit
@@ -445,9 +446,9 @@ asynchronous clear of every register directly, so the tester controls it.
 Recovery and removal of ``rst_n`` are not timed in test mode. The shift-mode
 constraints only bound every path from the pin to a register to a quarter of
 the 40 ns shift period (10 ns). The worst path, with its register's recovery
-time, takes 6.0 ns at the slow corner in both sign-off run 5 and ECO
-sign-off 2. The sign-off lists this crossing with its reason and does not
-verify it. Move ``rst_n`` in test mode only while ``clk`` is stopped, or at a
+time, takes 6.67 ns at the slow corner in both revisions, by the block's own
+timing of the shift constraints in the view check. The sign-off lists this
+crossing with its reason and does not verify it. Move ``rst_n`` in test mode only while ``clk`` is stopped, or at a
 falling edge of the 25 MHz shift clock, so that every edge of ``rst_n`` stays
 at least 10 ns from a rising edge of ``clk`` at the pin. Hold it low for at
 least one shift cycle.
@@ -456,29 +457,29 @@ Test mode and scan
 ------------------
 
 Every flop of the block except the four of the reset synchronizer is a scan
-flop, 34,214 in all with the 136 spare flops, stitched into 16 chains. Chain *i* runs from
-``scan_in[i]`` on the west edge to ``scan_out[i]`` on the east edge, and no
-chain inverts its data.
+flop, 34,531 in all with the 147 spare flops, stitched into 16 chains. Chain
+*i* runs from ``scan_in[i]`` on the west edge to ``scan_out[i]`` on the east
+edge, and no chain inverts its data.
 
 =========================  ===================
 Chains                     Flops in each chain
 =========================  ===================
-2, 5, 7, 10, 13 and 15     2,139
-all others                 2,138
+5, 10 and 15               2,159
+all others                 2,158
 =========================  ===================
 
-The lengths are from the layout flow's chain report of layout run ``spares
-3`` (commit a63eeca), release 1.1. The ECO revision carries the base's chains
-in their order, so a full load takes 2,139 shift cycles in either revision
-(2,130 in release 1.0).
+The lengths are from the layout flow's chain report of the base layout, and
+the own scan check found the same chains in the final netlist. The ECO
+revision carries the base's chains in their order, so a full load takes
+2,159 shift cycles in either revision.
 
 ``test_mode`` high hands the block to the tester. It bypasses the reset
 synchronizer and releases the transmit hold that reset applies. With
 ``test_mode`` high, ``scan_en`` high shifts the chains at up to 25 MHz and
-opens every clock gate. Sign-off run 6 timed scan shift at 40 ns with
-+3.585 ns of setup slack at the slow corner and +0.113 ns of hold slack at
-the fast corner (+4.004 and +0.118 ns in release 1.0). Capture cycles (``test_mode`` high,
-``scan_en`` low) have no timing mode of their own.
+opens every clock gate. Sign-off run 7 timed scan shift at 40 ns
+(setup +3.390 ns at the slow corner, hold +0.112 ns at the fast one).
+Capture cycles (``test_mode`` high, ``scan_en`` low) have no timing mode of
+their own.
 
 The hand-off set holds Liberty models and resolved constraints of scan shift
 at the slow and fast corners, written with ``test_mode`` and ``scan_en``
@@ -496,16 +497,14 @@ next edge and not at the edge that launched it.
 =========  =======  =============  =============
 Revision   Corner   Earliest (ns)  Latest (ns)
 =========  =======  =============  =============
-base       slow     2.3079         30.3871
-base       fast     1.0165         36.1937
-ECO        slow     2.3105         30.3867
-ECO        fast     1.0174         36.1935
+base       slow     2.2467         15.2273
+base       fast     1.0170         29.8813
+ECO        slow     2.2468         15.1852
+ECO        fast     1.0170         29.8695
 =========  =======  =============  =============
 
-The window is from the first hand-off run (commit 62eff81), and *Kutchel-TC
-hand-off views*, Scan shift at the top, gives it with the shift views.
-``test_mode`` is static. Set it before the test and keep it while the block
-is under test.
+The window is that of release 1.3's shift views. ``test_mode`` is static.
+Set it before the test and keep it while the block is under test.
 
 Configuration and interrupt
 ---------------------------
@@ -562,22 +561,23 @@ Manifest                   ``manifest.txt``                       the revision, 
 =========================  =====================================  ==================================================
 
 Check a set with ``sha256sum -c manifest.txt`` in its folder before you read
-it. ``make handoff`` brings the base revision's layout up to date first and
-then writes the ECO revision's views from the ECO layout as it stands,
-without laying it out again. ``make check-views`` reads both sets back. It
-compares each abstract with its routed layout, checks that the abstract
-closes Metal1 to TopMetal1 over the whole outline and that every port of each
-model has its arcs, and compares the models' setup, hold and clock-to-output at
-sample ports with the block's own timing, within 20 ps (*Kutchel-TC hand-off
-views*, Checking the set).
+it. Both sets of release 1.3 were built from a clean checkout of commit
+9cdf9b1, as their manifests record. ``make handoff`` brings the base
+revision's layout up to date first and then writes the ECO revision's views
+from the ECO layout as it stands, without laying it out again. ``make
+check-views`` reads both sets back. It compares each abstract with its routed
+layout, checks that the abstract closes Metal1 to TopMetal1 over the whole
+outline and that every port of each model has its arcs, and compares the
+models' setup, hold and clock-to-output at sample ports with the block's own
+timing, within 20 ps (*Kutchel-TC hand-off views*, Checking the set).
 
 Each model is written in a session that loads only its own corner's
 libraries and parasitics, since a session with several corners loaded gives
 the fast model the slow corner's delays and hides hold misses at the top.
-In release run 2 the fast functional model of the base set gave a late
-clock-to-output of 1.650 ns at ``tx0_valid``, within 1 ps of the block's own
-fast-corner timing in the view check, where the block's own timing gives
-2.483 ns at the typical and 3.984 ns at the slow corner.
+The fast functional model of the base set gives a late clock-to-output of
+1.504 ns at ``tx0_valid``, within 1 ps of the block's own fast-corner timing
+in the view check, where the block's own timing gives 2.240 ns at the typical
+and 3.547 ns at the slow corner.
 
 The slow and fast SPEF files take the capacitance 12% higher and 12% lower
 than the kit's nominal extraction, as sign-off does. They are the final
@@ -590,14 +590,15 @@ clock-to-output are given against the clock at the ``clk`` pin. Apply the
 block's derates at the top, 0.95 early and 1.05 late on cells and nets, as
 the resolved constraints do, but do not derate the models' own checks. The
 models carry the derates in their setup and hold checks but not in their
-delay arcs, so without them the late clock-to-output at ``irq`` reads 188 ps
-short and the early one 181 ps long at the slow corner (*Kutchel-TC hand-off
-views*, Timing models).
+delay arcs, so without them the late clock-to-output at ``irq`` reads about
+5% short and the early one about 5% long (*Kutchel-TC hand-off views*,
+Timing models).
 
 The resolved constraints time the inputs exactly as the block's own
-constraints do. Outputs read up to 168 ps worse, because a plain number
-cannot carry the credit for the clock path that the launching register shares
-with the reference register. The files keep the ``set_driving_cell`` lines,
+constraints do. Outputs read up to 174 ps worse in the base revision and
+187 ps in the ECO revision, because a plain number cannot carry the credit
+for the clock path that the launching register shares with the reference
+register. The files keep the ``set_driving_cell`` lines,
 which name the kit's ``sg13g2_buf_4``, so read the kit's standard-cell Liberty
 beside the models or put your own drivers in their place.
 
@@ -627,7 +628,7 @@ These points were not checked, or hold with a limit, in both revisions:
   block on TopMetal2 is untried. The abstract does not carry TM2.bR, and it
   has no obstructions on the cut layers, so a via of the top into the block
   is kept out only by the TopMetal1 obstruction.
-* The resolved constraints are pessimistic on output paths by up to 168 ps,
+* The resolved constraints are pessimistic on output paths by up to 187 ps,
   and the views are timed on the final layout stage's extraction, not on
   sign-off's own.
 * The copy throughput of 4.0 Gb/s per engine holds while the backlog is deep.
@@ -635,18 +636,15 @@ These points were not checked, or hold with a limit, in both revisions:
   give 3.73 to 3.95 Gb/s per engine.
 * Three mutants survive (two of 30 over all modules, one of 20 in control
   logic), with the reasoning in *First mutant run*.
-* Scheduler grant registers, six in the base revision and five in the ECO
-  revision, rest on 20,000 random cycles in the sign-off's
-  register-by-register check against the RTL, not on a proof.
+* In the sign-off's register-by-register check against the RTL, scheduler
+  grant registers that it cannot prove rest on 20,000 random cycles
+  (none in the base revision, four registers of engine 3's FCS logic in the ECO revision).
 * A tap drops its staged frame at the start word of any frame that comes
   while an event frame waits behind it, even where the write bus would have
   written the staged frame before the new frame's words reached it.
   *Kutchel-TC interface*, Admission and cut-through, states this rule, and
   the bench case ``staged``, run after the case ``overload`` in the run
-  ``test=overload``, checks it. The case was added to the bench after
-  release 1.0's sign-off run 5 and ECO sign-off 2, so neither of them ran
-  it. Release 1.1's sign-off run 6 and ECO sign-off 3 ran it, and it
-  passed.
+  ``test=overload``, checks it.
 
 The ECO revision has these further limits:
 
@@ -657,10 +655,10 @@ The ECO revision has these further limits:
 * The uplink precedence check covers only the copies that the test cases mark
   for it, and the reference model's timing of the uplink wait is its own
   reading, because the specification gives no figure for it. The late-copy
-  flag's cycle is now stated and checked exactly in one bench case
+  flag's cycle is stated and checked exactly in one bench case
   (*Kutchel-TC ECO revision*, Limits).
-* Its new logic is made from spare cells, which cannot be sized. Its wait
-  register's loop through the grant logic meets by +0.097 ns in the flow's
-  timing (*Kutchel-TC ECO revision*, Layout).
+* Its new logic is made from spare cells, which cannot be sized. Its layout
+  meets setup by +0.040 ns in the flow's timing (run ``repair 4``), against
+  +0.102 ns for the base layout (*Kutchel-TC ECO revision*, Layout).
 * A copy of a frame still being received gets no uplink precedence
   (*Kutchel-TC interface*, Revisions).

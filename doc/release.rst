@@ -1,6 +1,50 @@
 Kutchel-TC releases
 ===================
 
+Release 1.3
+-----------
+
+Release 1.3 mends five faults of the RTL, in both revisions, and lays both
+out again: the base revision with a new netlist and layout, and the ECO
+revision as a metal-only change on it, as in release 1.2.
+
+==============================  ==================================================================
+Fault                           Behaviour in release 1.3 (*Kutchel-TC interface*)
+==============================  ==================================================================
+Frame abandoned after its       copies not started are discarded and their slots freed, a started
+flags word                      copy is closed by an abort word; no engine or port hangs
+Staged frame that moves up at   dropped with ``frame_dropped`` when the start word lands on its
+the next start word             first word
+Short fall of ``port_state``    a copy waiting or being granted is discarded and sets
+around a grant or start         ``copy_cut``; no start word is offered after the cycle that
+                                follows the first low cycle
+Fall at a copy's tail           the abort word that cuts the copy in the transmit port sets
+                                ``copy_cut``
+Configuration values of a copy  the delays and the ratio are taken in one cycle, all old or all
+                                new
+==============================  ==================================================================
+
+Each fault has a bench case that fails on release 1.2's RTL (``abandon``,
+``moveup``, ``fallgrant``, ``fallstart``, ``tailcut``, ``configtake``). The
+flow checks changed too: the final stage counts the router reports of the
+routes behind its database and stops on a missing one, so the ECO layout's
+gate reads the ECO routing's markers, and the base's scan shift runs on the
+final netlist. The two south quadrant clock trees start with an
+sg13g2_buf_16 root (``runs/repair_1.rst``).
+
+Release 1.3 is commit 9cdf9b1, and it is not signed off. A clean checkout of
+that commit, built from an empty folder by ``make signoff``, rebuilt the base
+netlist and layout of run ``repair 3a`` (SHA-256 ``d370836c...`` and
+``cbbf2e2f...``) and the ECO layout of run ``repair 4`` (``d8e2487e...``) and
+passed every own check. Sign-off run 7 and ECO sign-off 6
+(``runs/signoff_7.rst``) then ran on that build with ``--record``: both passed every check but the die-area goal. Sign-off run 7 passed 28 checks, and ECO sign-off 6 passed 29, its frozen check with ``base_layers`` kept and 0 cells added, resized, removed or moved. Both give setup +0.134 ns and hold +0.112 ns.
+The die is 3,704.64 x 2,339.82 um, against the goal of at most 8,640,000 um2
+and release 1.2's frozen 3,696.96 x 2,336.04 um, because the floorplan sizes
+the core from the larger netlist's cell area. Every pin moved by up to 7.68
+um, so a switch top must take release 1.3's abstract and views whole
+(*Kutchel-TC integration*, Revisions). No ``--release`` run of release 1.3 was
+made.
+
 Release 1.2
 -----------
 

@@ -6,9 +6,9 @@ The ECO revision changes two things that can be seen at the pins, as
 waits for an engine no edge-port copy is given one, and status bit 3
 (``late_copy``) is set when a copy's start word is accepted with a residence
 of 2^36 units or more. The base revision stays as it is and keeps its own
-RTL, testbench, model, cases and layout. In release 1.2 the ECO revision is
-a metal-only change on the base layout: its new logic is made from the base
-layout's spare cells, and only the wiring differs.
+RTL, testbench, model, cases and layout. The ECO revision is a metal-only
+change on the base layout: its new logic is made from the base layout's spare
+cells, and only the wiring differs.
 
 Patches
 -------
@@ -96,7 +96,12 @@ cells), and no cell is added, removed, resized or moved:
    its Q, which still drives the next flop's scan input.
 #. Uplink precedence is made by hand (``flow/eco_precedence.tcl``) on the D
    nets of the eight registers, the register and the masks, and rebuilt from
-   spares the same way (``flow/7_eco.tcl``). Fill stays as it is.
+   spares the same way (``flow/7_eco.tcl``). The wait register starts at
+   ``u_scheduler.eligible_q[8]``. Where a repair buffer or inverter pair on an
+   edge port's eligibility also feeds the next flop's scan input, that scan
+   input is given the register's own Q through a spare buffer, so the chain
+   keeps the register and only the logic sees the masked value. Fill stays
+   as it is.
 #. Before each repair round every long net of the ECO gets a spare buf_8
    beside its driver, and each used spare flop hands its loads other than
    the scan input to a buf_8 within 180 um. The repair may then only buffer
@@ -113,40 +118,43 @@ left by cell. ``ECO_METAL_ONLY=0`` legalizes new cells instead, the all-layer
 form of release 1.1, which has no way to put the new registers into the scan
 chains.
 
-The ECO revision of release 1.2 is run ``metal 5c`` (``runs/metal_2.rst``):
+The ECO layout is run ``repair 4``, on the base layout of run ``repair 3a``
+(``runs/repair_1.rst``):
 
 ==================================  ==========  ==========  ==========  ==========  ==========
 Step (``make eco``)                 Cells       Cells       Cells       Spares      Setup WNS
                                     added       removed     resized     in use      (ns)
 ==================================  ==========  ==========  ==========  ==========  ==========
-late copy mapped and uplink         0           0           0           61          -1.900
+late copy mapped and uplink         0           0           0           69          -2.441
 precedence by hand, routed
-repair round                        0           0           0           125         +0.085
-second repair round                 0           0           0           132         +0.085
+repair round                        0           0           0           149         +0.040
+second repair round                 0           0           0           153         +0.040
 ==================================  ==========  ==========  ==========  ==========  ==========
 
 The slacks are the flow's, at the slow corner with the capacitance that
-sign-off takes there, and the worst path is now one of the base layout's own.
-Hold stayed at +0.113 ns. ``make eco-spares`` counts the spares that each
-ECO uses against the specification's 200 cells an ECO, taking the spares
-that share a net as one ECO's: the late copy uses 96 (39 gates and flops of
-its logic, the rest buffers) and uplink precedence 36. Of the 2,992 spare
-gates and flops, 2,860 are left:
+sign-off takes there, and the worst path ends at the wait register's D. Hold
+stayed at +0.111 ns. ``make eco-spares`` counts the spares that each ECO
+uses against the specification's 200 cells an ECO, taking the spares that
+share a net as one ECO's: the late copy uses 113 (46 gates and flops of its
+logic, the rest buffers) and uplink precedence 40, the buffer that keeps
+the scan input of ``u_scheduler.receiving_q[1]`` among them. Of the 3,234
+spare gates and flops, 3,081 are left:
 
 ==================  ======  ======
 Spare cell          Used    Left
 ==================  ======  ======
-buf_8               58      214
-inv_2               14      530
-nor2_2              14      258
-buf_2               13      259
-nor4_2              12      260
-nand4_1             9       263
-nand2_2             6       266
-sdfrbpq_1           5       131
-a21oi_1             1       135
-a22oi_1, o21ai_1,   0       136
-mux2_1, xor2_1                 each
+buf_8               63      231
+buf_2               22      272
+inv_2               15      573
+nor4_2              15      279
+nand2_2             10      284
+nor2_2              10      284
+a21oi_1             5       142
+sdfrbpq_1           5       142
+a22oi_1             4       143
+nand4_1             3       291
+o21ai_1             1       146
+mux2_1, xor2_1      0       147 each
 ==================  ======  ======
 
 ``make eco-signoff`` then runs ``signoff/kutchel_tc_eco.toml``: the same
@@ -154,16 +162,23 @@ limits, the synthesis of both patches as the netlist to compare with, a
 ``[frozen]`` table against the base layout that keeps ports, pins, pin order,
 outline, clock tree and ``base_layers`` (the same cells in the same places,
 fill too), and goals of no cell added, resized, removed or moved.
-ECO sign-off 5 passed it (``runs/eco_6.rst``), and release run 3 passed it
-again with ``--release`` from a clean checkout of commit 83c78fd, which
-rebuilt the ECO DEF byte for byte (``runs/release_3.rst``): 0 cells added,
-resized, removed or moved, 346 nets routed anew, setup +0.121 ns and hold
-+0.113 ns.
+ECO sign-off 6 ran it with ``--record`` on a clean checkout of commit
+9cdf9b1, which rebuilt the ECO DEF of run ``repair 4`` byte for byte
+(``runs/signoff_7.rst``):
+every check passed but the die-area goal, the frozen check 6 of 6 with ``base_layers`` kept, 0 cells added, resized, removed or moved, setup +0.134 ns (a base path) and hold +0.112 ns.
 
 Earlier releases
 ----------------
 
-Release 1.1's ECO revision was an all-layer ECO on the same base layout
+Release 1.2's ECO revision was run ``metal 5c`` (``runs/metal_2.rst``), a
+metal-only change on the base layout of releases 1.1 and 1.2 that used 132
+spares (96 for the late copy and 36 for uplink precedence). ECO sign-off 5
+passed it (``runs/eco_6.rst``), and release run 3 passed it again with
+``--release`` from a clean checkout of commit 83c78fd, which rebuilds it
+(``runs/release_3.rst``): 0 cells added, resized, removed or moved, 346 nets
+routed anew, setup +0.121 ns and hold +0.113 ns.
+
+Release 1.1's ECO revision was an all-layer ECO on that base layout
 (``runs/eco_4.rst``): 90 cells added, 65 resized and 37 moved in its sign-off
 (ECO sign-off 3, ``runs/eco_5.rst``), setup +0.119 ns and hold +0.113 ns,
 and release run 2 passed it again with ``--release``
@@ -196,20 +211,22 @@ the SRAM pins, and does not pair the registers of the two sides by name. A
 target fails on every exit of the checker but 0, so an undecided proof and a
 crash fail as a difference does.
 
-The proofs of release 1.2 ran on run ``metal 5c`` (``runs/metal_2.rst``).
-The release 1.1 column is from its all-layer ECO (``runs/eco_4.rst``) and the
-release 1.0 column from the layout of commit ``5064c78`` (``runs/eco_2.rst``).
+The first time column is from the layouts of run ``repair 4``
+(``runs/repair_1.rst``). The release 1.1 column is from its all-layer ECO
+(``runs/eco_4.rst``) and the release 1.0 column from the layout of commit
+``5064c78`` (``runs/eco_2.rst``).
 
 ===================  ====================  ======================  ==========  ============  ============  ============
 Target               Netlist               Reference RTL           Verdict     Checker time  Checker time  Checker time
-                                                                               release 1.2   release 1.1   release 1.0
+                                                                               repair 4      release 1.1   release 1.0
 ===================  ====================  ======================  ==========  ============  ============  ============
-``eco-equiv-late``   ``7_eco_mapped.v``    base and late copy      equivalent  91 s          68 s          75 s
-``eco-equiv-final``  ``6_final.v``         base and both patches   equivalent  95 s          140 s         167 s
+``eco-equiv-late``   ``7_eco_mapped.v``    base and late copy      equivalent  145 s         68 s          75 s
+``eco-equiv-final``  ``6_final.v``         base and both patches   equivalent  146 s         140 s         167 s
 ===================  ====================  ======================  ==========  ============  ============  ============
 
-The times are wall times of the checker on four threads. Writing the
-reference and the netlist copy adds a few seconds.
+The times are wall times of the checker on four threads, those of run
+``repair 4`` with a sign-off run sharing the machine. Writing the reference
+and the netlist copy adds a few seconds.
 
 Each proof was run once on a bad input. You can repeat these runs with the
 variables ``ECO_LATE_RTL``, ``ECO_FINAL_RTL``, ``ECO_LATE_NETLIST`` and
@@ -224,11 +241,13 @@ The changed netlists have the port buffer of ``tx0_valid`` replaced by an
 inverter, one line of each netlist, written into ``build/eco/mutant``::
 
    mkdir -p build/eco/mutant
-   sed -e 's/^ sg13g2_buf_4 port_buffer_49589045 (\.X(tx0_valid),$/ sg13g2_inv_4 port_buffer_49589045 (.Y(tx0_valid),/' \
+   sed -e 's/^ sg13g2_buf_4 port_buffer_48985932 (\.X(tx0_valid),$/ sg13g2_inv_4 port_buffer_48985932 (.Y(tx0_valid),/' \
      build/eco/flow/6_final.v > build/eco/mutant/6_final.v
 
-The buffer's name is that of the base layout of releases 1.1 and 1.2
-(``port_buffer_51083381`` in release 1.0). On release 1.2 the late copy's
+The buffer's name is that of the base layout of run ``repair 3a``
+(``port_buffer_49589045`` in releases 1.1 and 1.2, ``port_buffer_51083381``
+in release 1.0). These runs were not repeated on the layouts of run
+``repair 4``. On release 1.2 the late copy's
 proof, rerun on the mapped netlist of run ``metal 5c`` changed this way
 (``ECO_LATE_NETLIST=build/eco/mutant/7_eco_mapped.v``), failed with a
 difference at ``tx0_valid`` after 118 s, exit 1, and named the inverter as
@@ -265,32 +284,31 @@ Flops
 -----
 
 The five new registers are spare flops of the base layout, so both layouts
-hold the same 34,218 flops under the same names, on 4,714 clock leaves of the
+hold the same 34,535 flops under the same names, on 4,759 clock leaves of the
 base. ``make eco-flops`` lists every flop that the base layout lacks (none)
 and every spare flop whose D has left its group's tie net, with the
 clock-tree cell that drives its clock pin, its scan chain and position, and
 the net of its reset. It fails when such a flop hangs on a cell that drives
 no flop of the base layout, is on no chain, or takes its reset from a tie.
-On run ``metal 5c``:
+On run ``repair 4``:
 
-=====================================  ==========================  ======================  ====================
-Register                               Spare flop                  Clock leaf              Chain, position
-=====================================  ==========================  ======================  ====================
-``g_engine[0].u_engine.late_copy``     ``spare_33_sdfrbpq_1_0``    ``clkbuf_leaf_11``      10, 1,021 of 2,139
-``g_engine[1].u_engine.late_copy``     ``spare_63_sdfrbpq_1_0``    ``clkbuf_leaf_49``      10, 1,063 of 2,139
-``g_engine[2].u_engine.late_copy``     ``spare_133_sdfrbpq_1_0``   ``clkbuf_leaf_11``      10, 207 of 2,139
-``g_engine[3].u_engine.late_copy``     ``spare_123_sdfrbpq_1_0``   ``clkbuf_leaf_137``     9, 1,536 of 2,138
-``u_scheduler.uplink_waiting``         ``spare_73_sdfrbpq_1_0``    ``clkbuf_leaf_402``     13, 292 of 2,139
-=====================================  ==========================  ======================  ====================
+=====================================  ==========================  ========================================  ====================
+Register                               Spare flop                  Clock leaf                                Chain, position
+=====================================  ==========================  ========================================  ====================
+``g_engine[0].u_engine.late_copy``     ``spare_84_sdfrbpq_1_0``    ``clkbuf_leaf_228_clk_trunk_sw_2_out``    8, 1,090 of 2,158
+``g_engine[1].u_engine.late_copy``     ``spare_145_sdfrbpq_1_0``   ``clkbuf_leaf_517_clk_trunk_sw_2_out``    9, 1,097 of 2,158
+``g_engine[2].u_engine.late_copy``     ``spare_91_sdfrbpq_1_0``    ``clkbuf_leaf_516_clk_trunk_sw_2_out``    9, 1,530 of 2,158
+``g_engine[3].u_engine.late_copy``     ``spare_92_sdfrbpq_1_0``    ``clkbuf_leaf_517_clk_trunk_sw_2_out``    9, 1,493 of 2,158
+``u_scheduler.uplink_waiting``         ``spare_61_sdfrbpq_1_0``    ``clkbuf_leaf_295_clk_trunk_se_2_out``    9, 1,376 of 2,158
+=====================================  ==========================  ========================================  ====================
 
 Each takes its reset from a buffer of the block's reset tree. Each was bound
 to the free spare flop nearest the place that the netlist update gave its
-register, beside the logic that it takes: 27, 177, 33 and 177 um away for
-engines 0 to 3, and 41 um
-from ``eligible_q[8]`` for the wait register. Their D pins meet setup by
-+1.050 ns or more (the late flags) and +0.097 ns (the wait register). 34,214 flops
-are on the 16 chains, and the other four are the stages of the reset
-synchronizer (``u_reset_sync.stage``), as in the base.
+register, beside the logic that it takes: 179, 10, 25 and 32 um away for
+engines 0 to 3, and 115 um from ``eligible_q[8]`` for the wait register.
+The wait register's D meets setup by +0.040 ns, the ECO layout's worst
+path. 34,531 flops are on the 16 chains, and the other four are the stages
+of the reset synchronizer (``u_reset_sync.stage``), as in the base.
 ``make eco-flops-selftest`` adds two flops to the ECO layout in memory and
 puts a free spare flop to use with its clock pin open and its reset tied.
 The flop spliced into a chain after an existing flop and clocked from that
@@ -311,49 +329,44 @@ clock gate from racing.
 The register reset check (``scripts/reset_flops.py``,
 ``scripts/reset_flops_tb.sv``) lists every register of the base netlist whose
 reset pin is driven by logic, not by a tie cell or a constant, through
-buffers, delay cells and inverters: 11,307 registers, the 136 spare flops
+buffers, delay cells and inverters: 11,644 registers, the 147 spare flops
 among them. It starts the ECO netlist with every register unknown, never
 toggles the clock, sets ``test_mode`` (whose bypass lets ``rst_n`` drive the
 block reset) and pulls ``rst_n`` low. Every listed register must be unknown
 before and known after, by instance name, so a spare flop whose reset the
 ECO tied or cut stays unknown and fails it.
 
-The table gives run ``metal 5c`` (``runs/metal_2.rst``).
+The table gives run ``repair 4`` (``runs/repair_1.rst``).
 
 ===========  ===========================================================  =======
 Check        Result                                                       Verdict
 ===========  ===========================================================  =======
 flops        0 added, 0 removed, 5 spare flops in use, each on a base      pass
              clock leaf, in its chain and on a reset from logic
-spares       late copy 96, uplink precedence 36, at most 200 each          pass
-scan shift   16 chains of 2,138 or 2,139 flops (34,214), not inverting,    pass
+spares       late copy 113, uplink precedence 40, at most 200 each         pass
+scan shift   16 chains of 2,158 or 2,159 flops (34,531), not inverting,    pass
              lengths as the base flow reported, 256 bits compared on
              each, 0 misses
 reset X      ``rst_n`` low for 4 cycles, 601 cycles checked after, 0       pass
              with an unknown control output
-reset        11,307 registers listed from the base netlist, all unknown    pass
+reset        11,644 registers listed from the base netlist, all unknown    pass
 registers    before reset, 0 unknown with ``rst_n`` low, the clock
              stopped, and 0 after ``rst_n`` rose
 ===========  ===========================================================  =======
 
 The five used spare flops feed ``irq`` and the grant logic, so the X check
-runs with them in use. It cannot show that their resets are connected: with
-the reset of ``spare_73_sdfrbpq_1_0`` tied off, it still passed, because
-every used spare flop loads zero while the block is in reset and the clock
-runs. The register reset check shows it, with the clock stopped: with the
-reset of each of the five used spare flops tied in turn (spares 33, 63, 73,
-123 and 133), it failed and named that flop, and it passed on the netlist
-as built. The register reset figures above are from commit c4114ad on the
-ECO layout of run ``metal 5c``, which release run 3 rebuilt byte for byte;
-release run 3 itself ran before that check existed.
+runs with them in use. It cannot show that their resets are connected,
+because every used spare flop loads zero while the block is in reset and the
+clock runs, so a flop whose reset is tied off still passes it. The register
+reset check shows it, because it holds the clock stopped.
 
 ``make eco-checks-selftest`` runs the scan and X checks' own self-tests on
-the ECO layout. With the scan input of ``g_tap[2].u_tap.cls_domain`` moved
+the ECO layout. With the scan input of ``g_tap[2].u_tap.rx_time[4]`` moved
 two places up chain 5, the shift found 136 misses on that chain. Without a
 reset, the check found 41 control outputs unknown at the fourth edge
-(``tx0_valid``, ``irq`` and others). With the reset of spare flop 73 tied,
-the register reset check found that flop unknown. All three failed, as they
-must.
+(``tx0_valid``, ``irq`` and others). With the reset of
+``spare_61_sdfrbpq_1_0`` (the wait register) tied, the register reset check
+found that flop unknown and named it. All three failed, as they must.
 
 Testbench and model
 -------------------
