@@ -113,6 +113,28 @@ if {$core_width < $need_width} {
 }
 set core_width [snap_up $core_width $site_width]
 set core_height [snap_up $core_height $row_height]
+if {$die_width ne ""} {
+  # hold the frozen outline: the cells and the SRAM columns must fit in it
+  set held_width [expr {$die_width - 2 * $die_margin}]
+  set held_height [expr {$die_height - 2 * $die_margin}]
+  if {abs($held_width / $site_width - round($held_width / $site_width)) > 1e-6
+      || abs($held_height / $row_height - round($held_height / $row_height)) > 1e-6} {
+    error [format "held core %.2f x %.2f um is off the site grid" $held_width $held_height]
+  }
+  if {$held_height < [snap_up $need_height $row_height] || $held_width < [snap_up $need_width $site_width]} {
+    error [format "the SRAM columns need a core of %.1f x %.1f um, more than the held %.2f x %.2f um" \
+      $need_width $need_height $held_width $held_height]
+  }
+  set held_utilization [expr {($cell_area + $macro_area) / ($held_width * $held_height)}]
+  if {$held_utilization > $max_start_utilization} {
+    error [format "the cells would start at %.1f%% utilization in the held core, above %.0f%%" \
+      [expr {100.0 * $held_utilization}] [expr {100.0 * $max_start_utilization}]]
+  }
+  puts [format "floorplan: die held at %.2f x %.2f um; the target utilization gave a core of %.2f x %.2f um" \
+    $die_width $die_height $core_width $core_height]
+  set core_width [snap_up $held_width $site_width]
+  set core_height [snap_up $held_height $row_height]
+}
 set die_width [expr {$core_width + 2 * $die_margin}]
 set die_height [expr {$core_height + 2 * $die_margin}]
 puts [format "floorplan: core %.2f x %.2f um, die %.2f x %.2f um, aspect %.3f, utilization %.1f%%" \

@@ -29,9 +29,14 @@ set func_sdc $::env(FLOW_SDC)
 set signal_layers Metal2-TopMetal1
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 
-# outline
+# outline: the die frozen at RTL freeze (Kutchel-TC plan, RTL freeze) is held; target_utilization and
+# aspect_ratio size the core only where die_width is empty, and a netlist that would start above
+# max_start_utilization in the held core stops the floorplan
 set target_utilization 0.55
 set aspect_ratio 1.6
+set die_width 3696.96
+set die_height 2336.04
+set max_start_utilization 0.58
 set die_margin 30.24
 set south_band 400.0
 set band_units {tap {^g_tap\[(\d+)\]} transmit {^g_tx\[(\d+)\]}}

@@ -291,6 +291,11 @@ def main():
     margins = [(core[0] - die[0]) / dbu, (core[1] - die[1]) / dbu, (die[2] - core[2]) / dbu, (die[3] - core[3]) / dbu]
     check(min(margins) >= 20.0, f"core at least 20 um inside the die (margins {', '.join(f'{m:.2f}' for m in margins)})")
     check(placed["die"] == die, "placed die equals the floorplan's")
+    if settings.get("die_width", "").strip('"{}'):
+        held = (float(settings["die_width"]), float(settings["die_height"]))
+        size = ((die[2] - die[0]) / dbu, (die[3] - die[1]) / dbu)
+        check(all(abs(a - b) < 0.005 for a, b in zip(size, held)),
+              f"die {size[0]:.2f} x {size[1]:.2f} um equals the held outline {held[0]:.2f} x {held[1]:.2f} um")
 
     # SRAM columns, rows and orientation
     srams = {n: c for n, c in placed["components"].items() if c[0] == sram_master}
