@@ -18,6 +18,7 @@ foreach {corner factor} $corner_cap_factors {
 puts "repair: before"
 report_worst_slack -max
 report_worst_slack -min
+set start_figures [list [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
 set before [net_pins $block]
 set cells_before [placed_cells $block]
 
@@ -90,6 +91,7 @@ if {$metal_only} {
   puts $stream [format "%-18s %6d %6d" total {*}$total]
   close $stream
   puts "repair: [lindex $total 0] spares in use, [lindex $total 1] left"
+  file copy -force $reports/7_eco_drc.rpt $reports/7_eco_drc_start.rpt
   route_changed $block $before $reports $target 0
 } else {
   legalize_changed $block $cells_before
@@ -108,4 +110,31 @@ extract_parasitics -ext_model_file $rcx_rules
 write_spef $build/$target.spef
 read_corner_spefs $build/$target.spef
 report_checks -path_delay max -fields {slew cap fanout} -digits 3 > $reports/${target}_worst.rpt
-progress [expr {$target eq "7_repair" ? "eco_repair" : "eco_$target"}] [overflow_edges $reports/7_eco_congestion.rpt] $violations
+set stage [expr {$target eq "7_repair" ? "eco_repair" : "eco_$target"}]
+
+# A later round that leaves the worst setup slack lower than it found it is undone: the stage's result is
+# then its start, with the start's routes, extraction, reports and router violations.
+if {$metal_only && $source ne "7_eco" && [sta::worst_slack -max] < [lindex $start_figures 0]} {
+  puts [format "repair: this round left the worst slack at %.3f ns, below %.3f ns at its start, so %s keeps %s" \
+    [sta::worst_slack -max] [lindex $start_figures 0] $target $source]
+  file copy -force $build/$source.odb $build/$target.odb
+  file copy -force $build/$source.spef $build/$target.spef
+  foreach {corner factor} $corner_cap_factors {
+    file copy -force $build/${source}_$corner.spef $build/${target}_$corner.spef
+  }
+  foreach report {worst antenna spare_count} {
+    file copy -force $reports/${source}_$report.rpt $reports/${target}_$report.rpt
+  }
+  close [open $reports/${target}_spares.rpt w]
+  file copy -force $reports/7_eco_drc_start.rpt $reports/7_eco_drc.rpt
+  set violations [drc_markers $reports/7_eco_drc.rpt]
+  set line [format "%s  %-12s WNS %7.3f  TNS %10.2f  hold %7.3f  overflow %s  DRC %s" \
+    [clock format [clock seconds] -format "%Y-%m-%d %H:%M:%S"] $stage {*}$start_figures \
+    [overflow_edges $reports/7_eco_congestion.rpt] $violations]
+  set stream [open $build/progress.txt a]
+  puts $stream $line
+  close $stream
+  puts "progress: $line"
+} else {
+  progress $stage [overflow_edges $reports/7_eco_congestion.rpt] $violations
+}

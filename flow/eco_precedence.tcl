@@ -28,6 +28,36 @@ proc add_gate {block master name reference pins} {
   return $inst
 }
 
+# The median place of the cells that drive the given nets
+proc drivers_median {nets} {
+  set xs {}
+  set ys {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+  }
+  if {![llength $xs]} {
+    error "eco_precedence: no driver on [lmap net $nets {$net getName}]"
+  }
+  return [list [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]] [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]]
+}
+
+# Add a cell at a place, with its pins on the given nets
+proc add_gate_at {block master name place pins} {
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation {*}$place
+  $inst setPlacementStatus PLACED
+  foreach {pin net} $pins {
+    [$inst findITerm $pin] connect $net
+  }
+  return $inst
+}
+
 # Loads of a net that lead only to scan inputs, through buffers and delay cells
 proc scan_only {iterm} {
   if {[[$iterm getMTerm] getName] eq "SCD"} {
@@ -86,28 +116,36 @@ set count 0
 
 # A stored uplink copy waits: eligible, port up, frame not arriving and not granted. The term is taken from
 # the next state of those registers and registered, so that the masks below see it straight from a flop.
-# The gates are NAND, NOR and inverters, which the spare groups hold.
+# The gates are NAND, NOR and inverters, which the spare groups hold. The next state arrives late in the
+# cycle, so each port's gates start at the median of the cells that drive the next state they read, and the
+# last gate and the register at the median of all eight.
 set wait_nets {}
+set next_nets {}
 foreach port {8 9} {
   set eligible [register_d $block u_scheduler.eligible_q\[$port\]]
   set receiving [register_d $block u_scheduler.receiving_q\[$port\]]
   set granted [register_d $block u_scheduler.granted\[$port\]]
   set state [register_d $block port_state_q\[$port\]]
+  set place [drivers_median [list $eligible $receiving $granted $state]]
+  lappend next_nets $eligible $receiving $granted $state
   set idle [odb::dbNet_create $block eco_uplink_idle_${port}_net]
   set wait [odb::dbNet_create $block eco_uplink_wait_${port}_net]
-  add_gate $block sg13g2_nor2_1 eco_uplink_idle_$port $anchor [list A $receiving B $granted Y $idle]
-  add_gate $block sg13g2_nand3_1 eco_uplink_wait_$port $anchor [list A $eligible B $state C $idle Y $wait]
+  add_gate_at $block sg13g2_nor2_1 eco_uplink_idle_$port $place [list A $receiving B $granted Y $idle]
+  add_gate_at $block sg13g2_nand3_1 eco_uplink_wait_$port $place [list A $eligible B $state C $idle Y $wait]
   lappend wait_nets $wait
   incr count 2
 }
+set place [drivers_median $next_nets]
 set waiting_next [odb::dbNet_create $block eco_uplink_waiting_next_net]
-add_gate $block sg13g2_nand2_1 eco_uplink_waiting_next $anchor [list A [lindex $wait_nets 0] B [lindex $wait_nets 1] Y $waiting_next]
+add_gate_at $block sg13g2_nand2_1 eco_uplink_waiting_next $place [list A [lindex $wait_nets 0] B [lindex $wait_nets 1] Y $waiting_next]
 
 # register the term on the clock and reset of the eligibility register
 set waiting [odb::dbNet_create $block eco_uplink_waiting_net]
 set clock [[$anchor findITerm CLK] getNet]
 set reset [[$anchor findITerm RESET_B] getNet]
-add_gate $block sg13g2_dfrbpq_1 eco_uplink_waiting $anchor [list D $waiting_next Q $waiting CLK $clock RESET_B $reset]
+add_gate_at $block sg13g2_dfrbpq_1 eco_uplink_waiting $place [list D $waiting_next Q $waiting CLK $clock RESET_B $reset]
+puts [format "eco: uplink wait register and its last gate start at (%.1f, %.1f) um" \
+  [expr {[lindex $place 0] / double([$block getDbUnitsPerMicron])}] [expr {[lindex $place 1] / double([$block getDbUnitsPerMicron])}]]
 incr count 2
 
 # mask each edge port's eligibility on its functional loads; the scan path keeps the register's own Q

@@ -25,6 +25,11 @@ set spare_boost_length 100.0
 set spare_boost_reach 60.0
 set spare_repair_rounds 2
 
+# A repair buffer whose nearest free spare lies farther than this from the place that the repair chose (in um,
+# with the form's extra cost) is left out, and its loads go back on its input: so far from that place it
+# lengthens the net that it was put in to speed up.
+set spare_repair_reach 60.0
+
 # Extra distance in um charged for a spare that is wider than the gate, so that exact forms win nearby.
 set spare_form_cost {INV {sg13g2_nand2_2 15 sg13g2_nor2_2 15 sg13g2_nand4_1 40 sg13g2_nor4_2 40}
                      NAND {sg13g2_nand4_1 30} NOR {sg13g2_nor4_2 30} BUF {sg13g2_buf_8 5}
@@ -327,6 +332,8 @@ proc bind_spares {block cells_before pins_before label {pairs drop}} {
   set taken [dict create]
   set used {}
   set flops {}
+  set merged [dict create]
+  set left_out 0
   while {[dict size $queues]} {
     set best {}
     dict for {part queue} $queues {
@@ -343,10 +350,32 @@ proc bind_spares {block cells_before pins_before label {pairs drop}} {
     }
     lassign $best distance master spare part
     dict unset queues $part
+
+    # a repair buffer too far from its place is left out: its loads take its input net
+    lassign $part function inputs output place origin
+    set inputs [lmap net $inputs {expr {[dict exists $merged $net] ? [dict get $merged $net] : $net}}]
+    if {$pairs eq "buffer" && $function in {BUF STRONG} && $distance > round($::spare_repair_reach * $dbu)} {
+      set input_net [$block findNet [lindex $inputs 0]]
+      set output_net [$block findNet $output]
+      if {$input_net ne "NULL" && $output_net ne "NULL" && ![llength [$output_net getBTerms]]} {
+        foreach iterm [$output_net getITerms] {
+          $iterm disconnect
+          $iterm connect $input_net
+        }
+        odb::dbNet_destroy $output_net
+        dict set merged $output [lindex $inputs 0]
+        dict for {from to} $merged {
+          if {$to eq $output} {
+            dict set merged $from [lindex $inputs 0]
+          }
+        }
+        incr left_out
+        continue
+      }
+    }
     dict set taken $spare 1
 
     # connect the spare: the gate's inputs in order, its first input on any spare inputs left, the output
-    lassign $part function inputs output place origin
     lassign [dict get $::spare_forms $master] spare_function spare_inputs spare_output
     foreach pin $spare_inputs {
       set position [lsearch -exact $spare_inputs $pin]
@@ -379,6 +408,8 @@ proc bind_spares {block cells_before pins_before label {pairs drop}} {
         continue
       }
       set spare [$block findInst $name]
+      # Each net counts once, at the median of its other pins, so that a net with many loads (a term that
+      # masks many registers) does not draw every gate on it together, away from its own register.
       set xs {}
       set ys {}
       foreach iterm [$spare getITerms] {
@@ -387,17 +418,23 @@ proc bind_spares {block cells_before pins_before label {pairs drop}} {
             || [string match spare_*_high [$net getName]]} {
           continue
         }
+        set net_xs {}
+        set net_ys {}
         foreach other [$net getITerms] {
           if {[$other getInst] ne $spare} {
             lassign [centre [$other getInst]] x y
-            lappend xs $x
-            lappend ys $y
+            lappend net_xs $x
+            lappend net_ys $y
           }
         }
         foreach bterm [$net getBTerms] {
           set box [$bterm getBBox]
-          lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-          lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+          lappend net_xs [expr {([$box xMin] + [$box xMax]) / 2}]
+          lappend net_ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        if {[llength $net_xs]} {
+          lappend xs [lindex [lsort -integer $net_xs] [expr {[llength $net_xs] / 2}]]
+          lappend ys [lindex [lsort -integer $net_ys] [expr {[llength $net_ys] / 2}]]
         }
       }
       if {![llength $xs]} {
@@ -530,6 +567,9 @@ proc bind_spares {block cells_before pins_before label {pairs drop}} {
     }
   }
   release_held $block $held 1
+  if {$left_out} {
+    puts "eco: $label: $left_out repair buffers left out, no free spare within $::spare_repair_reach um"
+  }
   puts "eco: $label: [llength $new_cells] new cells rebuilt from [llength $used] spares, $restored cells put back"
   return $used
 }
