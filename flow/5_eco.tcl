@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] eco_room.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
 set_thread_count $route_threads
 set reports $build/reports
@@ -83,10 +84,14 @@ remove_fillers
 global_route -start_incremental
 
 # Repair slew and load with 10% in hand, under a transition limit of the flow's own, then setup first to 0.1 ns
-# and then to 0.25 ns. A single repair to 0.3 ns judged every step too costly and made none.
+# and then to 0.25 ns. A single repair to 0.3 ns judged every step too costly and made none. The first pass
+# also makes room for the ECO's wait register (eco_room.tcl). The second one runs without it: the registers
+# held early still miss its margin there, and the repair then buffers all over the design.
 set_max_transition $eco_max_transition [current_design]
 repair_design -cap_margin 10 -slew_margin 10
+set room [eco_room_hold $block $func_sdc]
 repair_timing -setup -setup_margin 0.1
+eco_room_release $room
 repair_timing -setup -setup_margin 0.25
 puts "eco: [buffer_switching_ports $block $clock_port] ports buffered"
 

@@ -93,7 +93,7 @@ $(FLOW_BUILD)/5_route.odb: $(call stamp,flow/5_route.tcl $(FLOW_COMMON) $(FLOW_S
 $(FLOW_BUILD)/5_route.spef: $(FLOW_BUILD)/5_route.odb
 
 # scripted repair of the routed design; the final stage reads it when FLOW_ROUTED is 5_eco
-$(FLOW_BUILD)/5_eco.odb: $(call stamp,flow/5_eco.tcl $(FLOW_BUILD)/5_route.spef flow/clock_report.tcl $(FLOW_COMMON) $(FLOW_SDC) \
+$(FLOW_BUILD)/5_eco.odb: $(call stamp,flow/5_eco.tcl flow/eco_room.tcl $(FLOW_BUILD)/5_route.spef flow/clock_report.tcl $(FLOW_COMMON) $(FLOW_SDC) \
                          $(FLOW_BUILD)/5_route.odb)
 	$(FLOW_RUN) -log $(FLOW_BUILD)/logs/5_eco.log flow/5_eco.tcl
 
