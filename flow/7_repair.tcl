@@ -36,6 +36,12 @@ if {$metal_only} {
 global_route -start_incremental
 set_max_transition $eco_max_transition [current_design]
 
+# In a metal-only change the repair buffers with buffers alone: an inverter tree that it builds is bound to
+# the groups' few inverters, far from where it was put, and a pair of them then costs more than a buffer.
+if {$metal_only} {
+  set_dont_use {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
+}
+
 # In a metal-only change the repair may only buffer the ECO's nets, and its buffers are then rebuilt from
 # spares. A second round sees them in the spares' places, on wires estimated from the placement.
 for {set round 0} {$round < ($metal_only ? $spare_repair_rounds : 1)} {incr round} {

@@ -128,12 +128,14 @@ foreach port {8 9} {
   set state [register_d $block port_state_q\[$port\]]
   set place [drivers_median [list $eligible $receiving $granted $state]]
   lappend next_nets $eligible $receiving $granted $state
-  set idle [odb::dbNet_create $block eco_uplink_idle_${port}_net]
+  set state_n [odb::dbNet_create $block eco_uplink_state_n_${port}_net]
+  set ready [odb::dbNet_create $block eco_uplink_ready_${port}_net]
   set wait [odb::dbNet_create $block eco_uplink_wait_${port}_net]
-  add_gate_at $block sg13g2_nor2_1 eco_uplink_idle_$port $place [list A $receiving B $granted Y $idle]
-  add_gate_at $block sg13g2_nand3_1 eco_uplink_wait_$port $place [list A $eligible B $state C $idle Y $wait]
+  add_gate_at $block sg13g2_inv_1 eco_uplink_state_n_$port $place [list A $state Y $state_n]
+  add_gate_at $block sg13g2_nor3_1 eco_uplink_ready_$port $place [list A $state_n B $receiving C $granted Y $ready]
+  add_gate_at $block sg13g2_nand2_1 eco_uplink_wait_$port $place [list A $eligible B $ready Y $wait]
   lappend wait_nets $wait
-  incr count 2
+  incr count 3
 }
 set place [drivers_median $next_nets]
 set waiting_next [odb::dbNet_create $block eco_uplink_waiting_next_net]
@@ -152,6 +154,19 @@ incr count 2
 for {set port 0} {$port < 8} {incr port} {
   set register [register_inst $block u_scheduler.eligible_q\[$port\]]
   set eligible [register_q $block u_scheduler.eligible_q\[$port\]]
+
+  # Where the register drives its logic through a single buffer, and that buffer feeds no scan input, the
+  # mask goes behind the buffer, on the way to the logic, instead of on a round trip from the register
+  # to the nearest spare group and back.
+  set functional [lmap iterm [$eligible getITerms] {expr {[$iterm isInputSignal] && ![scan_only $iterm] ? $iterm : [continue]}}]
+  if {[llength $functional] == 1} {
+    set buffer [[lindex $functional 0] getInst]
+    if {[regexp {^sg13g2_buf_} [[$buffer getMaster] getName]] && ![llength [scan_behind [lindex $functional 0]]]} {
+      puts "eco: edge port $port: masked behind [$buffer getName]"
+      set eligible [[$buffer findITerm X] getNet]
+      set register $buffer
+    }
+  }
   set masked [odb::dbNet_create $block eco_eligible_${port}_net]
   set inverted [odb::dbNet_create $block eco_eligible_n_${port}_net]
   set moved 0

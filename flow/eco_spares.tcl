@@ -409,7 +409,8 @@ proc bind_spares {block cells_before pins_before label {pairs drop}} {
       }
       set spare [$block findInst $name]
       # Each net counts once, at the median of its other pins, so that a net with many loads (a term that
-      # masks many registers) does not draw every gate on it together, away from its own register.
+      # masks many registers) does not draw every gate on it together, away from its own register. Scan
+      # inputs do not count: the shift is timed at its own slow clock.
       set xs {}
       set ys {}
       foreach iterm [$spare getITerms] {
@@ -421,7 +422,7 @@ proc bind_spares {block cells_before pins_before label {pairs drop}} {
         set net_xs {}
         set net_ys {}
         foreach other [$net getITerms] {
-          if {[$other getInst] ne $spare} {
+          if {[$other getInst] ne $spare && [[$other getMTerm] getName] ni {SCD SCE}} {
             lassign [centre [$other getInst]] x y
             lappend net_xs $x
             lappend net_ys $y
@@ -642,7 +643,8 @@ proc release_spares {block} {
   return $held
 }
 
-# Give each long net of the ECO that a spare gate or a base cell drives a free spare buf_8 beside its driver.
+# Give each long net of the ECO that a spare gate or a base cell drives a free spare buf_8 beside its driver, or
+# a free buf_2 where a base cell has no buf_8 in reach.
 # A base cell keeps its own loads and drives the buffer, which takes the spares' inputs; a spare gate hands
 # all its loads to the buffer. Returns the buffers used.
 proc boost_nets {block length reach} {
@@ -650,9 +652,12 @@ proc boost_nets {block length reach} {
   set length [expr {round($length * $dbu)}]
   set reach [expr {round($reach * $dbu)}]
   set buffers {}
+  set small {}
   foreach inst [$block getInsts] {
     if {[string match spare_*_buf_8_* [$inst getName]] && [[$inst findITerm X] getNet] eq "NULL"} {
       lappend buffers $inst
+    } elseif {[string match spare_*_buf_2_* [$inst getName]] && [[$inst findITerm X] getNet] eq "NULL"} {
+      lappend small $inst
     }
   }
   set nets [dict create]
@@ -690,7 +695,9 @@ proc boost_nets {block length reach} {
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    if {[regexp {^sg13g2_(buf|inv_[48]|inv_16)} $master]} {
+    # a strong driver needs no buffer; a base buf_1 or buf_2 is weak like any small gate
+    if {[regexp {^sg13g2_(buf|inv)_(4|8|16)$} $master] || ([string match spare_* [$inst getName]]
+                                                           && [string match sg13g2_buf_* $master])} {
       continue
     }
     set spare_driver [string match spare_* [$inst getName]]
@@ -724,13 +731,20 @@ proc boost_nets {block length reach} {
     if {($span < $length && !$flop_driver) || ![llength $loads]} {
       continue
     }
+    # a base cell that has no free buf_8 in reach takes a free buf_2, which still takes the spare loads off
+    # its net
     lassign [centre $inst] x y
     set best {}
-    foreach buffer $buffers {
-      lassign [centre $buffer] bx by
-      set distance [expr {abs($bx - $x) + abs($by - $y)}]
-      if {$distance <= $limit && ($best eq {} || $distance < [lindex $best 0])} {
-        set best [list $distance $buffer]
+    foreach kind [expr {$spare_driver ? {buffers} : {buffers small}}] {
+      foreach buffer [set $kind] {
+        lassign [centre $buffer] bx by
+        set distance [expr {abs($bx - $x) + abs($by - $y)}]
+        if {$distance <= $limit && ($best eq {} || $distance < [lindex $best 0])} {
+          set best [list $distance $buffer]
+        }
+      }
+      if {$best ne {}} {
+        break
       }
     }
     if {$best eq {}} {
@@ -738,6 +752,7 @@ proc boost_nets {block length reach} {
     }
     set buffer [lindex $best 1]
     set buffers [lsearch -all -inline -not -exact $buffers $buffer]
+    set small [lsearch -all -inline -not -exact $small $buffer]
     set input [new_net $block ${name}_boost]
     [$buffer findITerm A] disconnect
     if {$spare_driver} {
@@ -755,7 +770,7 @@ proc boost_nets {block length reach} {
       set input $net
     }
     [$buffer findITerm A] connect $input
-    lappend used [list [$buffer getName] sg13g2_buf_8 [$inst getName] BOOST [expr {[lindex $best 0] / double($dbu)}]]
+    lappend used [list [$buffer getName] [[$buffer getMaster] getName] [$inst getName] BOOST [expr {[lindex $best 0] / double($dbu)}]]
   }
   release_held $block $held 1
   puts "eco: [llength $used] long nets of the ECO boosted by a spare buf_8"
