@@ -124,6 +124,7 @@ if {$metal_only && $source ne "7_eco" && [sta::worst_slack -max] < [lindex $star
   puts [format "repair: this round left the worst slack at %.3f ns, below %.3f ns at its start, so %s keeps %s" \
     [sta::worst_slack -max] [lindex $start_figures 0] $target $source]
   file copy -force $build/$source.odb $build/$target.odb
+  file mtime $build/$target.odb [clock seconds]
   file copy -force $build/$source.spef $build/$target.spef
   foreach {corner factor} $corner_cap_factors {
     file copy -force $build/${source}_$corner.spef $build/${target}_$corner.spef
