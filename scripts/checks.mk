@@ -194,13 +194,15 @@ GATE_PROGRESS ?= $(CHECKS_FLOW)/progress.txt
 GATE_LOGS ?= $(CHECKS_FLOW)/logs
 GATE_DRC ?= $(addprefix $(CHECKS_FLOW)/reports/,$(FLOW_DRC_REPORTS))
 GATE_PENDING ?= signoff/pending
+GATE_ELECTRICAL ?= $(CHECKS_FLOW)/reports/6_final_electrical.rpt
 
 flow-gate:
 	$(CHECKS_PYTHON) scripts/flow_gate.py --progress $(GATE_PROGRESS) --logs $(GATE_LOGS) --pending $(GATE_PENDING) \
-	  $(addprefix --drc ,$(GATE_DRC))
+	  $(addprefix --drc ,$(GATE_DRC)) --electrical $(GATE_ELECTRICAL)
 
 # The gate must pass a clean stage and fail each bad one: negative slack with violations and an unmatched
-# name, a final line with violations, a final line of DRC 0 beside a report with markers, and a missing report.
+# name, a final line with violations, a final line of DRC 0 beside a report with markers, a missing report,
+# and an electrical report with a fanout violator.
 GATE_SELFTEST = $(CHECKS_DIR)/selftest/gate
 GATE_LINE = 2026-01-01 00:00:00  final        WNS  %s  TNS      %s  hold   0.010  overflow 0  DRC %s\n
 GATE_MARKER = violation type: Short\n\tsrcs: net_a net_b\n\tbbox = ( 10, 10 ) - ( 11, 11 ) on Layer Metal2\n
@@ -211,6 +213,8 @@ check-selftest-gate:
 	@printf '[INFO GRT-0001] clean stage.\n' > $(GATE_SELFTEST)/logs/1_floorplan.log
 	@printf '[WARNING STA-0366] port '"'"'no_such_port'"'"' not found.\n' > $(GATE_SELFTEST)/bad_logs/1_floorplan.log
 	@printf '' > $(GATE_SELFTEST)/clean_drc.rpt
+	@printf '' > $(GATE_SELFTEST)/clean_electrical.rpt
+	@printf 'max fanout\n\nPin  Limit Fanout  Slack\n_000001_/Y  8  11  -3 (VIOLATED)\n' > $(GATE_SELFTEST)/fanout_electrical.rpt
 	@printf '' > $(GATE_SELFTEST)/pending
 	@printf '$(GATE_MARKER)$(GATE_MARKER)$(GATE_MARKER)' > $(GATE_SELFTEST)/three_drc.rpt
 	@printf '$(GATE_LINE)' ' 0.100' '0.00' 0 > $(GATE_SELFTEST)/clean.txt
@@ -218,15 +222,19 @@ check-selftest-gate:
 	@printf '$(GATE_LINE)' ' 0.100' '0.00' 3 > $(GATE_SELFTEST)/violations.txt
 	@echo "check-selftest-gate: a clean stage"
 	@$(CHECKS_MAKE) flow-gate GATE_PENDING=$(GATE_SELFTEST)/pending GATE_PROGRESS=$(GATE_SELFTEST)/clean.txt \
-	  GATE_LOGS=$(GATE_SELFTEST)/logs GATE_DRC=$(GATE_SELFTEST)/clean_drc.rpt > $(GATE_SELFTEST)/clean.log 2>&1 \
+	  GATE_LOGS=$(GATE_SELFTEST)/logs GATE_DRC=$(GATE_SELFTEST)/clean_drc.rpt \
+	  GATE_ELECTRICAL=$(GATE_SELFTEST)/clean_electrical.rpt > $(GATE_SELFTEST)/clean.log 2>&1 \
 	  || { cat $(GATE_SELFTEST)/clean.log; echo "check-selftest-gate: FAIL, the clean stage failed"; exit 1; }
 	@set -e; \
-	for case in bad:bad.txt:bad_logs:three_drc.rpt violations:violations.txt:logs:clean_drc.rpt \
-	            markers:clean.txt:logs:three_drc.rpt missing:clean.txt:logs:no_such_drc.rpt; do \
-	  name=$${case%%:*}; rest=$${case#*:}; progress=$${rest%%:*}; rest=$${rest#*:}; logs=$${rest%%:*}; report=$${rest#*:}; \
-	  echo "check-selftest-gate: $$name stage, $$progress with $$report"; \
+	for case in bad:bad.txt:bad_logs:three_drc.rpt:clean_electrical.rpt violations:violations.txt:logs:clean_drc.rpt:clean_electrical.rpt \
+	            markers:clean.txt:logs:three_drc.rpt:clean_electrical.rpt missing:clean.txt:logs:no_such_drc.rpt:clean_electrical.rpt \
+	            fanout:clean.txt:logs:clean_drc.rpt:fanout_electrical.rpt; do \
+	  name=$${case%%:*}; rest=$${case#*:}; progress=$${rest%%:*}; rest=$${rest#*:}; logs=$${rest%%:*}; rest=$${rest#*:}; \
+	  report=$${rest%%:*}; electrical=$${rest#*:}; \
+	  echo "check-selftest-gate: $$name stage, $$progress with $$report and $$electrical"; \
 	  if $(CHECKS_MAKE) flow-gate GATE_PENDING=$(GATE_SELFTEST)/pending GATE_PROGRESS=$(GATE_SELFTEST)/$$progress \
-	       GATE_LOGS=$(GATE_SELFTEST)/$$logs GATE_DRC=$(GATE_SELFTEST)/$$report > $(GATE_SELFTEST)/$$name.log 2>&1; then \
+	       GATE_LOGS=$(GATE_SELFTEST)/$$logs GATE_DRC=$(GATE_SELFTEST)/$$report \
+	       GATE_ELECTRICAL=$(GATE_SELFTEST)/$$electrical > $(GATE_SELFTEST)/$$name.log 2>&1; then \
 	    echo "check-selftest-gate: FAIL, the $$name stage passed"; exit 1; fi; \
 	  grep 'MISS' $(GATE_SELFTEST)/$$name.log; \
 	done
@@ -237,6 +245,7 @@ check-selftest-gate:
 	@grep -q 'MISS 3 markers in the router reports' $(GATE_SELFTEST)/markers.log
 	@grep -q 'MISS the final line counts 0 router violations, the reports hold 3' $(GATE_SELFTEST)/markers.log
 	@grep -q 'MISS no router report .*no_such_drc.rpt' $(GATE_SELFTEST)/missing.log
+	@grep -q 'MISS 1 electrical violators' $(GATE_SELFTEST)/fanout.log
 	@echo "check-selftest-gate: PASS, the clean stage passed and each bad one failed"
 
 # Hand-off views of both revisions, each read back by the router with a one-instance parent: the abstract

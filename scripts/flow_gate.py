@@ -13,6 +13,8 @@ parser.add_argument("--pending", required=True, help="the sign-off's list of ope
 parser.add_argument("--stage", default="final", help="stage whose last line is judged")
 parser.add_argument("--drc", action="append", required=True, metavar="REPORT",
                     help="router violation report of the routes behind that stage, once for each")
+parser.add_argument("--electrical", required=True, metavar="REPORT",
+                    help="the final stage's slew, capacitance and fanout violators")
 args = parser.parse_args()
 
 failures = []
@@ -49,6 +51,19 @@ for report in args.drc:
     markers += count
 if markers > 0 and not listed(r":routing:"):
     fail(f"{markers} markers in the router reports, and no routing item is open")
+
+# slew, capacitance and fanout violators of the final stage; a missing report is a miss, an empty one clean
+try:
+    with open(args.electrical) as stream:
+        violators = [line.strip() for line in stream if "(VIOLATED)" in line]
+except OSError as error:
+    fail(f"no electrical report {args.electrical}: {error.strerror}")
+else:
+    print(f"flow_gate: {len(violators)} electrical violators in {args.electrical}")
+    for line in violators[:5]:
+        print(f"flow_gate:   {line}")
+    if violators and not listed(r":electrical"):
+        fail(f"{len(violators)} electrical violators, and no electrical item is open")
 
 # take the stage's last line of figures
 line_format = re.compile(r"^\S+ \S+\s+(\S+)\s+WNS\s+(\S+)\s+TNS\s+(\S+)\s+hold\s+(\S+)\s+overflow\s+(\S+)\s+DRC\s+(\S+)\s*$")
