@@ -23,6 +23,11 @@ set spare_forms {
 set spare_refine_rounds 4
 set spare_boost_length 100.0
 set spare_boost_reach 60.0
+
+# The fanout limit of the sign-off (the specification's limits): a base net that the ECO's loads take over it
+# is boosted whatever its length or driver, within three times the reach, and its buffer also takes the base
+# loads farthest from the driver until the driver is within the limit.
+set spare_max_fanout 8
 set spare_repair_rounds 2
 
 # A repair buffer whose nearest free spare lies farther than this from the place that the repair chose (in um,
@@ -695,12 +700,14 @@ proc boost_nets {block length reach} {
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    # a strong driver needs no buffer; a base buf_1 or buf_2 is weak like any small gate
-    if {[regexp {^sg13g2_(buf|inv)_(4|8|16)$} $master] || ([string match spare_* [$inst getName]]
-                                                           && [string match sg13g2_buf_* $master])} {
+    set spare_driver [string match spare_* [$inst getName]]
+    set over [expr {!$spare_driver && [llength $loads] > $::spare_max_fanout}]
+    # a strong driver needs no buffer unless it drives too many loads; a base buf_1 or buf_2 is weak like any
+    # small gate
+    if {!$over && ([regexp {^sg13g2_(buf|inv)_(4|8|16)$} $master] || ($spare_driver
+                                                                      && [string match sg13g2_buf_* $master]))} {
       continue
     }
-    set spare_driver [string match spare_* [$inst getName]]
 
     # A spare flop keeps its scan load and hands the rest to a buffer, which may lie in a nearby group:
     # its Q is a weak output that also drives the chain, and the loads would pass the fanout limit.
@@ -717,7 +724,21 @@ proc boost_nets {block length reach} {
       set limit [expr {3 * $reach}]
     }
     if {!$spare_driver} {
+      set base_loads [lmap iterm $loads {expr {[string match spare_* [[$iterm getInst] getName]] ? [continue] : $iterm}}]
       set loads [lmap iterm $loads {expr {[string match spare_* [[$iterm getInst] getName]] ? $iterm : [continue]}}]
+      if {$over} {
+        # the farthest base loads go behind the buffer as well, until the driver keeps the limit with it
+        lassign [centre $inst] x y
+        set ranked [lsort -integer -decreasing -index 0 [lmap iterm $base_loads {
+          lassign [centre [$iterm getInst]] lx ly
+          list [expr {abs($lx - $x) + abs($ly - $y)}] $iterm
+        }]]
+        set extra [expr {[llength $base_loads] + 1 - $::spare_max_fanout}]
+        for {set k 0} {$k < $extra} {incr k} {
+          lappend loads [lindex $ranked $k 1]
+        }
+        set limit [expr {3 * $reach}]
+      }
       lassign [centre $inst] x y
       set xs [list $x]
       set ys [list $y]
@@ -728,7 +749,7 @@ proc boost_nets {block length reach} {
       }
     }
     set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {($span < $length && !$flop_driver) || ![llength $loads]} {
+    if {($span < $length && !$flop_driver && !$over) || ![llength $loads]} {
       continue
     }
     # a base cell that has no free buf_8 in reach takes a free buf_2, which still takes the spare loads off
@@ -748,6 +769,9 @@ proc boost_nets {block length reach} {
       }
     }
     if {$best eq {}} {
+      if {$over} {
+        puts "eco: no free spare buffer within [expr {$limit / $dbu}] um of [$inst getName], whose net keeps [llength [$net getITerms]] pins"
+      }
       continue
     }
     set buffer [lindex $best 1]
