@@ -11,7 +11,7 @@ in ``flow/`` compute every size below from the netlist each time they run, so
 the figures change with it. The outline and grid figures given here are those of the first
 placement of the synthesized netlist (295,961 cells, 42,287 registers),
 recorded in ``runs/placement_1.rst``. The clock, scan chain and spare counts
-are those of the base layout of run ``repair 3a`` (``runs/repair_1.rst``),
+are those of the base layout of run ``outline 4`` (``runs/outline_1.rst``),
 which the picture shows.
 
 .. image:: layout.png
@@ -49,6 +49,17 @@ Utilization after placement         63.0% (scan flops and repair buffers)
 The plan's first estimate of 3,200 by 2,000 um assumed 110,000 cells. The
 netlist is 2.7 times that, so the core is 31% wider and taller. The scripts
 grow the core further only if the SRAM columns would not fit, and say so.
+
+Since the RTL freeze the die is held at the outline that the first placement
+of the frozen RTL gave (*Kutchel-TC plan*, RTL freeze): 3,696.96 x 2,336.04
+um, a core of 3,636.48 x 2,275.56 um (``die_width`` and ``die_height`` in
+``flow/settings.tcl``), so that the pins and the die area stay as the switch
+top has them whatever the netlist does. The formula above then only reports
+what the cells would ask for. The floorplan stops if the held core is off the
+site grid, if the SRAM columns need more room, or if the cells would start
+above 58% in it. Release 1.3's netlist starts at 55.2% in the held core (its
+own 55% core would be 3,644.16 x 2,279.34 um), and the floorplan check holds
+the die to the outline.
 
 SRAM columns
 ------------
@@ -257,16 +268,16 @@ SRAM's 6.9 ns read reach its registers and keeps its input hold (1.04 ns on
 A_DIN) to what the registers' clock-to-output gives.
 
 The figures at the slow corner, on the extracted wires of the base layout
-of run ``repair 3a``, which sign-off run 7 read, with the 12% higher
+of run ``outline 4``, which sign-off run 8 read, with the 12% higher
 capacitance that sign-off takes at that corner, derates included:
 
 =========================================  ======================
 Figure                                     Value
 =========================================  ======================
-Insertion delay, SRAMs and registers       1.54 to 2.85 ns
-Port registers (1,329) around their mean   -0.11 to +0.11 ns
-SRAM clock                                 1.54 to 1.76 ns
-SRAM lead over its pin registers           0.96 to 1.05 ns
+Insertion delay, SRAMs and registers       1.62 to 2.81 ns
+Port registers (1,329) around their mean   -0.13 to +0.09 ns
+SRAM clock                                 1.62 to 1.73 ns
+SRAM lead over its pin registers           0.91 to 1.08 ns
 =========================================  ======================
 
 The insertion delay must stay at or below 3.0 ns and the port registers
@@ -286,8 +297,8 @@ synchronizer anyway.
 After a first global placement the scan flops are sorted by height and cut
 into 16 chains of equal count, and each chain is walked in five lanes,
 alternately west to east and east to west, from ``scan_in[i]`` on the west
-edge to ``scan_out[i]`` on the east edge. The base layout's 34,531 scan
-flops, the 147 spare flops among them, make chains of 2,158 or 2,159 flops,
+edge to ``scan_out[i]`` on the east edge. The base layout's 34,530 scan
+flops, the 146 spare flops among them, make chains of 2,158 or 2,159 flops,
 and none passes an odd number of inverters.
 
 Spare cells
@@ -350,11 +361,13 @@ revision (``runs/metal_1.rst``) lost most of its slack on NOR4_1 and O21AI
 gates driving wires of 150 to 500 um between groups.
 
 The groups stand on a grid of 360 um over the core. Of the 34,388 registers
-of the base layout of run ``repair 3a`` other than spare flops, half lie
-within 123 um of the nearest group, 99% within 323 um, and the farthest
-389 um away. The 30 registers beyond 360 um are mostly in the receive taps,
-the transmit ports, the SRAM ports and the write arbiter's ``push_slot``
-(figures read from the final DEF, not held by any check). Beside the logic
+of the base layout of run ``outline 4`` other than spare flops, half lie
+within 123 um of the nearest group, 99% within 322 um, and the farthest
+394 um away, measured from each register's origin to the mean place of a
+group's cells along the rows and columns. The 19 registers beyond 360 um
+are in SRAM port 7 (8), the receive taps (4), the write arbiter's
+``push_slot`` (4) and transmit port 9 (3) (figures read from the final DEF,
+not held by any check). Beside the logic
 that changes most often, the grid is twice as fine (180 um): the
 scheduler, the engines' correction and residence registers, their copy index
 registers, and the status register. Each unit's box runs from the 2nd to the
@@ -386,9 +399,8 @@ scan connection.
 
 Sign-off has no allow entry or exception for the spares. Sign-off run 6
 (``runs/signoff_6.rst``) passed every check on the base layout of release 1.1
-with its 136 spare groups, and sign-off run 7 (``runs/signoff_7.rst``)
-passed every check but the die-area goal on the base layout of run
-``repair 3a`` with its 147. In sign-off run 6 the
+with its 136 spare groups, and sign-off run 8 (``runs/signoff_8.rst``) SIGNOFF8
+on the base layout of run ``outline 4`` with its 146. In sign-off run 6 the
 structure check took the tied inputs and open outputs as they are. The equiv
 and rtl checks and the project's own proof compare with ``scan_en`` low, in
 which a spare flop only reloads its tie-low and reaches nothing but the next
@@ -403,7 +415,7 @@ since the base freezes nothing.
 .. image:: spares.png
    :width: 600
 
-The map shows each group of the base layout of run ``repair 3a`` over the SRAMs
+The map shows each group of the base layout of run ``outline 4`` over the SRAMs
 (grey): the coarse grid in blue, the fine grids of the engines in yellow,
 of their copy index registers in orange, of the scheduler in green and of
 the status register in pink, and the groups beside single registers in
@@ -411,18 +423,31 @@ white (``make flow-image``).
 
 The insertion writes each group's place to
 ``build/flow/reports/3_spares.rpt`` and its totals to the placement log. The
-base layout of run ``repair 3a`` holds 147 groups, 4,263 cells and
-55,744 um2 of spares, 0.7% of the core, and 9 points found no free site.
+base layout of run ``outline 4`` holds 146 groups, 4,234 cells and
+55,365 um2 of spares, 0.7% of the core, and 9 points found no free site.
 The spares are more than the first guide of 1% of the cells, because the
 first metal-only trial drew the late copy and uplink precedence from eight
 groups each. The metal-only ECO (``flow/eco_spares.tcl``,
 ``eco/README.rst``) rebuilds each new cell from the nearest free spare that
 can take its function, puts back every cell that the change takes out with
 its output left open, and leaves cells and fill where they are. A new register takes the nearest free spare flop on its clock
-leaf and in its chain. The ECO revision is made this way: it uses 153
-spares (113 for the late copy and 40 for uplink precedence, 5 of them
-flops), and 3,081 of the 3,234 spare gates and flops are left for the next
-change (run ``repair 4``, ``runs/repair_1.rst``).
+leaf and in its chain. The ECO revision is made this way: it uses 127
+spares (91 for the late copy and 36 for uplink precedence, 5 of them
+flops), and 3,085 of the 3,212 spare gates and flops are left for the next
+change (run ``outline 4 ECO j``, ``runs/outline_1.rst``).
+
+The wait register of uplink precedence reads the next states of
+``eligible_q``, ``receiving_q`` and ``granted`` of ports 8 and 9 through spare
+gates up to 180 um apart, and the loop from its output through the edge
+ports' masks and the grant logic back to its input crosses the scheduler
+twice. The base layout therefore keeps room for it: in the first setup pass
+of the post-route repair, those six registers' clock pins carry 1.0 ns more
+setup uncertainty than the constraints (``flow/eco_room.tcl``), and the
+constraints' own uncertainty comes back before the next pass. Their next
+states then meet setup by 0.974 to 1.409 ns in the base, against 0.457 to
+1.007 ns without the room, and the ECO's wait register by +0.095 ns. A next
+change that reads other late signals needs the same kind of room, made
+before it is laid out.
 
 Running the layout
 ------------------

@@ -443,6 +443,10 @@ Core             3,636.48 x 2,275.56 um
 Utilization      54.9%
 ===============  =================
 
+This outline is frozen: the floorplan holds it for every later netlist, and
+stops if the cells would start above 58% in it (*Kutchel-TC floorplan*,
+Outline).
+
 Timing budgets
 --------------
 

@@ -90,24 +90,37 @@ cells), and no cell is added, removed, resized or moved:
    into a NOR4 and an inverter, a NOR2B into an inverter and a NOR2, an
    A221OI into an A22OI, an inverter and a NOR2) and rebuilds each part from
    the nearest free spare that can take it, then moves each spare gate toward
-   the median of its pins in a few rounds. A new register takes the nearest
+   the median of its nets in a few rounds, each net counted once at the
+   median of its other pins, scan inputs left out. A new register takes the nearest
    free spare flop: the spare keeps its name, clock leaf, reset and place in
    its chain, its D leaves its group's tie net, and the register's loads join
    its Q, which still drives the next flop's scan input.
 #. Uplink precedence is made by hand (``flow/eco_precedence.tcl``) on the D
    nets of the eight registers, the register and the masks, and rebuilt from
-   spares the same way (``flow/7_eco.tcl``). The wait register starts at
-   ``u_scheduler.eligible_q[8]``. Where a repair buffer or inverter pair on an
+   spares the same way (``flow/7_eco.tcl``). Each uplink's term is
+   NAND2(eligible, NOR3(not port_state, receiving, granted)), so the latest
+   next state passes two strong NAND2 gates; the gates start at the median of
+   the cells that drive the next states they read, and the last gate and the
+   wait register at the median of all eight. Where an edge port's register
+   drives its logic through a single buffer that feeds no scan input, its
+   mask goes behind that buffer. Where a repair buffer or inverter pair on an
    edge port's eligibility also feeds the next flop's scan input, that scan
    input is given the register's own Q through a spare buffer, so the chain
    keeps the register and only the logic sees the masked value. Fill stays
    as it is.
 #. Before each repair round every long net of the ECO gets a spare buf_8
-   beside its driver, and each used spare flop hands its loads other than
-   the scan input to a buf_8 within 180 um. The repair may then only buffer
-   the ECO's nets, every other cell and net held, and its buffers are rebuilt
-   from spare buffers (``flow/7_repair.tcl``). A second round (``7_fix``)
-   runs on the first one's routes and extraction.
+   within 60 um of its driver (a buf_2 where a base cell has no buf_8 in
+   reach; drivers of size 4 and more are left as they are). A base net that
+   the ECO's loads take over the fanout limit of 8 gets one within 180 um
+   whatever its length or driver, and that buffer also takes the base loads
+   farthest from the driver until the driver keeps the limit. Each used
+   spare flop hands its loads other than the scan input to a buf_8 within
+   180 um. The repair may then only buffer the ECO's nets, with buffers
+   alone, every other cell and net held, and its buffers are rebuilt from
+   spare buffers (``flow/7_repair.tcl``); a repair buffer with no free spare
+   within 60 um of its place is left out and its loads go back on its input.
+   A second round (``7_fix``) runs on the first one's routes and extraction,
+   and is undone if it leaves the worst setup slack lower than it found it.
 #. The base's final stage, GDS and views run on the result
    (``build/eco/flow``), and each ECO is proven equivalent to its own RTL
    (see Equivalence).
@@ -118,43 +131,47 @@ left by cell. ``ECO_METAL_ONLY=0`` legalizes new cells instead, the all-layer
 form of release 1.1, which has no way to put the new registers into the scan
 chains.
 
-The ECO layout is run ``repair 4``, on the base layout of run ``repair 3a``
-(``runs/repair_1.rst``):
+The ECO layout is run ``outline 4 ECO j``, on the base layout of run
+``outline 4`` (``runs/outline_1.rst``):
 
 ==================================  ==========  ==========  ==========  ==========  ==========
 Step (``make eco``)                 Cells       Cells       Cells       Spares      Setup WNS
                                     added       removed     resized     in use      (ns)
 ==================================  ==========  ==========  ==========  ==========  ==========
-late copy mapped and uplink         0           0           0           69          -2.441
+late copy mapped and uplink         0           0           0           71          -1.800
 precedence by hand, routed
-repair round                        0           0           0           149         +0.040
-second repair round                 0           0           0           153         +0.040
+repair round                        0           0           0           127         +0.020
+second repair round, undone at      0           0           0           127         +0.020
+-0.609 ns
 ==================================  ==========  ==========  ==========  ==========  ==========
 
 The slacks are the flow's, at the slow corner with the capacitance that
-sign-off takes there, and the worst path ends at the wait register's D. Hold
-stayed at +0.111 ns. ``make eco-spares`` counts the spares that each ECO
-uses against the specification's 200 cells an ECO, taking the spares that
-share a net as one ECO's: the late copy uses 113 (46 gates and flops of its
-logic, the rest buffers) and uplink precedence 40, the buffer that keeps
-the scan input of ``u_scheduler.receiving_q[1]`` among them. Of the 3,234
-spare gates and flops, 3,081 are left:
+sign-off takes there. After the repair the worst path is the base's own
+(``tx6_ready``, +0.020 ns), the wait register's D meets setup by +0.095 ns
+and the late copy's registers by +0.172 ns or more, and no net is over the
+slew, capacitance or fanout limits. Hold stayed at +0.115
+ns. ``make eco-spares`` counts the spares that each ECO uses against the
+specification's 200 cells an ECO, taking the spares that share a net as one
+ECO's: the late copy uses 91 (47 gates and flops of its logic, the rest
+buffers) and uplink precedence 36 (24 of its logic). Edge port 1's mask
+stands behind the buffer that ``eligible_q[1]`` drives its logic through
+(``load_slew82902``). Of the 3,212 spare gates and flops, 3,085 are left:
 
 ==================  ======  ======
 Spare cell          Used    Left
 ==================  ======  ======
-buf_8               63      231
-buf_2               22      272
-inv_2               15      573
-nor4_2              15      279
-nand2_2             10      284
-nor2_2              10      284
-a21oi_1             5       142
-sdfrbpq_1           5       142
-a22oi_1             4       143
-nand4_1             3       291
-o21ai_1             1       146
-mux2_1, xor2_1      0       147 each
+buf_8               43      249
+inv_2               19      565
+nor4_2              17      275
+buf_2               13      279
+nand2_2             11      281
+nor2_2              8       284
+a21oi_1             5       141
+sdfrbpq_1           5       141
+a22oi_1             4       142
+nand4_1             1       291
+o21ai_1             1       145
+mux2_1, xor2_1      0       146 each
 ==================  ======  ======
 
 ``make eco-signoff`` then runs ``signoff/kutchel_tc_eco.toml``: the same
@@ -162,10 +179,16 @@ limits, the synthesis of both patches as the netlist to compare with, a
 ``[frozen]`` table against the base layout that keeps ports, pins, pin order,
 outline, clock tree and ``base_layers`` (the same cells in the same places,
 fill too), and goals of no cell added, resized, removed or moved.
-ECO sign-off 6 ran it with ``--record`` on a clean checkout of commit
-9cdf9b1, which rebuilt the ECO DEF of run ``repair 4`` byte for byte
-(``runs/signoff_7.rst``):
-every check passed but the die-area goal, the frozen check 6 of 6 with ``base_layers`` kept, 0 cells added, resized, removed or moved, setup +0.134 ns (a base path) and hold +0.112 ns.
+ECO sign-off 7 ran it with ``--record`` on the ECO layout of run ``outline 4
+ECO i`` (commit 57146b4), the same layout but for the fanout rule of the
+boost (``runs/signoff_8.rst``). It ended ``SIGNOFF FAIL`` on the electrical
+check alone: the ECO's spare loads had taken six base nets over the fanout
+limit of 8 (``_160740_/Y`` at 11). Every other check passed, the frozen check
+6 of 6 with ``base_layers`` kept and all four goals of 0 cells added,
+resized, removed or moved met, setup +0.150 ns (a base path) and hold
++0.115 ns. Commit 36a3b0c keeps every base net within the limit (run
+``outline 4 ECO j``), and the flow gate now fails on such a violator; that
+layout has not been through sign-off, which ``signoff/pending`` lists.
 
 Earlier releases
 ----------------
@@ -211,21 +234,21 @@ the SRAM pins, and does not pair the registers of the two sides by name. A
 target fails on every exit of the checker but 0, so an undecided proof and a
 crash fail as a difference does.
 
-The first time column is from the layouts of run ``repair 4``
-(``runs/repair_1.rst``). The release 1.1 column is from its all-layer ECO
+The first time column is from the layouts of run ``outline 4 ECO j``
+(``runs/outline_1.rst``). The release 1.1 column is from its all-layer ECO
 (``runs/eco_4.rst``) and the release 1.0 column from the layout of commit
 ``5064c78`` (``runs/eco_2.rst``).
 
 ===================  ====================  ======================  ==========  ============  ============  ============
 Target               Netlist               Reference RTL           Verdict     Checker time  Checker time  Checker time
-                                                                               repair 4      release 1.1   release 1.0
+                                                                               release 1.3   release 1.1   release 1.0
 ===================  ====================  ======================  ==========  ============  ============  ============
-``eco-equiv-late``   ``7_eco_mapped.v``    base and late copy      equivalent  145 s         68 s          75 s
-``eco-equiv-final``  ``6_final.v``         base and both patches   equivalent  146 s         140 s         167 s
+``eco-equiv-late``   ``7_eco_mapped.v``    base and late copy      equivalent  110 s         68 s          75 s
+``eco-equiv-final``  ``6_final.v``         base and both patches   equivalent  120 s         140 s         167 s
 ===================  ====================  ======================  ==========  ============  ============  ============
 
-The times are wall times of the checker on four threads, those of run
-``repair 4`` with a sign-off run sharing the machine. Writing the reference
+The times are wall times of the checker on four threads, those of release
+1.3's run ``outline 4 ECO j`` with a sign-off run sharing the machine. Writing the reference
 and the netlist copy adds a few seconds.
 
 Each proof was run once on a bad input. You can repeat these runs with the
@@ -241,13 +264,14 @@ The changed netlists have the port buffer of ``tx0_valid`` replaced by an
 inverter, one line of each netlist, written into ``build/eco/mutant``::
 
    mkdir -p build/eco/mutant
-   sed -e 's/^ sg13g2_buf_4 port_buffer_48985932 (\.X(tx0_valid),$/ sg13g2_inv_4 port_buffer_48985932 (.Y(tx0_valid),/' \
+   sed -e 's/^ sg13g2_buf_4 port_buffer_49294172 (\.X(tx0_valid),$/ sg13g2_inv_4 port_buffer_49294172 (.Y(tx0_valid),/' \
      build/eco/flow/6_final.v > build/eco/mutant/6_final.v
 
-The buffer's name is that of the base layout of run ``repair 3a``
-(``port_buffer_49589045`` in releases 1.1 and 1.2, ``port_buffer_51083381``
-in release 1.0). These runs were not repeated on the layouts of run
-``repair 4``. On release 1.2 the late copy's
+The buffer's name is that of the base layout of run ``outline 4``
+(``port_buffer_48985932`` on the first layout of release 1.3,
+``port_buffer_49589045`` in releases 1.1 and 1.2, ``port_buffer_51083381``
+in release 1.0). These runs were not repeated on the layouts of release
+1.3. On release 1.2 the late copy's
 proof, rerun on the mapped netlist of run ``metal 5c`` changed this way
 (``ECO_LATE_NETLIST=build/eco/mutant/7_eco_mapped.v``), failed with a
 difference at ``tx0_valid`` after 118 s, exit 1, and named the inverter as
@@ -284,30 +308,31 @@ Flops
 -----
 
 The five new registers are spare flops of the base layout, so both layouts
-hold the same 34,535 flops under the same names, on 4,759 clock leaves of the
+hold the same 34,534 flops under the same names, on 4,847 clock leaves of the
 base. ``make eco-flops`` lists every flop that the base layout lacks (none)
 and every spare flop whose D has left its group's tie net, with the
 clock-tree cell that drives its clock pin, its scan chain and position, and
 the net of its reset. It fails when such a flop hangs on a cell that drives
 no flop of the base layout, is on no chain, or takes its reset from a tie.
-On run ``repair 4``:
+On run ``outline 4 ECO j``:
 
 =====================================  ==========================  ========================================  ====================
 Register                               Spare flop                  Clock leaf                                Chain, position
 =====================================  ==========================  ========================================  ====================
-``g_engine[0].u_engine.late_copy``     ``spare_84_sdfrbpq_1_0``    ``clkbuf_leaf_228_clk_trunk_sw_2_out``    8, 1,090 of 2,158
-``g_engine[1].u_engine.late_copy``     ``spare_145_sdfrbpq_1_0``   ``clkbuf_leaf_517_clk_trunk_sw_2_out``    9, 1,097 of 2,158
-``g_engine[2].u_engine.late_copy``     ``spare_91_sdfrbpq_1_0``    ``clkbuf_leaf_516_clk_trunk_sw_2_out``    9, 1,530 of 2,158
-``g_engine[3].u_engine.late_copy``     ``spare_92_sdfrbpq_1_0``    ``clkbuf_leaf_517_clk_trunk_sw_2_out``    9, 1,493 of 2,158
-``u_scheduler.uplink_waiting``         ``spare_61_sdfrbpq_1_0``    ``clkbuf_leaf_295_clk_trunk_se_2_out``    9, 1,376 of 2,158
+``g_engine[0].u_engine.late_copy``     ``spare_93_sdfrbpq_1_0``    ``clkbuf_leaf_281_clk_trunk_se_2_out``    9, 1,467 of 2,158
+``g_engine[1].u_engine.late_copy``     ``spare_142_sdfrbpq_1_0``   ``clkbuf_leaf_538_clk_trunk_sw_2_out``    9, 1,096 of 2,158
+``g_engine[2].u_engine.late_copy``     ``spare_91_sdfrbpq_1_0``    ``clkbuf_leaf_538_clk_trunk_sw_2_out``    9, 1,533 of 2,158
+``g_engine[3].u_engine.late_copy``     ``spare_92_sdfrbpq_1_0``    ``clkbuf_leaf_538_clk_trunk_sw_2_out``    9, 1,493 of 2,158
+``u_scheduler.uplink_waiting``         ``spare_141_sdfrbpq_1_0``   ``clkbuf_leaf_112_clk_trunk_ne_2_out``    10, 2,075 of 2,158
 =====================================  ==========================  ========================================  ====================
 
 Each takes its reset from a buffer of the block's reset tree. Each was bound
 to the free spare flop nearest the place that the netlist update gave its
-register, beside the logic that it takes: 179, 10, 25 and 32 um away for
-engines 0 to 3, and 115 um from ``eligible_q[8]`` for the wait register.
-The wait register's D meets setup by +0.040 ns, the ECO layout's worst
-path. 34,531 flops are on the 16 chains, and the other four are the stages
+register, beside the logic that it takes: 177, 46, 21 and 24 um away for
+engines 0 to 3, and 87 um from the median of the cells that drive the next
+states it reads for the wait register. The wait register's D meets setup by
++0.095 ns, and the late copy's registers by +0.172 ns or more. 34,530 flops
+are on the 16 chains, and the other four are the stages
 of the reset synchronizer (``u_reset_sync.stage``), as in the base.
 ``make eco-flops-selftest`` adds two flops to the ECO layout in memory and
 puts a free spare flop to use with its clock pin open and its reset tied.
@@ -329,27 +354,27 @@ clock gate from racing.
 The register reset check (``scripts/reset_flops.py``,
 ``scripts/reset_flops_tb.sv``) lists every register of the base netlist whose
 reset pin is driven by logic, not by a tie cell or a constant, through
-buffers, delay cells and inverters: 11,644 registers, the 147 spare flops
+buffers, delay cells and inverters: 11,643 registers, the 146 spare flops
 among them. It starts the ECO netlist with every register unknown, never
 toggles the clock, sets ``test_mode`` (whose bypass lets ``rst_n`` drive the
 block reset) and pulls ``rst_n`` low. Every listed register must be unknown
 before and known after, by instance name, so a spare flop whose reset the
 ECO tied or cut stays unknown and fails it.
 
-The table gives run ``repair 4`` (``runs/repair_1.rst``).
+The table gives run ``outline 4 ECO j`` (``runs/outline_1.rst``).
 
 ===========  ===========================================================  =======
 Check        Result                                                       Verdict
 ===========  ===========================================================  =======
 flops        0 added, 0 removed, 5 spare flops in use, each on a base      pass
              clock leaf, in its chain and on a reset from logic
-spares       late copy 113, uplink precedence 40, at most 200 each         pass
-scan shift   16 chains of 2,158 or 2,159 flops (34,531), not inverting,    pass
+spares       late copy 91, uplink precedence 36, at most 200 each          pass
+scan shift   16 chains of 2,158 or 2,159 flops (34,530), not inverting,    pass
              lengths as the base flow reported, 256 bits compared on
              each, 0 misses
 reset X      ``rst_n`` low for 4 cycles, 601 cycles checked after, 0       pass
              with an unknown control output
-reset        11,644 registers listed from the base netlist, all unknown    pass
+reset        11,643 registers listed from the base netlist, all unknown    pass
 registers    before reset, 0 unknown with ``rst_n`` low, the clock
              stopped, and 0 after ``rst_n`` rose
 ===========  ===========================================================  =======
@@ -361,12 +386,13 @@ clock runs, so a flop whose reset is tied off still passes it. The register
 reset check shows it, because it holds the clock stopped.
 
 ``make eco-checks-selftest`` runs the scan and X checks' own self-tests on
-the ECO layout. With the scan input of ``g_tap[2].u_tap.rx_time[4]`` moved
-two places up chain 5, the shift found 136 misses on that chain. Without a
-reset, the check found 41 control outputs unknown at the fourth edge
-(``tx0_valid``, ``irq`` and others). With the reset of
-``spare_61_sdfrbpq_1_0`` (the wait register) tied, the register reset check
-found that flop unknown and named it. All three failed, as they must.
+the ECO layout of run ``outline 4 ECO j``. With the scan input of
+``g_tap[4].u_tap.g_stage[6].word[21]`` moved two places up chain 5, the
+shift found 136 misses on that chain. Without a reset, the check found 41
+control outputs unknown at the fourth edge (``tx0_valid``, ``irq`` and
+others). With the reset of ``spare_141_sdfrbpq_1_0`` (the wait register)
+tied, the register reset check found that flop unknown and named it. All
+three failed, as they must.
 
 Testbench and model
 -------------------

@@ -99,6 +99,9 @@ outline 4 ECO h    as g, scan inputs left out of the                      -0.023
 outline 4 ECO i    as h, a mask behind a register's lone                  +0.020      the base's ``tx6_ready``;
                    buffer (f186b04)                                                   wait register +0.093, late
                                                                                       copy +0.177
+outline 4 ECO j    as i, base nets kept within the fanout                 +0.020      the base's ``tx6_ready``;
+                   limit of 8 (36a3b0c)                                               wait register +0.095, late
+                                                                                      copy +0.172
 =================  =========================================  ==========  ==========  ============================
 
 Outlines 2 to 6 and ECO runs b to i were made with working copies between
@@ -109,3 +112,17 @@ early, put in 12,695 buffers (+2.8% area), and the base then missed on
 ``tx6_ready``; outline 5's repair resized only (103 cells) and ended 0.515 ns
 short of the 1.5 ns it was asked for. Run ``outline 4`` is the base of commit
 0504058, and ``outline 4 ECO i`` the ECO of commit f186b04 on it.
+
+ECO sign-off 7 (``runs/signoff_8.rst``) then failed run ``outline 4 ECO i``
+on six base nets that the ECO's spare loads had taken over the fanout limit
+of 8, among them base buffers that the boost passed over as strong drivers
+(``_160740_/Y`` at 11 loads). The ECO's final stage had listed them, but no
+own check read that report. Run ``outline 4 ECO j`` (commit 36a3b0c) boosts
+every base net that the ECO takes over the limit, whatever its length or
+driver, and moves the farthest base loads behind the buffer too: its final
+stage lists no violator, the flow gate (which now reads that report, commit
+53ac89d) passes, and 127 spares are in use (late copy 91, uplink
+precedence 36). Every own check passed on it: ECO flops, spare count, scan
+shift, reset X, register reset check, both proofs (110 s and 120 s), the
+uplink wait check in all 12 ECO bench runs, the clock and TopMetal2 checks
+and the view check of its hand-off set.
