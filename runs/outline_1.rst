@@ -7,8 +7,8 @@ starting utilization, and the repaired RTL's larger netlist made the die
 3,704.64 x 2,339.82 um (8,668,191 um2) against the goal of at most 8,640,000
 um2 and the outline frozen at RTL freeze, 3,696.96 x 2,336.04 um. Commit
 33b35db holds that outline in the floorplan. The netlist is that of release
-1.3 (177,773 cells), unchanged through all of these runs, which were made in
-one session on the same machine, each at the flow's pinned thread counts.
+1.3 (177,773 cells), unchanged through all of these runs, which were made on
+one day on the same machine, each at the flow's pinned thread counts.
 
 Base layout
 -----------

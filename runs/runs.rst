@@ -102,6 +102,7 @@ outline 4 ECO i  f186b04   n/a          ECO, GDS, views      +0.020      0.00   
 signoff 8        57146b4   177,773      release sign-off     +0.150      0.00         +0.115      0           0           5,689,982       69%           ``signoff_8.rst``
 eco signoff 7    57146b4   177,455      full sign-off        +0.150      0.00         +0.115      0           0           5,689,982       69%           ``signoff_8.rst``
 outline 4 ECO j  36a3b0c   n/a          ECO, GDS, views      +0.020      0.00         +0.115      0           0                                         ``outline_1.rst``
+signoff 9        36a3b0c   177,773      release sign-off     +0.150      0.00         +0.115      0           0           5,689,982       69%           ``signoff_8.rst``
 ===============  ========  ===========  ===================  ==========  ===========  ==========  ==========  ==========  ==============  ============  ========================
 
 The hand-off views of both revisions, written from the layouts of sign-off 5 and eco 2 and read back
