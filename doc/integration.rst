@@ -1,8 +1,8 @@
 Kutchel-TC integration
 ======================
 
-Kutchel-TC is delivered as one flat hard block, ``kutchel_tc``, of 3,704.64
-by 2,339.82 um in IHP SG13G2. It runs on one clock, ``clk``, at 125 MHz and
+Kutchel-TC is delivered as one flat hard block, ``kutchel_tc``, of 3,696.96
+by 2,336.04 um in IHP SG13G2. It runs on one clock, ``clk``, at 125 MHz and
 holds its ten SRAMs inside. The MAC ports line the south edge in port order,
 and the time bus, port state, clock, reset and interrupt sit at the centre of
 the north edge. The 16 scan chains run from the west edge to the east edge,
@@ -30,20 +30,22 @@ room that each gap leaves.
 ==================================  ===================================  ===================================
 Figure                              Base revision                        ECO revision
 ==================================  ===================================  ===================================
-Outline                             3,704.64 x 2,339.82 um (8.668 mm2)   the same
-Spare cells                         4,263 in 147 groups (55,744 um2)     the base's, 153 of them in use
-Power, workload, typical corner     233.3 mW at 1.2 V                    233.2 mW at 1.2 V
-Setup slack, slow corner            +0.134 ns                            +0.134 ns
-Hold slack, fast corner             +0.112 ns                            +0.112 ns
-Static IR drop                      VDD 0.077%, VSS 0.086%               VDD 0.076%, VSS 0.086%
+Outline                             3,696.96 x 2,336.04 um (8.636 mm2)   the same
+Spare cells                         4,234 in 146 groups (55,365 um2)     the base's, 127 of them in use
+Power, workload, typical corner     231.9 mW at 1.2 V                    231.8 mW at 1.2 V
+Setup slack, slow corner            +0.150 ns                            +0.150 ns
+Hold slack, fast corner             +0.115 ns                            +0.115 ns
+Static IR drop                      VDD 0.069%, VSS 0.066%               VDD 0.069%, VSS 0.066%
 ==================================  ===================================  ===================================
 
-The table gives release 1.3 (commit 9cdf9b1). Its sign-off figures are
-those of sign-off run 7 on the base layout of run ``repair 3a`` (commit
-dd029ab) and of ECO sign-off 6 on the ECO layout of run ``repair 4`` (commit
-73e9512). A clean checkout of commit 9cdf9b1 with an empty build folder
-rebuilt both layouts byte for byte and passed every own check, and the two
-sign-offs ran on that build: each passed every check but the die-area goal, which ``signoff/pending`` lists, so release 1.3 is not signed off.
+The table gives release 1.3 (commit 36a3b0c). Its base figures are those of
+sign-off run 9 on the base layout of run ``outline 4`` (commit 0504058), and
+its ECO figures those of ECO sign-off 7 on the ECO layout of run ``outline 4
+ECO i`` (commit 57146b4). That sign-off failed on six base nets over the
+fanout limit, which commit 36a3b0c mends; the mended ECO layout (run
+``outline 4 ECO j``) has not been through sign-off (``signoff/pending``).
+Sign-off run 9 signed the base revision off with ``--release``, and the ECO
+revision is not signed off.
 *Kutchel-TC layout runs* gives the commit of every run.
 
 Revisions
@@ -52,16 +54,16 @@ Revisions
 Both revisions ship, and you choose one of them for the top:
 
 * The base revision is laid out from the RTL of release 1.3 (run
-  ``repair 3a``). Its layout carries 147 groups of spare cells, tied off and
+  ``outline 4``). Its layout carries 146 groups of spare cells, tied off and
   out of every path, so that a later change can be made in metal alone
   (*Kutchel-TC floorplan*, Spare cells). They change nothing at the pins.
 * The ECO revision adds uplink precedence and the late-copy status bit, as
   *Kutchel-TC interface*, Revisions, describes. It is a metal-only change on
-  the routed base layout: its new logic and its five new registers are 153 of
-  the base layout's spare cells (113 for the late copy and 40 for uplink
+  the routed base layout: its new logic and its five new registers are 127 of
+  the base layout's spare cells (91 for the late copy and 36 for uplink
   precedence), and every cell, its place and the fill are the base's
-  (*Kutchel-TC ECO revision*, Layout). Its layout (run ``repair 4``) adds,
-  removes, resizes and moves no cell.
+  (*Kutchel-TC ECO revision*, Layout). Its layout (run ``outline 4 ECO j``)
+  adds, removes, resizes and moves no cell.
 
 Because the ECO revision differs from the base in the metal and via layers
 alone, a stepping that carries release 1.3's base masks can take the ECO
@@ -77,11 +79,12 @@ unchanged, cycle for cycle.
 If the switch top was built with release 1.1 or 1.2, release 1.3 changes the
 behaviour that *Kutchel-TC releases*, Release 1.3, lists, in both revisions.
 The pin names, their order, edges and layers and the timing budgets are
-unchanged. The outline has grown to 3,704.64 by 2,339.82 um, however, and
-the pins have moved with it by up to 7.68 um, so update the top's floorplan
-and its wiring to the pins from the tables in `Pins`_ and `Supplies`_. The
-layouts and netlists are new, so take every view, the abstract, timing
-models, SPEF and GDS among them, from release 1.3's hand-off set. A stepping
+unchanged, and so are the outline, 3,696.96 by 2,336.04 um, and every signal
+and supply pin: the tables in `Pins`_ and `Supplies`_, generated from release
+1.3's abstract, equal release 1.2's line for line, so the top's floorplan and
+its wiring to the pins stay as they are. The layouts and netlists are new,
+so take every view, the abstract, timing models, SPEF and GDS among them,
+from release 1.3's hand-off set. A stepping
 that carries an earlier release's base masks cannot take release 1.3 by new
 metal masks alone.
 
@@ -151,21 +154,21 @@ timing tables. Run it again rather than editing them::
 
 The pin and supply tables were generated from the base revision's abstract
 of release 1.3, which is also the ECO revision's. The slack table comes from
-sign-off run 7.
+sign-off run 9.
 
-The north edge, at y = 2,339.82 um:
+The north edge, at y = 2,336.04 um:
 
 .. begin generated north
 
 ============================  ======  ======  ============  ===========  ==========
 Pins                          Dir     Layer   First x (um)  Last x (um)  Pitch (um)
 ============================  ======  ======  ============  ===========  ==========
-``port_state[0]`` to ``[9]``  input   Metal4  1596.96       1657.44      6.72
-``ptp_time[0]`` to ``[31]``   input   Metal4  1664.16       1872.48      6.72
-``clk``                       input   Metal4  1879.20
-``rst_n``                     input   Metal4  1885.92
-``ptp_time[32]`` to ``[63]``  input   Metal4  1892.64       2100.96      6.72
-``irq``                       output  Metal4  2107.68
+``port_state[0]`` to ``[9]``  input   Metal4  1593.12       1653.60      6.72
+``ptp_time[0]`` to ``[31]``   input   Metal4  1660.32       1868.64      6.72
+``clk``                       input   Metal4  1875.36
+``rst_n``                     input   Metal4  1882.08
+``ptp_time[32]`` to ``[63]``  input   Metal4  1888.80       2097.12      6.72
+``irq``                       output  Metal4  2103.84
 ============================  ======  ======  ============  ===========  ==========
 
 .. end generated north
@@ -179,16 +182,16 @@ table gives where each port starts and ends.
 ====  ===============  =======  ================  =======
 Port  First pin        x (um)   Last pin          x (um)
 ====  ===============  =======  ================  =======
-0     ``rx0_data[0]``  79.68    ``tx0_data[31]``  345.12
-1     ``rx1_data[0]``  444.00   ``tx1_data[31]``  709.44
-2     ``rx2_data[0]``  808.80   ``tx2_data[31]``  1074.24
-3     ``rx3_data[0]``  1173.12  ``tx3_data[31]``  1438.56
-4     ``rx4_data[0]``  1537.44  ``tx4_data[31]``  1802.88
-5     ``rx5_data[0]``  1901.76  ``tx5_data[31]``  2167.20
-6     ``rx6_data[0]``  2266.08  ``tx6_data[31]``  2531.52
-7     ``rx7_data[0]``  2630.88  ``tx7_data[31]``  2896.32
-8     ``rx8_data[0]``  2995.20  ``tx8_data[31]``  3260.64
-9     ``rx9_data[0]``  3359.52  ``tx9_data[31]``  3624.96
+0     ``rx0_data[0]``  79.20    ``tx0_data[31]``  344.64
+1     ``rx1_data[0]``  443.04   ``tx1_data[31]``  708.48
+2     ``rx2_data[0]``  806.88   ``tx2_data[31]``  1072.32
+3     ``rx3_data[0]``  1170.24  ``tx3_data[31]``  1435.68
+4     ``rx4_data[0]``  1534.08  ``tx4_data[31]``  1799.52
+5     ``rx5_data[0]``  1897.44  ``tx5_data[31]``  2162.88
+6     ``rx6_data[0]``  2261.28  ``tx6_data[31]``  2526.72
+7     ``rx7_data[0]``  2625.12  ``tx7_data[31]``  2890.56
+8     ``rx8_data[0]``  2988.48  ``tx8_data[31]``  3253.92
+9     ``rx9_data[0]``  3352.32  ``tx9_data[31]``  3617.76
 ====  ===============  =======  ================  =======
 
 .. end generated south-ports
@@ -217,7 +220,7 @@ Pins of port P               Dir     Layer   First offset (um)  Last offset (um)
 
 .. end generated south-signals
 
-The west edge, at x = 0, and the east edge, at x = 3,704.64 um, hold the
+The west edge, at x = 0, and the east edge, at x = 3,696.96 um, hold the
 test pins. Each chain's input and output stand at the same height.
 
 .. begin generated west-east
@@ -226,23 +229,23 @@ test pins. Each chain's input and output stand at the same height.
 y (um)   West edge (Metal3)  East edge (Metal3)
 =======  ==================  ==================
 101.64   ``scan_in[0]``      ``scan_out[0]``
-173.04   ``test_mode``
-244.02   ``scan_in[1]``      ``scan_out[1]``
-315.42   ``scan_en``
-386.40   ``scan_in[2]``      ``scan_out[2]``
-529.20   ``scan_in[3]``      ``scan_out[3]``
-671.58   ``scan_in[4]``      ``scan_out[4]``
-813.96   ``scan_in[5]``      ``scan_out[5]``
-956.34   ``scan_in[6]``      ``scan_out[6]``
-1098.72  ``scan_in[7]``      ``scan_out[7]``
-1241.52  ``scan_in[8]``      ``scan_out[8]``
-1383.90  ``scan_in[9]``      ``scan_out[9]``
-1526.28  ``scan_in[10]``     ``scan_out[10]``
-1668.66  ``scan_in[11]``     ``scan_out[11]``
-1811.04  ``scan_in[12]``     ``scan_out[12]``
-1953.84  ``scan_in[13]``     ``scan_out[13]``
-2096.22  ``scan_in[14]``     ``scan_out[14]``
-2238.60  ``scan_in[15]``     ``scan_out[15]``
+172.62   ``test_mode``
+243.60   ``scan_in[1]``      ``scan_out[1]``
+315.00   ``scan_en``
+385.98   ``scan_in[2]``      ``scan_out[2]``
+528.36   ``scan_in[3]``      ``scan_out[3]``
+670.32   ``scan_in[4]``      ``scan_out[4]``
+812.70   ``scan_in[5]``      ``scan_out[5]``
+955.08   ``scan_in[6]``      ``scan_out[6]``
+1097.04  ``scan_in[7]``      ``scan_out[7]``
+1239.42  ``scan_in[8]``      ``scan_out[8]``
+1381.38  ``scan_in[9]``      ``scan_out[9]``
+1523.76  ``scan_in[10]``     ``scan_out[10]``
+1666.14  ``scan_in[11]``     ``scan_out[11]``
+1808.10  ``scan_in[12]``     ``scan_out[12]``
+1950.48  ``scan_in[13]``     ``scan_out[13]``
+2092.86  ``scan_in[14]``     ``scan_out[14]``
+2234.82  ``scan_in[15]``     ``scan_out[15]``
 =======  ==================  ==================
 
 .. end generated west-east
@@ -260,10 +263,10 @@ lines of each net's ring that run along the south and north edges.
 =======  =========  =====  ==========  ================  =================  ==========
 Net      Layer      Lines  Width (um)  x (um)            Centre y (um)      Pitch (um)
 =======  =========  =====  ==========  ================  =================  ==========
-``VDD``  TopMetal2  22     8.00        5.24 to 3699.40   110.64 to 2227.44  100.80
-``VDD``  TopMetal2  2      8.00        5.24 to 3699.40   9.24, 2330.58
-``VSS``  TopMetal2  23     8.00        5.24 to 3699.40   60.24 to 2277.84   100.80
-``VSS``  TopMetal2  2      8.00        18.24 to 3686.40  22.24, 2317.58
+``VDD``  TopMetal2  22     8.00        5.24 to 3691.72   110.64 to 2227.44  100.80
+``VDD``  TopMetal2  2      8.00        5.24 to 3691.72   9.24, 2326.80
+``VSS``  TopMetal2  23     8.00        5.24 to 3691.72   60.24 to 2277.84   100.80
+``VSS``  TopMetal2  2      8.00        18.24 to 3678.72  22.24, 2313.80
 =======  =========  =====  ==========  ================  =================  ==========
 
 .. end generated supplies
@@ -290,7 +293,7 @@ flow's own static analysis of the base placement gives 14.4 mV on ``VDD`` and
 Clock
 -----
 
-``clk`` enters at x = 1,879.20 um on the north edge. Inside, a placed trunk of
+``clk`` enters at x = 1,875.36 um on the north edge. Inside, a placed trunk of
 strong buffers carries it to the core's centre and each quadrant, and the
 tree below each quadrant reaches the registers, clock gates and SRAMs.
 
@@ -299,20 +302,20 @@ Corner                 Mean arrival at the  Earliest and latest  Earliest and la
                        port registers,      clock pin, base      clock pin, ECO
                        both revisions (ns)  (ns)                 (ns)
 =====================  ===================  ===================  ===================
-slow, 1.08 V, 125 C    2.700                1.541 to 2.853       1.541 to 2.854
-typical, 1.2 V, 25 C   1.690                not measured         not measured
-fast, 1.32 V, -40 C    1.133                0.683 to 1.187       0.683 to 1.187
+slow, 1.08 V, 125 C    2.660                1.617 to 2.812       1.617 to 2.812
+typical, 1.2 V, 25 C   1.659                not measured         not measured
+fast, 1.32 V, -40 C    1.096                0.697 to 1.174       0.697 to 1.174
 =====================  ===================  ===================  ===================
 
 The slow and fast figures are from the own clock check of release 1.3's two
 layouts, in both modes, which found the 968 port registers (969 in the ECO
-revision) within 168 ps of their mean at the slow corner and within 66 ps at
-the fast corner. The typical corner's mean is from sign-off run 7 and ECO
-sign-off 6, and its earliest and latest clock pins were not measured. The
+revision) within 127 ps of their mean at the slow corner and within 46 ps at
+the fast corner. The typical corner's figure is sign-off run 8's mean clock
+arrival, and its earliest and latest clock pins were not measured. The
 slow and fast figures take the capacitance 12% higher and 12% lower than the
 kit's nominal extraction. The specification limits the insertion
-delay to 3.0 ns, which the base layout meets by 147 ps and the ECO layout,
-whose clock tree is the base's, by 146 ps.
+delay to 3.0 ns, which the base layout meets by 188 ps and the ECO layout,
+whose clock tree is the base's, by 188 ps as well.
 
 Every port budget of the block counts from the mean clock arrival at its
 registers, not from the ``clk`` pin. Build the top's clock tree so that the
@@ -386,30 +389,31 @@ the worst over the endpoints whose worst path starts or ends at those ports. The
 ==========================  ======================  =====================
 Ports                       Setup slack, slow (ns)  Hold slack, fast (ns)
 ==========================  ======================  =====================
-MAC receive (``rxP_*``)     +0.838                  +0.150
-``txP_ready``               +0.134                  +0.220
-MAC transmit (``txP_*``)    +1.162                  +0.182
-``ptp_time``                +2.983                  +0.183
-``port_state``              +1.528                  +0.197
-``irq``                     +2.380                  +0.402
-``rst_n``                   +1.626                  no timed path
+MAC receive (``rxP_*``)     +0.935                  +0.139
+``txP_ready``               +0.150                  +0.189
+MAC transmit (``txP_*``)    +1.002                  +0.239
+``ptp_time``                +3.104                  +0.190
+``port_state``              +1.644                  +0.196
+``irq``                     +2.048                  +0.557
+``rst_n``                   +1.623                  no timed path
 ``test_mode``, ``scan_en``  no timed path           no timed path
-``scan_in``                 +4.089                  +0.180
-``scan_out``                +4.210                  +0.191
+``scan_in``                 +4.122                  +0.208
+``scan_out``                +3.132                  +0.231
 ==========================  ======================  =====================
 
 .. end generated port-slack
 
 The ECO taps the D nets of ``port_state_q[8]`` and ``[9]`` for the uplink
 wait register. In the block's own timing of the view check the
-``port_state`` inputs keep 1.034 ns of setup slack at the slow corner in the
-ECO revision, against 1.560 ns in the base. ECO sign-off 6's figures for the
-groups of the table: at the slow corner every group is within 0.015 ns of the base (interrupt setup +2.365 ns against +2.380 ns).
+``port_state`` inputs keep 0.842 ns of setup slack at the slow corner in the
+ECO revision, against 1.661 ns in the base. ECO sign-off 7's figures for the
+groups of the table: at the slow corner every group is within 0.005 ns of the
+base (interrupt setup +2.044 ns against +2.048 ns).
 
 Reset
 -----
 
-``rst_n`` is active low and enters at x = 1,885.92 um on the north edge,
+``rst_n`` is active low and enters at x = 1,882.08 um on the north edge,
 beside ``clk``. In functional mode (``test_mode`` low) it passes through a
 synchronizer of four plain flops placed within 40 um of the pin, and both of
 its edges take effect only through that synchronizer, so ``clk`` must run
@@ -425,8 +429,8 @@ while the block is reset.
 * ``rst_n`` may rise at any time. The clear is released at the fourth rising
   edge at which ``rst_n`` is high, synchronously to ``clk``. The release from
   the synchronizer's last flop to every register is timed inside the block
-  (recovery +0.888 ns at the slow corner and removal +0.449 ns at the fast
-  one in sign-off run 7, +0.888 ns and +0.449 ns in ECO sign-off 6).
+  (recovery +0.240 ns at the slow corner and removal +0.471 ns at the fast
+  one in sign-off run 8, +0.240 ns and +0.471 ns in ECO sign-off 7).
 * A receive start word on the pins in the cycle after that edge, or later, is
   seen. A frame whose start word came earlier is ignored whole. Every port
   then offers one abort word, and every configuration register and status bit
@@ -476,8 +480,9 @@ revision carries the base's chains in their order, so a full load takes
 ``test_mode`` high hands the block to the tester. It bypasses the reset
 synchronizer and releases the transmit hold that reset applies. With
 ``test_mode`` high, ``scan_en`` high shifts the chains at up to 25 MHz and
-opens every clock gate. Sign-off run 7 timed scan shift at 40 ns
-(setup +3.390 ns at the slow corner, hold +0.112 ns at the fast one).
+opens every clock gate. Sign-off run 8 timed scan shift at 40 ns
+(setup +2.762 ns at the slow corner, the recovery of a spare flop's reset
+from ``rst_n``, and hold +0.115 ns at the fast one).
 Capture cycles (``test_mode`` high, ``scan_en`` low) have no timing mode of
 their own.
 

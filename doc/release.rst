@@ -32,18 +32,27 @@ gate reads the ECO routing's markers, and the base's scan shift runs on the
 final netlist. The two south quadrant clock trees start with an
 sg13g2_buf_16 root (``runs/repair_1.rst``).
 
-Release 1.3 is commit 9cdf9b1, and it is not signed off. A clean checkout of
-that commit, built from an empty folder by ``make signoff``, rebuilt the base
-netlist and layout of run ``repair 3a`` (SHA-256 ``d370836c...`` and
-``cbbf2e2f...``) and the ECO layout of run ``repair 4`` (``d8e2487e...``) and
-passed every own check. Sign-off run 7 and ECO sign-off 6
-(``runs/signoff_7.rst``) then ran on that build with ``--record``: both passed every check but the die-area goal. Sign-off run 7 passed 28 checks, and ECO sign-off 6 passed 29, its frozen check with ``base_layers`` kept and 0 cells added, resized, removed or moved. Both give setup +0.134 ns and hold +0.112 ns.
-The die is 3,704.64 x 2,339.82 um, against the goal of at most 8,640,000 um2
-and release 1.2's frozen 3,696.96 x 2,336.04 um, because the floorplan sizes
-the core from the larger netlist's cell area. Every pin moved by up to 7.68
-um, so a switch top must take release 1.3's abstract and views whole
-(*Kutchel-TC integration*, Revisions). No ``--release`` run of release 1.3 was
-made.
+The first layout of release 1.3, at commit 9cdf9b1, passed every check of
+sign-off run 7 and ECO sign-off 6 (``runs/signoff_7.rst``) but the die-area
+goal: the floorplan sized the core from the larger netlist's cell area, and
+the die grew to 3,704.64 x 2,339.82 um. The floorplan now holds the outline
+frozen at RTL freeze, 3,696.96 x 2,336.04 um (8,636,246 um2), and the pins
+and supply straps of release 1.3's abstract are where release 1.2 had them,
+line for line in the tables of *Kutchel-TC integration*. The base layout's
+first post-route repair keeps room for the ECO's uplink wait register, and
+the metal-only ECO binds and repairs its spares better
+(``runs/outline_1.rst``).
+
+Release 1.3 is commit 36a3b0c. Its base revision is signed off with
+``--release`` by sign-off run 9 (``runs/signoff_8.rst``): setup +0.150 ns,
+hold +0.115 ns, 231.9 mW, IR drop 0.069%, die 8,636,246 um2. Its ECO
+revision is not signed off: ECO sign-off 7, on the ECO layout before the
+fanout rule (commit 57146b4), failed its electrical check on six base nets
+over the fanout limit of 8 and passed every other check, the frozen check 6
+of 6 with ``base_layers`` kept and 0 cells added, resized, removed or moved
+among them. Commit 36a3b0c mends that, and its ECO layout passes every own
+check and the flow gate, but has not been through sign-off
+(``signoff/pending``).
 
 Release 1.2
 -----------
