@@ -992,6 +992,76 @@ def case_configtake(rng, engines):
     return finish(scenario)
 
 
+def case_abortowed(rng, engines):
+    scenario = base_scenario("abortowed", 0, rng, engines=engines)
+    setup = domain_entries(0, 3, False, 0x000300, 0x080) \
+        + standard_delays(rng)
+    configure(scenario, setup, start=20)
+    cycle = scenario.after(40)
+
+    # cut a 24-word Sync after some words
+    def sync(words):
+        whole = ptp(domain=3, tlv=32)
+        return lambda ident: whole(ident)[:4 * words]
+
+    # build a 16-word frame that is not PTP
+    def plain(ident):
+        return frames.layer2_frame(bytes(range(46)), ident,
+                                   destination=bytes.fromhex("0a0b0c0d0e0f"),
+                                   ethertype=0x0806)
+
+    # abandon a frame by its port's next start word at line rate
+    def abandon(frame):
+        gap = run_model.line_gaps(frame.port, 2)[0]
+        return scenario.add(frame.port, frame.last + gap, plain,
+                            label="plain frame, abandons frame %d"
+                            % frame.ident)
+
+    # clear copy_cut between sections
+    def clear(begin):
+        last = configure(scenario, [(0x0050, 0x10)], start=begin)
+        return last.last + 40
+
+    # abandon two Syncs to port 7 in a row
+    # Port 7's MAC takes A's start word in its one ready cycle and stalls
+    # again, so the port owes an abort word for A and then one for B.
+    scenario.set_ready(7, cycle - 10, 0, 1)
+    first = scenario.add(1, cycle, sync(14), ended=False,
+                         label="A, abandoned after word 14")
+    second = scenario.add(2, first.start + OWED_SECOND, sync(12), ended=False,
+                          label="B, abandoned after word 12")
+    cut_first = abandon(first)
+    cut_second = abandon(second)
+    scenario.set_ready(7, first.start + OWED_TAKE, 1, 1)
+    scenario.set_ready(7, first.start + OWED_TAKE + 1, 0, 1)
+    scenario.set_ready(7, first.start + OWED_RELEASE, 1, 1)
+
+    # check the abandoning start words
+    assert cut_first.start == first.start + 56
+    assert cut_second.start == first.start + 97
+    cycle = clear(first.start + OWED_RELEASE + 100)
+
+    # hold a start word through a fall of port 7
+    # Port 7 falls for one cycle while X's start word waits on the stalled
+    # MAC, so an abort word is owed behind it. Y comes after the rise,
+    # abandoned after word 10 or whole.
+    for abandoned in (True, False):
+        scenario.set_ready(7, cycle - 10, 0, 1)
+        held = scenario.add(1, cycle, ptp(domain=3),
+                            label="X, its start word held on port 7")
+        short_fall(scenario, 7, held.start + OWED_FALL, 1)
+        late = scenario.add(2, held.start + OWED_SECOND,
+                            sync(10 if abandoned else 24), ended=not abandoned,
+                            label="Y, abandoned after word 10" if abandoned
+                            else "Y, whole")
+        if abandoned:
+            cut_late = abandon(late)
+            assert cut_late.start == held.start + 89
+        scenario.set_ready(7, held.start + OWED_RELEASE, 1, 1)
+        cycle = clear(held.start + OWED_RELEASE + 100)
+    return finish(scenario, irq=False)
+
+
 # cycles from a start word on the receive pins to the copy's start word, the
 # release window of case_configtake and the cycle after A's start word at
 # which case_moveup's paused frames go on, all from the block as it stands
@@ -1001,10 +1071,19 @@ RELEASE_FIRST = -36
 RELEASE_LAST = -20
 MOVEUP_RESUME = 66
 
+# cycles after the first Sync's start word in case_abortowed: the second
+# Sync's start word, port 7's one ready cycle, the release of its MAC and
+# the fall of its state; the copy's start word is offered from cycle 34
+OWED_SECOND = 49
+OWED_TAKE = 62
+OWED_RELEASE = 300
+OWED_FALL = 40
+
 CASES = [case_formats, case_config, case_concurrent, case_cutthrough,
          case_workload, case_overload, case_ready, case_staged, case_portstate,
          case_reset, case_wrap, case_twostep, case_abandon, case_moveup,
-         case_fallgrant, case_fallstart, case_tailcut, case_configtake]
+         case_fallgrant, case_fallstart, case_tailcut, case_configtake,
+         case_abortowed]
 
 
 # output
