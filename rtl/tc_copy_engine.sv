@@ -295,6 +295,7 @@ module tc_copy_engine
   logic [31:0]       origin_ingress;
   logic [31:0]       origin_link;
   logic              push_prev;
+  logic              token_prev;
   logic [PORT_W-1:0] push_prev_port;
 
   logic [TIME_W-1:0] residence;
@@ -574,6 +575,7 @@ module tc_copy_engine
   logic cancel_head;
   logic cancel_next;
   logic room;
+  logic token;
   logic desc_ready;
   logic ahead;
   logic go;
@@ -604,7 +606,10 @@ module tc_copy_engine
     queued = {1'b0, port_fill}
            + {3'd0, tx_valid & ~tx_abort & (tx_port == head.port)}
            + {3'd0, push_prev & (push_prev_port == head.port)};
-    room = queued < {1'b0, TX_ROOM};
+    // A token sent to the port stands for a full port until the port's fill shows its owed abort word
+    token = (tx_valid & tx_abort & (tx_port == head.port))
+          | (token_prev & (push_prev_port == head.port));
+    room = (queued < {1'b0, TX_ROOM}) & ~token;
 
     // The start word waits for the whole descriptor. A copy that took its first word from the bus
     // then follows an admitted frame, which has written every descriptor word and keeps the bus at
@@ -761,7 +766,7 @@ module tc_copy_engine
     end
   end
 
-  assign busy = head.valid | next.valid | tx_valid | push_prev | done_valid | (held != 4'd0);
+  assign busy = head.valid | next.valid | tx_valid | push_prev | token_prev | done_valid | (held != 4'd0);
 
   tc_clock_gate u_gate (
     .clk         (clk),
@@ -867,6 +872,7 @@ module tc_copy_engine
       tx_eop <= 1'b0;
       tx_be <= '0;
       push_prev <= 1'b0;
+      token_prev <= 1'b0;
       push_prev_port <= '0;
       done_valid <= 1'b0;
       done_port <= '0;
@@ -896,6 +902,7 @@ module tc_copy_engine
         tx_be <= be_out;
       end
       push_prev <= tx_valid & ~tx_abort;
+      token_prev <= tx_valid & tx_abort;
       push_prev_port <= tx_port;
 
       done_valid <= drop_head | cancel_next;

@@ -197,6 +197,8 @@ module tc_tx_port (
     end
   end
 
-  assign fill = {1'b0, skid_count} + {2'd0, tx_valid};
+  // Report the port full while an abort word is owed, so that the next copy's words wait behind
+  // it. A later token can then only close the copy that the owed abort word already closes.
+  assign fill = abort_due ? 3'd4 : {1'b0, skid_count} + {2'd0, tx_valid};
 
 endmodule
