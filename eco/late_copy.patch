@@ -1,10 +1,10 @@
 Kutchel-TC ECO revision, late copy: a copy's late flag registered beside its residence logic, which sets status bit 3 and irq one cycle after the residence test
 
 diff --git a/rtl/kutchel_tc.sv b/rtl/kutchel_tc.sv
-index 3eb28f2..009fe34 100644
+index ac4d2d8..1065456 100644
 --- a/rtl/kutchel_tc.sv
 +++ b/rtl/kutchel_tc.sv
-@@ -236,6 +236,7 @@ module kutchel_tc
+@@ -237,6 +237,7 @@ module kutchel_tc
    logic [ENGINES-1:0][PORT_W-1:0]           status_port;
    logic [ENGINES-1:0][SLOT_W-1:0]           status_slot;
    slot_status_t [ENGINES-1:0]               status;
@@ -12,7 +12,7 @@ index 3eb28f2..009fe34 100644
  
    // engines through the transmit crossbar to the transmit ports
    logic [ENGINES-1:0]                       engine_valid;
-@@ -416,7 +417,7 @@ module kutchel_tc
+@@ -418,7 +419,7 @@ module kutchel_tc
      .copy_dropped   (copy_dropped),
      .frame_dropped  (frame_dropped),
      .frame_overlong (frame_overlong),
@@ -21,7 +21,7 @@ index 3eb28f2..009fe34 100644
      .copy_cut       (copy_cut),
      .cfg            (cfg),
      .irq            (irq)
-@@ -607,7 +608,8 @@ module kutchel_tc
+@@ -612,7 +613,8 @@ module kutchel_tc
        .tx_eop        (engine_eop[engine]),
        .tx_be         (engine_be[engine]),
        .tx_fill       (engine_fill),
@@ -32,7 +32,7 @@ index 3eb28f2..009fe34 100644
    end
  
 diff --git a/rtl/tc_copy_engine.sv b/rtl/tc_copy_engine.sv
-index eb9b58d..06f513c 100644
+index c7deb54..48296e9 100644
 --- a/rtl/tc_copy_engine.sv
 +++ b/rtl/tc_copy_engine.sv
 @@ -54,7 +54,10 @@ module tc_copy_engine
@@ -56,7 +56,7 @@ index eb9b58d..06f513c 100644
  
    // rewrite positions of a copy
    typedef struct packed {
-@@ -588,6 +593,21 @@ module tc_copy_engine
+@@ -598,6 +603,21 @@ module tc_copy_engine
      end
    end
  
