@@ -233,9 +233,13 @@ The transmit port drives the pins from its output register, backed by a
 three-entry skid ring, and holds at most four words. ``txP_ready`` reaches the
 load enable of the output register, the ring's read pointer, and the state
 that follows an acceptance (the MAC's open frame, a due abort word, a stale
-word and the start pulse). A fallen port or an abort token empties the ring and
-drops the copy's stray words. An abort word is then
-offered if the MAC has the frame open, and one is always offered after reset.
+word and the start pulse). A fallen port empties the ring and drops the
+copy's stray words, and an abort token closes its copy behind the words the
+ring already holds. An abort word is then offered if the MAC has the frame
+open, and one is always offered after reset. While an abort word is owed the
+port reports itself full, so the next copy's words wait until it has been
+sent. The engine that sends a token treats the port as full until the
+registered fill level shows it, two cycles later.
 
 Latency
 -------
