@@ -649,9 +649,11 @@ proc release_spares {block} {
 }
 
 # Give each long net of the ECO that a spare gate or a base cell drives a free spare buf_8 beside its driver, or
-# a free buf_2 where a base cell has no buf_8 in reach.
+# a free buf_2 where none is in reach. A base cell with neither in reach takes the nearest one within three
+# times the reach that is nearer to it than its nearest spare load, so that its own wire still gets shorter.
 # A base cell keeps its own loads and drives the buffer, which takes the spares' inputs; a spare gate hands
-# all its loads to the buffer. Returns the buffers used.
+# all its loads to the buffer. The buffers are few near busy logic, so nets over the fanout limit go first and
+# then the nets with the least setup slack at their driver. Returns the buffers used.
 proc boost_nets {block length reach} {
   set dbu [$block getDbUnitsPerMicron]
   set length [expr {round($length * $dbu)}]
@@ -680,6 +682,7 @@ proc boost_nets {block length reach} {
   }
   set held [release_spares $block]
   set used {}
+  set boosts {}
   dict for {name net} $nets {
     set driver {}
     set loads {}
@@ -752,11 +755,21 @@ proc boost_nets {block length reach} {
     if {($span < $length && !$flop_driver && !$over) || ![llength $loads]} {
       continue
     }
-    # a base cell that has no free buf_8 in reach takes a free buf_2, which still takes the spare loads off
-    # its net
+    set slack [get_property [get_pins "[$inst getName]/[[$driver getMTerm] getName]"] slack_max]
+    lappend boosts [list [expr {!$over}] $slack $name $net $driver $loads $spare_driver $limit $over]
+  }
+
+  # the nets over the fanout limit first, then the least slack first (the sort is stable)
+  set boosts [lsort -real -index 1 $boosts]
+  set boosts [lsort -integer -index 0 $boosts]
+  foreach entry $boosts {
+    lassign $entry rank slack name net driver loads spare_driver limit over
+    set inst [$driver getInst]
+
+    # the nearest free buf_8 in reach, else buf_2
     lassign [centre $inst] x y
     set best {}
-    foreach kind [expr {$spare_driver ? {buffers} : {buffers small}}] {
+    foreach kind {buffers small} {
       foreach buffer [set $kind] {
         lassign [centre $buffer] bx by
         set distance [expr {abs($bx - $x) + abs($by - $y)}]
@@ -766,6 +779,28 @@ proc boost_nets {block length reach} {
       }
       if {$best ne {}} {
         break
+      }
+    }
+
+    # a base cell then takes a buffer farther out that is still nearer than its nearest spare load
+    if {$best eq {} && !$spare_driver} {
+      set nearest {}
+      foreach iterm $loads {
+        if {[string match spare_* [[$iterm getInst] getName]]} {
+          lassign [centre [$iterm getInst]] lx ly
+          set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+          if {$nearest eq {} || $distance < $nearest} {
+            set nearest $distance
+          }
+        }
+      }
+      foreach buffer [concat $buffers $small] {
+        lassign [centre $buffer] bx by
+        set distance [expr {abs($bx - $x) + abs($by - $y)}]
+        if {$nearest ne {} && $distance <= 3 * $reach && $distance < $nearest
+            && ($best eq {} || $distance < [lindex $best 0])} {
+          set best [list $distance $buffer]
+        }
       }
     }
     if {$best eq {}} {
