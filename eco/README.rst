@@ -109,8 +109,12 @@ cells), and no cell is added, removed, resized or moved:
    keeps the register and only the logic sees the masked value. Fill stays
    as it is.
 #. Before each repair round every long net of the ECO gets a spare buf_8
-   within 60 um of its driver (a buf_2 where a base cell has no buf_8 in
-   reach; drivers of size 4 and more are left as they are). A base net that
+   within 60 um of its driver (a buf_2 where no buf_8 is in reach; drivers
+   of size 4 and more are left as they are). A base cell with neither in
+   reach takes the nearest free buffer within 180 um that is nearer to it
+   than its nearest spare load. Few buffers lie beside busy logic, so the
+   nets over the fanout limit are served first and then the others by the
+   setup slack at their driver, least first. A base net that
    the ECO's loads take over the fanout limit of 8 gets one within 180 um
    whatever its length or driver, and that buffer also takes the base loads
    farthest from the driver until the driver keeps the limit. Each used
