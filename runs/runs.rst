@@ -25,7 +25,8 @@ the same commit. The ECO layout of commit
 33b35db on the floorplan holds the frozen outline; outlines 2, 3, 5 and 6 and
 the ECO runs b and d to h on outlines 1 and 4 were made with working copies
 between commits 33b35db and f186b04, and from commit 0504058 on the base
-layout is that of run ``outline 4``.
+layout is that of run ``outline 4``. The RTL mend of commit 031c390 changed
+the base netlist, and from it on the base layout is that of run ``abort 1``.
 
 ===============  ========  ===========  ===================  ==========  ===========  ==========  ==========  ==========  ==============  ============  ========================
 Run              Commit    Cells        Stage reached        WNS (ns)    TNS (ns)     Hold (ns)   Overflow    Router      Cell area       Utilization   Record
@@ -103,6 +104,9 @@ signoff 8        57146b4   177,773      release sign-off     +0.150      0.00   
 eco signoff 7    57146b4   177,455      full sign-off        +0.150      0.00         +0.115      0           0           5,689,982       69%           ``signoff_8.rst``
 outline 4 ECO j  36a3b0c   n/a          ECO, GDS, views      +0.020      0.00         +0.115      0           0                                         ``outline_1.rst``
 signoff 9        36a3b0c   177,773      release sign-off     +0.150      0.00         +0.115      0           0           5,689,982       69%           ``signoff_8.rst``
+abort 1          031c390   177,337      final, GDS, views    +0.134      0.00         +0.099      0           0                                         ``abort_1.rst``
+abort 1 ECO      2c84c17   n/a          ECO, two repairs     -0.636      -4.31        +0.099      76          0                                         ``abort_1.rst``
+abort 1 ECO b    316f62b   n/a          ECO, GDS, views      +0.134      0.00         +0.099      0           0                                         ``abort_1.rst``
 ===============  ========  ===========  ===================  ==========  ===========  ==========  ==========  ==========  ==============  ============  ========================
 
 The hand-off views of both revisions, written from the layouts of sign-off 5 and eco 2 and read back
