@@ -57,8 +57,8 @@ um, a core of 3,636.48 x 2,275.56 um (``die_width`` and ``die_height`` in
 top has them whatever the netlist does. The formula above then only reports
 what the cells would ask for. The floorplan stops if the held core is off the
 site grid, if the SRAM columns need more room, or if the cells would start
-above 58% in it. Release 1.3's netlist starts at 55.2% in the held core (its
-own 55% core would be 3,644.16 x 2,279.34 um), and the floorplan check holds
+above 58% in it. Release 1.4's netlist starts at 55.1% in the held core (its
+own 55% core would be 3,643.68 x 2,279.34 um), and the floorplan check holds
 the die to the outline.
 
 SRAM columns
@@ -360,14 +360,14 @@ because a spare cannot be resized: the first metal-only trial of the ECO
 revision (``runs/metal_1.rst``) lost most of its slack on NOR4_1 and O21AI
 gates driving wires of 150 to 500 um between groups.
 
-The groups stand on a grid of 360 um over the core. Of the 34,388 registers
-of the base layout of run ``outline 4`` other than spare flops, half lie
-within 123 um of the nearest group, 99% within 322 um, and the farthest
-394 um away, measured from each register's origin to the mean place of a
-group's cells along the rows and columns. The 19 registers beyond 360 um
-are in SRAM port 7 (8), the receive taps (4), the write arbiter's
-``push_slot`` (4) and transmit port 9 (3) (figures read from the final DEF,
-not held by any check). Beside the logic
+The groups stand on a grid of 360 um over the core. Of the 34,392 registers
+of the base layout of run ``abort 1`` other than spare flops, half lie
+within 119 um of the nearest group, 99% within 328 um, and the farthest
+396 um away, measured from each register's origin to the mean place of a
+group's cells along the rows and columns. The 29 registers beyond 360 um
+are in the configuration block (8), the write arbiter (6), the SRAM ports
+(5), the receive taps (5) and the transmit ports (5) (figures read from the
+final DEF, not held by any check). Beside the logic
 that changes most often, the grid is twice as fine (180 um): the
 scheduler, the engines' correction and residence registers, their copy index
 registers, and the status register. Each unit's box runs from the 2nd to the
@@ -415,7 +415,7 @@ since the base freezes nothing.
 .. image:: spares.png
    :width: 600
 
-The map shows each group of the base layout of run ``outline 4`` over the SRAMs
+The map shows each group of the base layout of run ``abort 1`` over the SRAMs
 (grey): the coarse grid in blue, the fine grids of the engines in yellow,
 of their copy index registers in orange, of the scheduler in green and of
 the status register in pink, and the groups beside single registers in
@@ -423,18 +423,18 @@ white (``make flow-image``).
 
 The insertion writes each group's place to
 ``build/flow/reports/3_spares.rpt`` and its totals to the placement log. The
-base layout of run ``outline 4`` holds 146 groups, 4,234 cells and
-55,365 um2 of spares, 0.7% of the core, and 9 points found no free site.
+base layout of run ``abort 1`` holds 146 groups, 4,234 cells and
+55,365 um2 of spares, 0.7% of the core, and 7 points found no free site.
 The spares are more than the first guide of 1% of the cells, because the
 first metal-only trial drew the late copy and uplink precedence from eight
 groups each. The metal-only ECO (``flow/eco_spares.tcl``,
 ``eco/README.rst``) rebuilds each new cell from the nearest free spare that
 can take its function, puts back every cell that the change takes out with
 its output left open, and leaves cells and fill where they are. A new register takes the nearest free spare flop on its clock
-leaf and in its chain. The ECO revision is made this way: it uses 127
-spares (91 for the late copy and 36 for uplink precedence, 5 of them
-flops), and 3,085 of the 3,212 spare gates and flops are left for the next
-change (run ``outline 4 ECO j``, ``runs/outline_1.rst``).
+leaf and in its chain. The ECO revision is made this way: it uses 124
+spares (88 for the late copy and 36 for uplink precedence, 5 of them
+flops), and 3,088 of the 3,212 spare gates and flops are left for the next
+change (run ``abort 1 ECO b``, ``runs/abort_1.rst``).
 
 The wait register of uplink precedence reads the next states of
 ``eligible_q``, ``receiving_q`` and ``granted`` of ports 8 and 9 through spare
@@ -444,8 +444,9 @@ twice. The base layout therefore keeps room for it: in the first setup pass
 of the post-route repair, those six registers' clock pins carry 1.0 ns more
 setup uncertainty than the constraints (``flow/eco_room.tcl``), and the
 constraints' own uncertainty comes back before the next pass. Their next
-states then meet setup by 0.974 to 1.409 ns in the base, against 0.457 to
-1.007 ns without the room, and the ECO's wait register by +0.095 ns. A next
+states then meet setup by 1.103 to 1.693 ns in the base of run ``abort 1``
+(0.457 to 1.007 ns without the room on release 1.3's first held outline),
+and the ECO's wait register by +0.245 ns. A next
 change that reads other late signals needs the same kind of room, made
 before it is laid out.
 
