@@ -588,6 +588,27 @@ def case_ready(rng, engines):
     scenario.add(7, over.last + 20, ptp(), label="into the freed slot")
     scenario.set_ready(stuck, over.last + 150, 1, 1)
     scenario.set_ready(9, over.last + 150, 1, 1)
+
+    # Port 6's MAC holds engine 0 with a copy, so that engine 1 sends the
+    # CPU port's first copy and finishes it while the later slots of that
+    # port still wait. The lowest idle engine takes each grant.
+    last = configure(scenario, domain_entries(0, 0, False, 0xFFFFF0, 0x040),
+                     start=scenario.after(900))
+    cycle = last.last + 40
+    scenario.set_ready(6, cycle, 0, 1)
+    scenario.set_ready(0, cycle, 0, 1)
+    scenario.add(1, cycle, ptp(), label="holds engine 0 on port 6")
+    last = configure(scenario, domain_entries(0, 0, False, 0xFFFFF0, 0x001),
+                     start=scenario.after(100))
+    cycle = last.last + 40
+    for number in range(12):
+        port = (1, 2, 3, 4, 5, 7, 8, 9)[number % 8]
+        frame = scenario.add(port, max(cycle, scenario.port_free(port)), ptp(),
+                             label="CPU port slot %d, engine 0 held" % number)
+        cycle = frame.start + 30
+    release = scenario.after(100)
+    scenario.set_ready(0, release, 1, 1)
+    scenario.set_ready(6, release + 600, 1, 1)
     return finish(scenario, tail=600)
 
 
