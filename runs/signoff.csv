@@ -2,24 +2,24 @@ name,figure,value
 kutchel_tc,bench_copy_gbps,16
 kutchel_tc,bench_cycles,13591
 kutchel_tc,bench_engines,4
-kutchel_tc,cell_area_um2,4.23552e+06
+kutchel_tc,cell_area_um2,4.15168e+06
 kutchel_tc,copy_gbps_per_engine,4
-kutchel_tc,core_area_um2,8.30628e+06
-kutchel_tc,die_area_um2,8.66819e+06
-kutchel_tc,excepted_endpoints,23292
+kutchel_tc,core_area_um2,8.27503e+06
+kutchel_tc,die_area_um2,8.63625e+06
+kutchel_tc,excepted_endpoints,23300
 kutchel_tc,exceptions,8
-kutchel_tc,hold_slack_ns,0.112193
+kutchel_tc,hold_slack_ns,0.109347
 kutchel_tc,max_delays_ns,12
 kutchel_tc,period_ns,8
-kutchel_tc,power_mw,233.297
-kutchel_tc,setup_slack_ns,0.13392
-kutchel_tc,synth_cells,177773
-kutchel_tc,timed_endpoints,163935
-kutchel_tc,wire_length_um,1.55456e+07
+kutchel_tc,power_mw,230.744
+kutchel_tc,setup_slack_ns,0.208968
+kutchel_tc,synth_cells,177327
+kutchel_tc,timed_endpoints,163955
+kutchel_tc,wire_length_um,1.52398e+07
 kutchel_tc_eco,bench_copy_gbps,16
 kutchel_tc_eco,bench_cycles,13591
 kutchel_tc_eco,bench_engines,4
-kutchel_tc_eco,cell_area_um2,4.18348e+06
+kutchel_tc_eco,cell_area_um2,4.15168e+06
 kutchel_tc_eco,copy_gbps_per_engine,4
 kutchel_tc_eco,core_area_um2,8.27503e+06
 kutchel_tc_eco,die_area_um2,8.63625e+06
@@ -27,13 +27,13 @@ kutchel_tc_eco,eco_cells_added,0
 kutchel_tc_eco,eco_cells_moved,0
 kutchel_tc_eco,eco_cells_removed,0
 kutchel_tc_eco,eco_cells_resized,0
-kutchel_tc_eco,excepted_endpoints,23292
+kutchel_tc_eco,excepted_endpoints,23300
 kutchel_tc_eco,exceptions,8
-kutchel_tc_eco,hold_slack_ns,0.115154
+kutchel_tc_eco,hold_slack_ns,0.109347
 kutchel_tc_eco,max_delays_ns,12
 kutchel_tc_eco,period_ns,8
-kutchel_tc_eco,power_mw,231.816
-kutchel_tc_eco,setup_slack_ns,0.149535
-kutchel_tc_eco,synth_cells,177455
-kutchel_tc_eco,timed_endpoints,163941
-kutchel_tc_eco,wire_length_um,1.53849e+07
+kutchel_tc_eco,power_mw,230.628
+kutchel_tc_eco,setup_slack_ns,0.208829
+kutchel_tc_eco,synth_cells,178103
+kutchel_tc_eco,timed_endpoints,163965
+kutchel_tc_eco,wire_length_um,1.52631e+07
