@@ -268,16 +268,16 @@ SRAM's 6.9 ns read reach its registers and keeps its input hold (1.04 ns on
 A_DIN) to what the registers' clock-to-output gives.
 
 The figures at the slow corner, on the extracted wires of the base layout
-of run ``outline 4``, which sign-off run 8 read, with the 12% higher
+of run ``abort 1``, which sign-off run 10 read, with the 12% higher
 capacitance that sign-off takes at that corner, derates included:
 
 =========================================  ======================
 Figure                                     Value
 =========================================  ======================
-Insertion delay, SRAMs and registers       1.62 to 2.81 ns
-Port registers (1,329) around their mean   -0.13 to +0.09 ns
-SRAM clock                                 1.62 to 1.73 ns
-SRAM lead over its pin registers           0.91 to 1.08 ns
+Insertion delay, SRAMs and registers       1.63 to 2.93 ns
+Port registers (1,329) around their mean   -0.11 to +0.17 ns
+SRAM clock                                 1.63 to 1.78 ns
+SRAM lead over its pin registers           0.96 to 1.13 ns
 =========================================  ======================
 
 The insertion delay must stay at or below 3.0 ns and the port registers
@@ -399,8 +399,8 @@ scan connection.
 
 Sign-off has no allow entry or exception for the spares. Sign-off run 6
 (``runs/signoff_6.rst``) passed every check on the base layout of release 1.1
-with its 136 spare groups, and sign-off run 8 (``runs/signoff_8.rst``) SIGNOFF8
-on the base layout of run ``outline 4`` with its 146. In sign-off run 6 the
+with its 136 spare groups, and sign-off run 10 (``runs/signoff_10.rst``)
+passed every check on the base layout of run ``abort 1`` with its 146. In sign-off run 6 the
 structure check took the tied inputs and open outputs as they are. The equiv
 and rtl checks and the project's own proof compare with ``scan_en`` low, in
 which a spare flop only reloads its tie-low and reaches nothing but the next

@@ -1,6 +1,35 @@
 Kutchel-TC releases
 ===================
 
+Release 1.4
+-----------
+
+Release 1.4 mends one fault of release 1.3's RTL, in both revisions, and
+lays both out again: the base revision with a new netlist and layout in the
+frozen outline, and the ECO revision as a metal-only change on it.
+
+==============================  ==================================================================
+Fault                           Behaviour in release 1.4 (*Kutchel-TC interface*)
+==============================  ==================================================================
+Abort word owed at a stalled    the transmit port takes no word of the next copy until the abort
+port when a second copy is      word has been sent, so every started copy is closed by its abort
+closed                          word before the next start word
+==============================  ==================================================================
+
+The bench case ``abortowed`` fails on release 1.3's RTL with two
+``tx-framing`` mismatches and passes now. A copy on a port that owes an abort
+word waits until the MAC has taken that word. The metal-only ECO serves the
+long nets with the least setup slack first when it gives them spare buffers,
+which it needed on the new base (``runs/abort_1.rst``).
+
+Release 1.4 is commit b64a1be. Both revisions are signed off with
+``--record`` (``runs/signoff_10.rst``). Sign-off run 10 passed the base:
+setup +0.209 ns, hold +0.109 ns, 230.7 mW, IR drop 0.072%, die 8,636,246
+um2. ECO sign-off 9 passed the ECO revision with ``base_layers`` kept and 0
+cells added, resized, removed or moved, setup +0.209 ns (a base path) and
+hold +0.109 ns. Sign-off run 11, with ``--release`` on the base at
+commit b64a1be, was started after them and has not ended.
+
 Release 1.3
 -----------
 
@@ -51,8 +80,8 @@ fanout rule (commit 57146b4), failed its electrical check on six base nets
 over the fanout limit of 8 and passed every other check, the frozen check 6
 of 6 with ``base_layers`` kept and 0 cells added, resized, removed or moved
 among them. Commit 36a3b0c mends that, and its ECO layout passes every own
-check and the flow gate, but has not been through sign-off
-(``signoff/pending``).
+check and the flow gate, but was never run through sign-off, since
+release 1.4 replaced it.
 
 Release 1.2
 -----------

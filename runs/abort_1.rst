@@ -12,7 +12,7 @@ two ``tx-framing`` mismatches (port 7, cycles 8115 and 8613) and passes on
 the mended RTL, in both revisions; all twelve bench runs pass in both.
 
 The runs below were made on one day on the same machine, each at the flow's
-pinned thread counts. Sign-off run 10 and ECO sign-off 8 read their final
+pinned thread counts. Sign-off run 10 and ECO sign-off 9 read their final
 layouts (``signoff_10.rst``).
 
 Base layout
