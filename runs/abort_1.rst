@@ -1,5 +1,5 @@
 Owed abort word mended, both revisions laid out again
-====================================================
+=====================================================
 
 Release 1.3's transmit port could put an owed abort word behind the next
 copy's words: a second abort token reloaded the count of words ahead of the

@@ -108,7 +108,7 @@ abort 1          031c390   177,337      final, GDS, views    +0.134      0.00   
 abort 1 ECO      2c84c17   n/a          ECO, two repairs     -0.636      -4.31        +0.099      76          0                                         ``abort_1.rst``
 abort 1 ECO b    316f62b   n/a          ECO, GDS, views      +0.134      0.00         +0.099      0           0                                         ``abort_1.rst``
 signoff 10       031c390   177,327      full sign-off        +0.209      0.00         +0.109      0           0           5,658,186       68%           ``signoff_10.rst``
-eco signoff 8    316f62b   178,103      stopped, pending                                                                                            ``signoff_10.rst``
+eco signoff 8    316f62b   178,103      stopped, pending                                                                                                ``signoff_10.rst``
 eco signoff 9    316f62b   178,103      full sign-off        +0.209      0.00         +0.109      0           0           5,658,186       68%           ``signoff_10.rst``
 ===============  ========  ===========  ===================  ==========  ===========  ==========  ==========  ==========  ==============  ============  ========================
 
