@@ -71,7 +71,9 @@ sends them all. With the mutation made by hand in a local copy of the
 scheduler the run fails with ``copy-missing`` (frame 47, port 0), and the
 design passes it in both revisions. Sign-off run 10 ran the bench before
 that commit, and ECO sign-off 9 after it: there mutant 24 was caught, and
-only mutants 10, 17 and 97 survived, as in the first mutant run.
+only mutants 10, 17 and 97 survived, as in the first mutant run. The bench
+step of CI at commit b64a1be (``signoff run signoff/kutchel_tc.toml --only
+lock,design,bench,coverage,mutants``) found the same on the base.
 
 ECO sign-off 8 (``--record``)
 -----------------------------
@@ -136,5 +138,6 @@ Sign-off run 11 (``--release``)
 ``signoff run signoff/kutchel_tc.toml -j 4 --release``, from 12:26, on the
 base layout of run ``abort 1`` at commit b64a1be, with the bench of commit
 1174298 and the record of sign-off run 10, and CI from an empty build of
-the same commit beside it. It has not ended.
+the same commit beside it (16 of 16 steps in 26 minutes, the base netlist,
+base DEF and ECO DEF byte for byte as above). It has not ended.
 
