@@ -41,7 +41,8 @@ Static IR drop                      VDD 0.072%, VSS 0.064%               VDD 0.0
 The table gives release 1.4 (commit b64a1be). Its base figures are those
 of sign-off run 10 on the base layout of run ``abort 1``, and its ECO figures
 those of ECO sign-off 9 on the ECO layout of run ``abort 1 ECO b``. Both runs
-ended ``SIGNOFF PASS`` with ``--record``.
+ended ``SIGNOFF PASS`` with ``--record``, and sign-off run 11 signed the base
+off again with ``--release``.
 *Kutchel-TC layout runs* gives the commit of every run.
 
 Revisions

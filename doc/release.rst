@@ -27,8 +27,9 @@ Release 1.4 is commit b64a1be. Both revisions are signed off with
 setup +0.209 ns, hold +0.109 ns, 230.7 mW, IR drop 0.072%, die 8,636,246
 um2. ECO sign-off 9 passed the ECO revision with ``base_layers`` kept and 0
 cells added, resized, removed or moved, setup +0.209 ns (a base path) and
-hold +0.109 ns. Sign-off run 11, with ``--release`` on the base at
-commit b64a1be, was started after them and has not ended.
+hold +0.109 ns. Sign-off run 11 then signed the base off with
+``--release`` at commit b64a1be, with the same figures. The ECO revision has
+no ``--release`` run.
 
 Release 1.3
 -----------

@@ -110,6 +110,7 @@ abort 1 ECO b    316f62b   n/a          ECO, GDS, views      +0.134      0.00   
 signoff 10       031c390   177,327      full sign-off        +0.209      0.00         +0.109      0           0           5,658,186       68%           ``signoff_10.rst``
 eco signoff 8    316f62b   178,103      stopped, pending                                                                                                ``signoff_10.rst``
 eco signoff 9    316f62b   178,103      full sign-off        +0.209      0.00         +0.109      0           0           5,658,186       68%           ``signoff_10.rst``
+signoff 11       b64a1be   177,327      release sign-off     +0.209      0.00         +0.109      0           0           5,658,186       68%           ``signoff_10.rst``
 ===============  ========  ===========  ===================  ==========  ===========  ==========  ==========  ==========  ==============  ============  ========================
 
 The hand-off views of both revisions, written from the layouts of sign-off 5 and eco 2 and read back

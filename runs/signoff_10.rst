@@ -1,5 +1,5 @@
-Sign-off run 10 and ECO sign-offs 8 and 9
-=========================================
+Sign-off runs 10 and 11 and ECO sign-offs 8 and 9
+=================================================
 
 The layouts of runs ``abort 1`` (base) and ``abort 1 ECO b`` (ECO revision)
 were built in the working build of the project, from synthesis on, by ``make
@@ -139,5 +139,21 @@ Sign-off run 11 (``--release``)
 base layout of run ``abort 1`` at commit b64a1be, with the bench of commit
 1174298 and the record of sign-off run 10, and CI from an empty build of
 the same commit beside it (16 of 16 steps in 26 minutes, the base netlist,
-base DEF and ECO DEF byte for byte as above). It has not ended.
+base DEF and ECO DEF byte for byte as above), 12:26 to 13:46 (80 minutes).
+The verdict::
+
+   PASS  mutants      2 of 2 items passed, 4799 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS kutchel_tc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every figure equals sign-off run 10's (setup +0.209 ns, hold +0.109 ns,
+230.7 mW, IR drop 0.072%), and the record check found all 19 figures within
+their bars. With the new section of case ``ready`` the mutants check caught
+28 of 30 over all modules, with mutants 10, 17 and 97 surviving, and 19 of
+20 in control logic. The rtl check left the same seven compare points of
+engine 3's FCS logic on random cycles. The machine's memory in use peaked at
+34.5 GB with CI beside the run; the sign-off's largest process reached 17.4
+GB. The ECO revision has no ``--release`` run in release 1.4, because it
+would not have ended before the session's landing time.
 
