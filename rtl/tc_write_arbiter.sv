@@ -27,13 +27,15 @@ module tc_write_arbiter
 );
 
   // the classified frames of each tap with their slots, until the last
-  // word is taken: the one being written and the one after it
+  // word is taken: the one being written and the one after it. A frame
+  // picked while its tap holds an earlier frame is not admitted, also when
+  // that frame's last word is taken in the same cycle, and it stays
+  // unadmitted when it moves up.
   logic [PORTS-1:0]                        frame_active;
   logic [PORTS-1:0][PORTS-1:0]             frame_mask;
   logic [PORTS-1:0]                        frame_admit;
   logic [PORTS-1:0]                        after_active;
   logic [PORTS-1:0][PORTS-1:0]             after_mask;
-  logic [PORTS-1:0]                        after_admit;
   logic [PORTS-1:0][SLOTS-1:0]             slot_used;
 
   // classification order of the held frames, entry tap for the frame being
@@ -141,7 +143,7 @@ module tc_write_arbiter
       end
     end
     got = pick_want & slot_open;
-    admit_new = (|got) & ~(|frame_admit) & ~(|after_admit);
+    admit_new = (|got) & ~(|(pick & frame_active)) & ~(|frame_admit);
     for (int dest = 0; dest < PORTS; dest++) begin
       alloc_new[dest] = got[dest] ? slot_first[dest] : '0;
       alloc_cut[dest] = '0;
@@ -182,8 +184,8 @@ module tc_write_arbiter
         end
       end
     end
-    if (|(bus_request & (frame_admit | after_admit))) begin
-      grant = bus_request & (frame_admit | after_admit);
+    if (|(bus_request & frame_admit)) begin
+      grant = bus_request & frame_admit;
     end else begin
       grant = bus_request & ~older_request;
     end
@@ -241,22 +243,19 @@ module tc_write_arbiter
       frame_admit <= '0;
       after_active <= '0;
       after_mask <= '0;
-      after_admit <= '0;
     end else begin
       for (int tap = 0; tap < PORTS; tap++) begin
         if (finish[tap]) begin
           frame_active[tap] <= after_active[tap];
           frame_mask[tap] <= after_mask[tap];
-          frame_admit[tap] <= after_admit[tap];
+          frame_admit[tap] <= 1'b0;
           after_active[tap] <= 1'b0;
           after_mask[tap] <= '0;
-          after_admit[tap] <= 1'b0;
         end
         if (cancel_held[tap]) begin
           if (after_active[tap] && !finish[tap]) begin
             after_active[tap] <= 1'b0;
             after_mask[tap] <= '0;
-            after_admit[tap] <= 1'b0;
           end else begin
             frame_active[tap] <= 1'b0;
             frame_mask[tap] <= '0;
@@ -267,7 +266,6 @@ module tc_write_arbiter
           if (frame_active[tap] && !(finish[tap] && !after_active[tap])) begin
             after_active[tap] <= 1'b1;
             after_mask[tap] <= got;
-            after_admit[tap] <= admit_new;
           end else begin
             frame_active[tap] <= 1'b1;
             frame_mask[tap] <= got;
