@@ -299,10 +299,11 @@ Admission and cut-through
 Every word of an event frame is written once, over a shared write bus that
 moves one word per cycle, into every destination SRAM. A frame whose copies
 may start before its end word is received is *admitted*. At most one frame is
-admitted at a time: a frame is admitted at its classification if no other
-admitted frame is still being written, and the admitted frame has precedence
-on the write bus, so its staged words and descriptor are written at one word
-per cycle until it has caught up with the receive stream. The copies of an
+admitted at a time: a frame is admitted at its classification if no earlier
+event frame of its own tap and no other admitted frame is still being written,
+and the admitted frame has precedence on the write bus, so its staged words
+and descriptor are written at one word per cycle until it has caught up with
+the receive stream. The copies of an
 admitted frame start as soon as an engine and the destination are free, except
 copies from a 1 Gb/s port to an uplink, which start after the frame's end word
 is written. The copies of every other frame start after its end word is

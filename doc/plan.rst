@@ -138,9 +138,9 @@ in every destination in that cycle: the lowest free slot of each port whose
 forwarding-mask and ``port_state`` bits are set, less the ingress port. When
 several taps classify in one cycle, the lowest tap is served at once and the
 others wait in an age-ordered queue, one frame per cycle, ahead of any later
-frame. It admits a frame when no admitted frame is still being written, gives
-the admitted frame's tap precedence on the write bus and serves the other taps
-round robin. The bus word, the allocation and the frame ends leave the arbiter
+frame. It admits a frame when its tap holds no earlier frame and no admitted
+frame is still being written, gives the admitted frame's tap precedence on the
+write bus and serves the other taps round robin. The bus word, the allocation and the frame ends leave the arbiter
 in registers at the same edge.
 
 Each SRAM port keeps the slot that each tap's frames hold in it. In the cycle
