@@ -32,6 +32,53 @@ set ports [dict create]
 dict for {key insts} [unit_cells $block $strip_units] {
   dict lappend ports [lindex [split $key /] 1] {*}$insts
 }
+
+# Give a gate the strip of the one port whose cells it drives. The flood that finds a stage's cells also
+# crosses the nets that every port shares (tx_hold), so it can claim one port's gate for another port and
+# put it under the wrong pins.
+set owner [dict create]
+dict for {port insts} $ports {
+  foreach inst $insts {
+    dict set owner $inst $port
+  }
+}
+set given 0
+for {set round 0} {$round < 20} {incr round} {
+  set moves {}
+  dict for {inst port} $owner {
+    if {[[$inst getMaster] isSequential]} {
+      continue
+    }
+    set driven [dict create]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL"} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set load [$other getInst]
+        if {$load ne $inst && [dict exists $owner $load]} {
+          dict set driven [dict get $owner $load] 1
+        }
+      }
+    }
+    if {[dict size $driven] == 1 && ![dict exists $driven $port]} {
+      lappend moves $inst [lindex [dict keys $driven] 0]
+    }
+  }
+  if {![llength $moves]} {
+    break
+  }
+  foreach {inst port} $moves {
+    dict set owner $inst $port
+  }
+  incr given [expr {[llength $moves] / 2}]
+}
+set ports [dict create]
+dict for {inst port} $owner {
+  dict lappend ports $port $inst
+}
+puts "place: $given moves of a gate to the strip of the port it drives, in $round rounds"
 dict for {port insts} $ports {
   set depth [snap_up [expr {max($strip_min, [cell_area $insts] / $dbu / $dbu / ($slice / double($dbu)) / $strip_density)}] 3.78]
   set left [expr {[$core xMin] + $port * $slice}]
