@@ -7,9 +7,11 @@ source [file join [file dirname [info script]] clock_report.tcl]
 set_thread_count $route_threads
 set reports $build/reports
 
-# Put a buffer between every switching port and its logic: inputs whose net meets cells other than buffers
-# and registers, rst_n under case analysis too, and outputs driven by anything but a buffer. This runs after
-# the setup repair, which takes out buffers that it finds in the way.
+# Put a buffer between every switching port and its logic: inputs whose net meets anything but buffers,
+# registers and rst_n under case analysis too, and outputs driven by anything but a buffer. Sign-off counts a
+# register's D as logic: an earlier repair had put a buffer on rst_n beside the synchronizer's first stage,
+# and the net was left unbuffered. This runs after the setup repair, which takes out buffers that it finds
+# in the way.
 proc buffer_switching_ports {block clock_port} {
   set count 0
   foreach bterm [$block getBTerms] {
@@ -21,7 +23,7 @@ proc buffer_switching_ports {block clock_port} {
     foreach iterm [$net getITerms] {
       set master [[$iterm getInst] getMaster]
       set buffer [string match sg13g2_buf_* [$master getName]]
-      if {[$bterm getIoType] eq "INPUT" && !$buffer && [$master findMTerm CLK] eq "NULL"} {
+      if {[$bterm getIoType] eq "INPUT" && !$buffer} {
         set logic 1
       }
       if {[$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal] && !$buffer} {
