@@ -33,6 +33,8 @@ ENGINES = 4
 # Cycles from a frame's abandoning start word to the abort word that closes a
 # started copy of it, as for a fall of port_state.
 ABANDON_LAG = 4
+# Rounds of the prediction allowed for admission behind a tap to settle.
+ADMIT_ROUNDS = 6
 
 GBE_GAP = 4
 UPLINK_GAPS = (1, 2, 1, 2, 2)
@@ -248,7 +250,26 @@ class RunModel:
         self.engines = scenario.engines
         scenario.validate()
         self.horizon = scenario.end + 4000
-        self.expect = {frame.ident: Expect(frame) for frame in scenario.frames}
+        # Which frames wait behind their tap's earlier frame follows from
+        # the write bus bounds, which follow from admission, so repeat the
+        # whole prediction until both sets stay the same.
+        self.shadowed = set()
+        self.held = set()
+        for _ in range(ADMIT_ROUNDS):
+            self.predict()
+            shadowed, held = self.tap_admission()
+            if (shadowed, held) == (self.shadowed, self.held):
+                break
+            self.shadowed, self.held = shadowed, held
+        else:
+            raise ValueError("%s: admission behind a tap does not settle"
+                             % scenario.name)
+        if scenario.quiet:
+            self.check_quiet()
+
+    def predict(self):
+        self.expect = {frame.ident: Expect(frame)
+                       for frame in self.scenario.frames}
         self.status_events = []
         self.build_resets()
         self.build_port_states()
@@ -258,8 +279,6 @@ class RunModel:
         self.plan_copies()
         self.rank()
         self.due_bounds()
-        if scenario.quiet:
-            self.check_quiet()
 
     # ready patterns
 
@@ -534,8 +553,10 @@ class RunModel:
                 if other.get("admit_must") and self.before(other, info) and \
                         other_last >= info["class_late"]:
                     blocked_must = True
-            info["admit_must"] = not blocked_may and info["mask_must"] != 0
-            info["admit_may"] = not blocked_must
+            ident = frame.ident
+            info["admit_must"] = not blocked_may and info["mask_must"] != 0 \
+                and ident not in self.shadowed and ident not in self.held
+            info["admit_may"] = not blocked_must and ident not in self.held
         self.simulate_bus()
         self.event_frames = {info["frame"].ident: info for info in self.events}
         for info in self.events:
@@ -587,6 +608,50 @@ class RunModel:
                 self.status_events.append(
                     ("set", later[0].start, info["drain_late"],
                      1 << tc.ST_FRAME_DROPPED, False))
+
+    def tap_admission(self):
+        """Frames classified while an earlier event frame of their own tap
+        may still be written (shadowed, never surely admitted), and those
+        classified while one surely is (held, never admitted)."""
+        shadowed, held = set(), set()
+        for info in self.events:
+            frame = info["frame"]
+            earlier = [other for other in self.events
+                       if other["frame"].port == frame.port
+                       and other["frame"].start < frame.start
+                       and other["frame"].ended
+                       and other["epoch"] == info["epoch"]]
+            for other in earlier:
+                if other["drain_late"] >= info["class_early"] - 1:
+                    shadowed.add(frame.ident)
+                if self.written_through(other, info, earlier):
+                    held.add(frame.ident)
+        return shadowed, held
+
+    def written_through(self, info, later, between):
+        """True if the staged frame info is surely still being written when
+        the later frame of its tap is classified: it surely took a slot,
+        nothing can drop it before then, and the bus cannot have written its
+        last word."""
+        if info["admit_may"] or not info["certain"] \
+                or not info.get("slotted"):
+            return False
+        until = later["class_late"] + 1
+        if self.next_reset(info["frame"].start) <= until:
+            return False
+        # an event frame waiting behind it lets the later start word drop it
+        if any(other["frame"].start > info["frame"].start
+               for other in between):
+            return False
+        if info["overrun"] is not None and info["overrun"] <= until:
+            return False
+        for other in self.events:
+            push = other.get("push")
+            if push is not None and push[0] is info \
+                    and push[1].start <= until \
+                    and info["words"] >= tc.FRAME_WORDS:
+                return False
+        return self.drain_early(info) > until
 
     def drain_early(self, info, count=None):
         """Earliest cycle in which the last word of a staged frame can be
@@ -684,8 +749,8 @@ class RunModel:
     def bus_schedule(self, by_class):
         """Last word cycle of each frame on a nominal write bus: the admitted
         frame first, then round robin by word, or with by_class the oldest
-        classified frame, which writes its descriptor first and waits for the
-        earlier frames of its tap."""
+        classified frame, which writes its descriptor first. Each frame
+        waits for the earlier frames of its tap."""
         pending = {}
         finish = {}
         for info in self.events:
@@ -705,13 +770,13 @@ class RunModel:
         while pending and cycle < self.horizon:
             available = [item for item in pending.values()
                          if item["ready"][item["next"]] <= cycle]
-            if by_class:
-                available = [item for item in available
-                             if not any(other["info"]["frame"].port
-                                        == item["info"]["frame"].port
-                                        and other["info"]["frame"].start
-                                        < item["info"]["frame"].start
-                                        for other in pending.values())]
+            # a tap writes its frames in turn
+            available = [item for item in available
+                         if not any(other["info"]["frame"].port
+                                    == item["info"]["frame"].port
+                                    and other["info"]["frame"].start
+                                    < item["info"]["frame"].start
+                                    for other in pending.values())]
             chosen = None
             admitted = [item for item in available if item["info"]["admit_may"]]
             if admitted:
@@ -762,6 +827,7 @@ class RunModel:
                 continue
             drop = self.staged_drop(info)
             info["on_bus"] = False
+            info["slotted"] = False
             drop_early = None
             if drop is not None:
                 expect.notes.append("dropped at the start word of frame %d, "
@@ -813,6 +879,8 @@ class RunModel:
                     expect.notes.append("port %d: slot in doubt" % port)
                 slotted = held_may < tc.SLOTS and info["certain"] and \
                     bool(info["mask_must"] >> port & 1)
+                if slotted:
+                    info["slotted"] = True
                 if slotted and exists and drop is None:
                     info["on_bus"] = True
 
