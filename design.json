@@ -54,7 +54,7 @@
       "+test=overload +cases=overload,staged,moveup +engines=4",
       "+test=ready +cases=ready +engines=4",
       "+test=portstate +cases=portstate,fallgrant,fallstart,tailcut +engines=4",
-      "+test=reset +cases=reset,abandon,abortowed +engines=4",
+      "+test=reset +cases=reset,abandon,abortowed,admitbehind +engines=4",
       "+test=wrap +cases=wrap +engines=4",
       "+test=twostep +cases=twostep +engines=4",
       "+test=resets +cases=workload,reset,config,concurrent,overload,ready,portstate,cutthrough,wrap +chop +seed=7 +engines=4"

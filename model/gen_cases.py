@@ -1083,6 +1083,68 @@ def case_abortowed(rng, engines):
     return finish(scenario, irq=False)
 
 
+def case_admitbehind(rng, engines):
+    scenario = base_scenario("admitbehind", 0, rng, engines=engines)
+    cycle = 20
+
+    # build a 16-word frame that is not PTP
+    def plain(ident):
+        return frames.layer2_frame(bytes(range(46)), ident,
+                                   destination=bytes.fromhex("0a0b0c0d0e0f"),
+                                   ethertype=0x0806)
+
+    # send the next frame of port 8 at line rate, its gaps in step
+    def follow(previous, phase, data, label):
+        gap = run_model.line_gaps(8, 2, phase - 1)[0]
+        return scenario.add(8, previous.last + gap, data, phase=phase,
+                            label=label)
+
+    # Eight edge ports start a 36-word Sync to port 9 together, and one of
+    # them is admitted. A, from uplink 8, is classified while that frame is
+    # written, and the other seven go ahead of it on the write bus. B is
+    # classified while A surely waits, so B is never admitted, and C's start
+    # word drops A. D's start word comes while C waits whole behind B, so B
+    # is dropped with no copy on port 3 and no abort word. Z's copy holds
+    # port 3 until a chosen cycle, so that a copy of B that wrongly began
+    # would start after the drop.
+    for release in (None, BEHIND_RELEASE, BEHIND_RELEASE + 4):
+        setup = domain_entries(0, 0x20, False, 0x000200, 0x008) \
+            + domain_entries(1, 0x21, False, 0x000200, 0x200) \
+            + standard_delays(rng)
+        last = configure(scenario, setup, start=cycle)
+        flood = last.last + 200
+        if release is not None:
+            scenario.set_ready(3, flood - 150, 0, 1)
+            scenario.add(4, flood - 120, ptp(domain=0x20),
+                         label="Z, its copy held on port 3 until %d cycles "
+                         "after the flood" % release)
+            scenario.set_ready(3, flood + release + 1, 1, 1)
+        for port in range(8):
+            scenario.add(port, flood, ptp(domain=0x21, pad_to=140),
+                         label="flood, 36 words to port 9")
+        head = scenario.add(8, flood + 110, ptp(domain=0x21, tlv=32),
+                            label="A, classified while a flood frame is "
+                            "admitted")
+        second = follow(head, 24, ptp(domain=0x20, tlv=32),
+                        "B, classified while A waits")
+        third = follow(second, 48, ptp(domain=0x20),
+                       "C, waits whole behind B")
+        fourth = follow(third, 64, plain, "D, not PTP, drops B")
+
+        # check the cycles of the four frames against the flood's start
+        assert (head.last, head.word_cycle(20)) == (flood + 146, flood + 118)
+        assert (second.start, second.last, second.word_cycle(20)) == \
+            (flood + 148, flood + 185, flood + 156)
+        assert (third.start, third.last) == (flood + 186, flood + 210)
+        assert fourth.start == flood + 212
+
+        low = scenario.after(900)
+        scenario.irq_checks.append(low - 10)
+        scenario.reset(low, 8)
+        cycle = low + 8 + 3 + 1
+    return finish(scenario)
+
+
 # cycles from a start word on the receive pins to the copy's start word, the
 # release window of case_configtake and the cycle after A's start word at
 # which case_moveup's paused frames go on, all from the block as it stands
@@ -1100,11 +1162,16 @@ OWED_TAKE = 62
 OWED_RELEASE = 300
 OWED_FALL = 40
 
+# cycle after the flood's start word up to which port 3's MAC holds Z's copy
+# in case_admitbehind; from four cycles later the drop of B reaches the
+# engines before a copy of B could start
+BEHIND_RELEASE = 178
+
 CASES = [case_formats, case_config, case_concurrent, case_cutthrough,
          case_workload, case_overload, case_ready, case_staged, case_portstate,
          case_reset, case_wrap, case_twostep, case_abandon, case_moveup,
          case_fallgrant, case_fallstart, case_tailcut, case_configtake,
-         case_abortowed]
+         case_abortowed, case_admitbehind]
 
 
 # output
