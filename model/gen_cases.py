@@ -1142,7 +1142,105 @@ def case_admitbehind(rng, engines):
         scenario.irq_checks.append(low - 10)
         scenario.reset(low, 8)
         cycle = low + 8 + 3 + 1
-    return finish(scenario)
+
+    # the same under mixed traffic, in rounds without a reset
+    setup = domain_entries(0, 0x20, False, 0x000200, 0x048) \
+        + domain_entries(1, 0x21, False, 0xFFFE00, 0x202) \
+        + standard_delays(rng)
+    last = configure(scenario, setup, start=cycle)
+    begin = last.last + 200
+    behind = []
+    for _ in range(BEHIND_ROUNDS):
+        behind.append(mixed_round(scenario, rng, begin, plain))
+        begin = scenario.after(700)
+    finish(scenario)
+
+    # check that every round drops its B with no copy
+    model = run_model.RunModel(scenario)
+    for second in behind:
+        expect = model.expect[second.ident]
+        if second.ident not in model.held or expect.may:
+            raise ValueError("admitbehind: frame %d is not surely dropped "
+                             "behind its tap" % second.ident)
+    return scenario
+
+
+def mixed_frame(rng, domains, pad_to):
+    """A 1588 event frame of a drawn format in one of the given domains."""
+    domain = rng.choice(domains)
+    kind = rng.choice((E2E_SYNC, E2E_REQ))
+    transport = rng.choice(TRANSPORTS)
+    vlan = rng.choice((None, 5))
+    return ptp(transport, vlan, kind, domain, pad_to=pad_to)
+
+
+def flags_after_start(port, data, phase=0):
+    """Cycles from a frame's start word to its flags word at line rate."""
+    header = tc.locate_header(data(0))[2]
+    return sum(run_model.line_gaps(port, (header + 7) // 4 + 1, phase))
+
+
+def mixed_round(scenario, rng, begin, plain):
+    """One round of admitbehind's mixed traffic from cycle begin: port 0
+    sends a 36-word Sync that is admitted, the other edge ports long frames
+    in drawn formats, and one uplink A, B, C and D, where B is classified
+    after the admitted frame has ended while A surely waits behind the edge
+    ports' frames. The other uplink sends before and after. Returns B."""
+    tap = rng.choice((8, 9))
+    other = 17 - tap
+    admitted = scenario.add(0, begin, ptp(domain=0x21, pad_to=140),
+                            label="mixed: admitted")
+    for port in range(1, 8):
+        scenario.add(port, begin + rng.randrange(1, 4),
+                     mixed_frame(rng, (0x21,),
+                                 rng.choice((128, 132, 136, 140))),
+                     label="mixed: ahead on the write bus")
+    start = begin + 30
+    for _ in range(2):
+        frame = scenario.add(other, start,
+                             mixed_frame(rng, (0x20, 0x21),
+                                         rng.choice((60, 80, 100))),
+                             label="mixed: from the other uplink")
+        start = frame.last + 3
+
+    # Draw A, B and C until B and C are each classified before their words
+    # could land on the first word of the frame ahead in the staging
+    # buffer, which would drop that frame first.
+    def classified_first(ahead, behind):
+        room = tc.FRAME_WORDS - (len(ahead(0)) + 3) // 4
+        return (len(behind(0)) + 3) // 4 <= room or \
+            flags_after_start(tap, behind) + run_model.CLASS_TAIL + 1 \
+            < sum(run_model.line_gaps(tap, room + 1))
+
+    while True:
+        head = mixed_frame(rng, (0x21,), rng.choice((60, 80, 96)))
+        second = mixed_frame(rng, (0x20,), rng.choice((60, 80, 96)))
+        third = mixed_frame(rng, (0x20, 0x21), rng.choice((60, 72)))
+        if classified_first(head, second) and classified_first(second, third):
+            break
+
+    # classify A while the admitted frame is received, B after its end
+    flags = admitted.last - rng.randrange(12, 30)
+    head = scenario.add(tap, flags - flags_after_start(tap, head), head,
+                        label="mixed: A, classified while port 0's frame "
+                        "is admitted")
+    start = max(head.last + 3,
+                admitted.last + 8 - flags_after_start(tap, second))
+    second = scenario.add(tap, start, second,
+                          label="mixed: B, classified while A waits")
+    third = scenario.add(tap, second.last + 3, third,
+                         label="mixed: C, waits whole behind B")
+    last = rng.choice((plain, mixed_frame(rng, (0x20, 0x21), 60)))
+    scenario.add(tap, third.last + 3, last,
+                 label="mixed: D, drops B")
+    start = scenario.port_free(other, 3) + 60
+    for _ in range(3):
+        frame = scenario.add(other, start,
+                             mixed_frame(rng, (0x20, 0x21),
+                                         rng.choice((60, 100, 140))),
+                             label="mixed: from the other uplink")
+        start = frame.last + 3
+    return second
 
 
 # cycles from a start word on the receive pins to the copy's start word, the
@@ -1166,6 +1264,8 @@ OWED_FALL = 40
 # in case_admitbehind; from four cycles later the drop of B reaches the
 # engines before a copy of B could start
 BEHIND_RELEASE = 178
+# rounds of mixed traffic in case_admitbehind
+BEHIND_ROUNDS = 6
 
 CASES = [case_formats, case_config, case_concurrent, case_cutthrough,
          case_workload, case_overload, case_ready, case_staged, case_portstate,
