@@ -34,7 +34,7 @@ ENGINES = 4
 # started copy of it, as for a fall of port_state.
 ABANDON_LAG = 4
 # Rounds of the prediction allowed for admission behind a tap to settle.
-ADMIT_ROUNDS = 6
+ADMIT_ROUNDS = 10
 
 GBE_GAP = 4
 UPLINK_GAPS = (1, 2, 1, 2, 2)
