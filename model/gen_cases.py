@@ -1153,6 +1153,21 @@ def case_admitbehind(rng, engines):
     for _ in range(BEHIND_ROUNDS):
         behind.append(mixed_round(scenario, rng, begin, plain))
         begin = scenario.after(700)
+
+    # Taps 1, 3, 5 and 7 each send two 16-word Syncs to ports 3 and 6 behind
+    # eight long frames on the write bus, and then nothing until both are
+    # written. The second waits whole behind the first, and with no start
+    # word after it both are kept and copied.
+    for tap in KEPT_TAPS:
+        for port in range(9):
+            if port != tap:
+                scenario.add(port, begin, ptp(domain=0x21, pad_to=140),
+                             label="kept: ahead on the write bus")
+        first = scenario.add(tap, begin + 4, ptp(domain=0x20),
+                             label="kept: staged behind the long frames")
+        scenario.add(tap, scenario.port_free(tap, 4), ptp(domain=0x20),
+                     label="kept: waits whole behind it, no start word after")
+        begin = scenario.after(700)
     finish(scenario)
 
     # check that every round drops its B with no copy
@@ -1264,8 +1279,10 @@ OWED_FALL = 40
 # in case_admitbehind; from four cycles later the drop of B reaches the
 # engines before a copy of B could start
 BEHIND_RELEASE = 178
-# rounds of mixed traffic in case_admitbehind
+# rounds of mixed traffic in case_admitbehind, and the taps whose waiting
+# frame is kept
 BEHIND_ROUNDS = 6
+KEPT_TAPS = (1, 3, 5, 7)
 
 CASES = [case_formats, case_config, case_concurrent, case_cutthrough,
          case_workload, case_overload, case_ready, case_staged, case_portstate,
