@@ -406,8 +406,8 @@ The generator then rewrites the cases exactly as the patch holds them. The
 bench keeps its twelve runs and their plusargs, and every check of the base
 revision stays as it was. The patched model changes only ``concurrent.case``
 and ``wrap.case`` and adds ``late.case``, so the other cases, ``abandon``,
-``moveup``, ``fallgrant``, ``fallstart``, ``tailcut``, ``configtake`` and
-``abortowed`` among them, are the base revision's.
+``moveup``, ``fallgrant``, ``fallstart``, ``tailcut``, ``configtake``,
+``abortowed`` and ``admitbehind`` among them, are the base revision's.
 
 ============================  ===========================================================
 Change                        Contents
