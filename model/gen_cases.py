@@ -1083,6 +1083,181 @@ def case_abortowed(rng, engines):
     return finish(scenario, irq=False)
 
 
+def case_admitbehind(rng, engines):
+    scenario = base_scenario("admitbehind", 0, rng, engines=engines)
+    cycle = 20
+
+    # build a 16-word frame that is not PTP
+    def plain(ident):
+        return frames.layer2_frame(bytes(range(46)), ident,
+                                   destination=bytes.fromhex("0a0b0c0d0e0f"),
+                                   ethertype=0x0806)
+
+    # send the next frame of port 8 at line rate, its gaps in step
+    def follow(previous, phase, data, label):
+        gap = run_model.line_gaps(8, 2, phase - 1)[0]
+        return scenario.add(8, previous.last + gap, data, phase=phase,
+                            label=label)
+
+    # Eight edge ports start a 36-word Sync to port 9 together, and one of
+    # them is admitted. A, from uplink 8, is classified while that frame is
+    # written, and the other seven go ahead of it on the write bus. B is
+    # classified while A surely waits, so B is never admitted, and C's start
+    # word drops A. D's start word comes while C waits whole behind B, so B
+    # is dropped with no copy on port 3 and no abort word. Z's copy holds
+    # port 3 until a chosen cycle, so that a copy of B that wrongly began
+    # would start after the drop.
+    for release in (None, BEHIND_RELEASE, BEHIND_RELEASE + 4):
+        setup = domain_entries(0, 0x20, False, 0x000200, 0x008) \
+            + domain_entries(1, 0x21, False, 0x000200, 0x200) \
+            + standard_delays(rng)
+        last = configure(scenario, setup, start=cycle)
+        flood = last.last + 200
+        if release is not None:
+            scenario.set_ready(3, flood - 150, 0, 1)
+            scenario.add(4, flood - 120, ptp(domain=0x20),
+                         label="Z, its copy held on port 3 until %d cycles "
+                         "after the flood" % release)
+            scenario.set_ready(3, flood + release + 1, 1, 1)
+        for port in range(8):
+            scenario.add(port, flood, ptp(domain=0x21, pad_to=140),
+                         label="flood, 36 words to port 9")
+        head = scenario.add(8, flood + 110, ptp(domain=0x21, tlv=32),
+                            label="A, classified while a flood frame is "
+                            "admitted")
+        second = follow(head, 24, ptp(domain=0x20, tlv=32),
+                        "B, classified while A waits")
+        third = follow(second, 48, ptp(domain=0x20),
+                       "C, waits whole behind B")
+        fourth = follow(third, 64, plain, "D, not PTP, drops B")
+
+        # check the cycles of the four frames against the flood's start
+        assert (head.last, head.word_cycle(20)) == (flood + 146, flood + 118)
+        assert (second.start, second.last, second.word_cycle(20)) == \
+            (flood + 148, flood + 185, flood + 156)
+        assert (third.start, third.last) == (flood + 186, flood + 210)
+        assert fourth.start == flood + 212
+
+        low = scenario.after(900)
+        scenario.irq_checks.append(low - 10)
+        scenario.reset(low, 8)
+        cycle = low + 8 + 3 + 1
+
+    # the same under mixed traffic, in rounds without a reset
+    setup = domain_entries(0, 0x20, False, 0x000200, 0x048) \
+        + domain_entries(1, 0x21, False, 0xFFFE00, 0x202) \
+        + standard_delays(rng)
+    last = configure(scenario, setup, start=cycle)
+    begin = last.last + 200
+    behind = []
+    for _ in range(BEHIND_ROUNDS):
+        behind.append(mixed_round(scenario, rng, begin, plain))
+        begin = scenario.after(700)
+
+    # Taps 1, 3, 5 and 7 each send two 16-word Syncs to ports 3 and 6 behind
+    # eight long frames on the write bus, and then nothing until both are
+    # written. The second waits whole behind the first, and with no start
+    # word after it both are kept and copied.
+    for tap in KEPT_TAPS:
+        for port in range(9):
+            if port != tap:
+                scenario.add(port, begin, ptp(domain=0x21, pad_to=140),
+                             label="kept: ahead on the write bus")
+        first = scenario.add(tap, begin + 4, ptp(domain=0x20),
+                             label="kept: staged behind the long frames")
+        scenario.add(tap, scenario.port_free(tap, 4), ptp(domain=0x20),
+                     label="kept: waits whole behind it, no start word after")
+        begin = scenario.after(700)
+    finish(scenario)
+
+    # check that every round drops its B with no copy
+    model = run_model.RunModel(scenario)
+    for second in behind:
+        expect = model.expect[second.ident]
+        if second.ident not in model.held or expect.may:
+            raise ValueError("admitbehind: frame %d is not surely dropped "
+                             "behind its tap" % second.ident)
+    return scenario
+
+
+def mixed_frame(rng, domains, pad_to):
+    """A 1588 event frame of a drawn format in one of the given domains."""
+    domain = rng.choice(domains)
+    kind = rng.choice((E2E_SYNC, E2E_REQ))
+    transport = rng.choice(TRANSPORTS)
+    vlan = rng.choice((None, 5))
+    return ptp(transport, vlan, kind, domain, pad_to=pad_to)
+
+
+def flags_after_start(port, data, phase=0):
+    """Cycles from a frame's start word to its flags word at line rate."""
+    header = tc.locate_header(data(0))[2]
+    return sum(run_model.line_gaps(port, (header + 7) // 4 + 1, phase))
+
+
+def mixed_round(scenario, rng, begin, plain):
+    """One round of admitbehind's mixed traffic from cycle begin: port 0
+    sends a 36-word Sync that is admitted, the other edge ports long frames
+    in drawn formats, and one uplink A, B, C and D, where B is classified
+    after the admitted frame has ended while A surely waits behind the edge
+    ports' frames. The other uplink sends before and after. Returns B."""
+    tap = rng.choice((8, 9))
+    other = 17 - tap
+    admitted = scenario.add(0, begin, ptp(domain=0x21, pad_to=140),
+                            label="mixed: admitted")
+    for port in range(1, 8):
+        scenario.add(port, begin + rng.randrange(1, 4),
+                     mixed_frame(rng, (0x21,),
+                                 rng.choice((128, 132, 136, 140))),
+                     label="mixed: ahead on the write bus")
+    start = begin + 30
+    for _ in range(2):
+        frame = scenario.add(other, start,
+                             mixed_frame(rng, (0x20, 0x21),
+                                         rng.choice((60, 80, 100))),
+                             label="mixed: from the other uplink")
+        start = frame.last + 3
+
+    # Draw A, B and C until B and C are each classified before their words
+    # could land on the first word of the frame ahead in the staging
+    # buffer, which would drop that frame first.
+    def classified_first(ahead, behind):
+        room = tc.FRAME_WORDS - (len(ahead(0)) + 3) // 4
+        return (len(behind(0)) + 3) // 4 <= room or \
+            flags_after_start(tap, behind) + run_model.CLASS_TAIL + 1 \
+            < sum(run_model.line_gaps(tap, room + 1))
+
+    while True:
+        head = mixed_frame(rng, (0x21,), rng.choice((60, 80, 96)))
+        second = mixed_frame(rng, (0x20,), rng.choice((60, 80, 96)))
+        third = mixed_frame(rng, (0x20, 0x21), rng.choice((60, 72)))
+        if classified_first(head, second) and classified_first(second, third):
+            break
+
+    # classify A while the admitted frame is received, B after its end
+    flags = admitted.last - rng.randrange(12, 30)
+    head = scenario.add(tap, flags - flags_after_start(tap, head), head,
+                        label="mixed: A, classified while port 0's frame "
+                        "is admitted")
+    start = max(head.last + 3,
+                admitted.last + 8 - flags_after_start(tap, second))
+    second = scenario.add(tap, start, second,
+                          label="mixed: B, classified while A waits")
+    third = scenario.add(tap, second.last + 3, third,
+                         label="mixed: C, waits whole behind B")
+    last = rng.choice((plain, mixed_frame(rng, (0x20, 0x21), 60)))
+    scenario.add(tap, third.last + 3, last,
+                 label="mixed: D, drops B")
+    start = scenario.port_free(other, 3) + 60
+    for _ in range(3):
+        frame = scenario.add(other, start,
+                             mixed_frame(rng, (0x20, 0x21),
+                                         rng.choice((60, 100, 140))),
+                             label="mixed: from the other uplink")
+        start = frame.last + 3
+    return second
+
+
 # cycles from a start word on the receive pins to the copy's start word, the
 # release window of case_configtake and the cycle after A's start word at
 # which case_moveup's paused frames go on, all from the block as it stands
@@ -1100,11 +1275,20 @@ OWED_TAKE = 62
 OWED_RELEASE = 300
 OWED_FALL = 40
 
+# cycle after the flood's start word up to which port 3's MAC holds Z's copy
+# in case_admitbehind; from four cycles later the drop of B reaches the
+# engines before a copy of B could start
+BEHIND_RELEASE = 178
+# rounds of mixed traffic in case_admitbehind, and the taps whose waiting
+# frame is kept
+BEHIND_ROUNDS = 6
+KEPT_TAPS = (1, 3, 5, 7)
+
 CASES = [case_formats, case_config, case_concurrent, case_cutthrough,
          case_workload, case_overload, case_ready, case_staged, case_portstate,
          case_reset, case_wrap, case_twostep, case_abandon, case_moveup,
          case_fallgrant, case_fallstart, case_tailcut, case_configtake,
-         case_abortowed]
+         case_abortowed, case_admitbehind]
 
 
 # output
