@@ -132,6 +132,14 @@ Reset synchronizer              40 by 40 um at the ``rst_n`` pin, which its
                                 first stage must reach within a quarter period
 ==============================  ==================================================
 
+A transmit stage's cells are its registers and the cells that they reach
+through nets of at most 16 pins. That flood also crosses the ``tx_hold``
+nets that every port shares, so a gate that drives only one port's cells is
+then given that port's strip, until no gate moves. Without this, two gates
+of port 9's ready logic were guided into port 1's strip on one netlist, and
+their paths from ``tx9_ready`` ran 2.5 mm west and back (layout run
+``admit 1`` in ``runs/``).
+
 The guides act in global placement only and are released before the first
 legalization. The legalizer keeps every cell that is not in a guide's group
 out of its region, so buffers that the repairs later put on the paths of a
@@ -268,16 +276,16 @@ SRAM's 6.9 ns read reach its registers and keeps its input hold (1.04 ns on
 A_DIN) to what the registers' clock-to-output gives.
 
 The figures at the slow corner, on the extracted wires of the base layout
-of run ``abort 1``, which sign-off run 10 read, with the 12% higher
+of run ``admit 3``, which sign-off run 13 read, with the 12% higher
 capacitance that sign-off takes at that corner, derates included:
 
 =========================================  ======================
 Figure                                     Value
 =========================================  ======================
-Insertion delay, SRAMs and registers       1.63 to 2.93 ns
-Port registers (1,329) around their mean   -0.11 to +0.17 ns
-SRAM clock                                 1.63 to 1.78 ns
-SRAM lead over its pin registers           0.96 to 1.13 ns
+Insertion delay, SRAMs and registers       1.70 to 2.92 ns
+Port registers (1,329) around their mean   -0.09 to +0.11 ns
+SRAM clock                                 1.70 to 1.78 ns
+SRAM lead over its pin registers           1.00 to 1.09 ns
 =========================================  ======================
 
 The insertion delay must stay at or below 3.0 ns and the port registers
@@ -297,8 +305,8 @@ synchronizer anyway.
 After a first global placement the scan flops are sorted by height and cut
 into 16 chains of equal count, and each chain is walked in five lanes,
 alternately west to east and east to west, from ``scan_in[i]`` on the west
-edge to ``scan_out[i]`` on the east edge. The base layout's 34,530 scan
-flops, the 146 spare flops among them, make chains of 2,158 or 2,159 flops,
+edge to ``scan_out[i]`` on the east edge. The base layout's 34,545 scan
+flops, the 167 spare flops among them, make chains of 2,159 or 2,160 flops,
 and none passes an odd number of inverters.
 
 Spare cells
@@ -360,14 +368,14 @@ because a spare cannot be resized: the first metal-only trial of the ECO
 revision (``runs/metal_1.rst``) lost most of its slack on NOR4_1 and O21AI
 gates driving wires of 150 to 500 um between groups.
 
-The groups stand on a grid of 360 um over the core. Of the 34,392 registers
-of the base layout of run ``abort 1`` other than spare flops, half lie
-within 119 um of the nearest group, 99% within 328 um, and the farthest
+The groups stand on a grid of 360 um over the core. Of the 34,382 registers
+of the base layout of run ``admit 3`` other than spare flops, half lie
+within 111 um of the nearest group, 99% within 324 um, and the farthest
 396 um away, measured from each register's origin to the mean place of a
-group's cells along the rows and columns. The 29 registers beyond 360 um
-are in the configuration block (8), the write arbiter (6), the SRAM ports
-(5), the receive taps (5) and the transmit ports (5) (figures read from the
-final DEF, not held by any check). Beside the logic
+group's cells along the rows and columns. The 20 registers beyond 360 um
+are in the SRAM ports (8), the receive taps (5), the write arbiter (4) and
+the transmit ports (3) (figures read from the final DEF, not held by any
+check). Beside the logic
 that changes most often, the grid is twice as fine (180 um): the
 scheduler, the engines' correction and residence registers, their copy index
 registers, and the status register. Each unit's box runs from the 2nd to the
@@ -399,8 +407,8 @@ scan connection.
 
 Sign-off has no allow entry or exception for the spares. Sign-off run 6
 (``runs/signoff_6.rst``) passed every check on the base layout of release 1.1
-with its 136 spare groups, and sign-off run 10 (``runs/signoff_10.rst``)
-passed every check on the base layout of run ``abort 1`` with its 146. In sign-off run 6 the
+with its 136 spare groups, and sign-off run 13 (``runs/signoff_12.rst``)
+passed every check on the base layout of run ``admit 3`` with its 167. In sign-off run 6 the
 structure check took the tied inputs and open outputs as they are. The equiv
 and rtl checks and the project's own proof compare with ``scan_en`` low, in
 which a spare flop only reloads its tie-low and reaches nothing but the next
@@ -415,7 +423,7 @@ since the base freezes nothing.
 .. image:: spares.png
    :width: 600
 
-The map shows each group of the base layout of run ``abort 1`` over the SRAMs
+The map shows each group of the base layout of run ``admit 3`` over the SRAMs
 (grey): the coarse grid in blue, the fine grids of the engines in yellow,
 of their copy index registers in orange, of the scheduler in green and of
 the status register in pink, and the groups beside single registers in
@@ -423,18 +431,18 @@ white (``make flow-image``).
 
 The insertion writes each group's place to
 ``build/flow/reports/3_spares.rpt`` and its totals to the placement log. The
-base layout of run ``abort 1`` holds 146 groups, 4,234 cells and
-55,365 um2 of spares, 0.7% of the core, and 7 points found no free site.
+base layout of run ``admit 3`` holds 167 groups, 4,843 cells and
+63,328 um2 of spares, 0.8% of the core, and 23 points found no free site.
 The spares are more than the first guide of 1% of the cells, because the
 first metal-only trial drew the late copy and uplink precedence from eight
 groups each. The metal-only ECO (``flow/eco_spares.tcl``,
 ``eco/README.rst``) rebuilds each new cell from the nearest free spare that
 can take its function, puts back every cell that the change takes out with
 its output left open, and leaves cells and fill where they are. A new register takes the nearest free spare flop on its clock
-leaf and in its chain. The ECO revision is made this way: it uses 124
-spares (88 for the late copy and 36 for uplink precedence, 5 of them
-flops), and 3,088 of the 3,212 spare gates and flops are left for the next
-change (run ``abort 1 ECO b``, ``runs/abort_1.rst``).
+leaf and in its chain. The ECO revision is made this way: it uses 131
+spares (97 for the late copy and 34 for uplink precedence, 5 of them
+flops), and 3,543 of the 3,674 spare gates and flops are left for the next
+change (run ``admit 3 ECO``, ``runs/admit_1.rst``).
 
 The wait register of uplink precedence reads the next states of
 ``eligible_q``, ``receiving_q`` and ``granted`` of ports 8 and 9 through spare
@@ -444,9 +452,9 @@ twice. The base layout therefore keeps room for it: in the first setup pass
 of the post-route repair, those six registers' clock pins carry 1.0 ns more
 setup uncertainty than the constraints (``flow/eco_room.tcl``), and the
 constraints' own uncertainty comes back before the next pass. Their next
-states then meet setup by 1.103 to 1.693 ns in the base of run ``abort 1``
+states then meet setup by 1.106 to 1.885 ns in the base of run ``admit 3``
 (0.457 to 1.007 ns without the room on release 1.3's first held outline),
-and the ECO's wait register by +0.245 ns. A next
+and the ECO's wait register by +0.278 ns. A next
 change that reads other late signals needs the same kind of room, made
 before it is laid out.
 
