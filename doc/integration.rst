@@ -31,18 +31,17 @@ room that each gap leaves.
 Figure                              Base revision                        ECO revision
 ==================================  ===================================  ===================================
 Outline                             3,696.96 x 2,336.04 um (8.636 mm2)   the same
-Spare cells                         4,234 in 146 groups (55,365 um2)     the base's, 124 of them in use
-Power, workload, typical corner     230.7 mW at 1.2 V                    230.6 mW at 1.2 V
-Setup slack, slow corner            +0.209 ns                            +0.209 ns
-Hold slack, fast corner             +0.109 ns                            +0.109 ns
-Static IR drop                      VDD 0.072%, VSS 0.064%               VDD 0.072%, VSS 0.064%
+Spare cells                         4,843 in 167 groups (63,328 um2)     the base's, 131 of them in use
+Power, workload, typical corner     230.9 mW at 1.2 V                    230.8 mW at 1.2 V
+Setup slack, slow corner            +0.178 ns                            +0.178 ns
+Hold slack, fast corner             +0.117 ns                            +0.117 ns
+Static IR drop                      VDD 0.074%, VSS 0.072%               VDD 0.074%, VSS 0.071%
 ==================================  ===================================  ===================================
 
-The table gives release 1.4 (commit b64a1be). Its base figures are those
-of sign-off run 10 on the base layout of run ``abort 1``, and its ECO figures
-those of ECO sign-off 9 on the ECO layout of run ``abort 1 ECO b``. Both runs
-ended ``SIGNOFF PASS`` with ``--record``, and sign-off run 11 signed the base
-off again with ``--release``.
+The table gives release 1.5. Its base figures are those of sign-off run 13
+on the base layout of run ``admit 3``, and its ECO figures those of ECO
+sign-off 12 on the ECO layout of run ``admit 3 ECO``. Both runs ended
+``SIGNOFF PASS`` with ``--record``.
 *Kutchel-TC layout runs* gives the commit of every run.
 
 Revisions
@@ -50,20 +49,20 @@ Revisions
 
 Both revisions ship, and you choose one of them for the top:
 
-* The base revision is laid out from the RTL of release 1.4 (run
-  ``abort 1``). Its layout carries 146 groups of spare cells, tied off and
+* The base revision is laid out from the RTL of release 1.5 (run
+  ``admit 3``). Its layout carries 167 groups of spare cells, tied off and
   out of every path, so that a later change can be made in metal alone
   (*Kutchel-TC floorplan*, Spare cells). They change nothing at the pins.
 * The ECO revision adds uplink precedence and the late-copy status bit, as
   *Kutchel-TC interface*, Revisions, describes. It is a metal-only change on
-  the routed base layout: its new logic and its five new registers are 124 of
-  the base layout's spare cells (88 for the late copy and 36 for uplink
+  the routed base layout: its new logic and its five new registers are 131 of
+  the base layout's spare cells (97 for the late copy and 34 for uplink
   precedence), and every cell, its place and the fill are the base's
-  (*Kutchel-TC ECO revision*, Layout). Its layout (run ``abort 1 ECO b``)
+  (*Kutchel-TC ECO revision*, Layout). Its layout (run ``admit 3 ECO``)
   adds, removes, resizes and moves no cell.
 
 Because the ECO revision differs from the base in the metal and via layers
-alone, a stepping that carries release 1.4's base masks can take the ECO
+alone, a stepping that carries release 1.5's base masks can take the ECO
 revision by new metal masks.
 
 If the switch top was built with release 1.1's ECO revision, note that from
@@ -73,17 +72,17 @@ release 1.1 gave T + 3, and a ``status_clear`` of bit 3 in cycle T + 3
 leaves the bit set (*Kutchel-TC interface*, Revisions). Uplink precedence is
 unchanged, cycle for cycle.
 
-If the switch top was built with release 1.1, 1.2 or 1.3, releases 1.3 and
-1.4 change the behaviour that *Kutchel-TC releases*, Release 1.3 and Release
-1.4, list, in both revisions. The pin names, their order, edges and layers
+If the switch top was built with release 1.1, 1.2, 1.3 or 1.4, releases 1.3
+to 1.5 change the behaviour that *Kutchel-TC releases*, Release 1.3, Release
+1.4 and Release 1.5, list, in both revisions. The pin names, their order, edges and layers
 and the timing budgets are unchanged, and so are the outline, 3,696.96 by
 2,336.04 um, and every signal and supply pin: the tables in `Pins`_ and
-`Supplies`_, generated from release 1.4's abstract, equal release 1.2's line
+`Supplies`_, generated from release 1.5's abstract, equal release 1.2's line
 for line, so the top's floorplan and its wiring to the pins stay as they
 are. The layouts and netlists are new, so take every view, the abstract,
-timing models, SPEF and GDS among them, from release 1.4's hand-off set. A
+timing models, SPEF and GDS among them, from release 1.5's hand-off set. A
 stepping that carries an earlier release's base masks cannot take release
-1.4 by new metal masks alone.
+1.5 by new metal masks alone.
 
 Both revisions have the same ports, pins and outline, so you can swap one
 for the other without touching the top's floorplan or its wiring to the pins.
@@ -150,8 +149,8 @@ timing tables. Run it again rather than editing them::
      --timing build/signoff/kutchel_tc/timing/func
 
 The pin and supply tables were generated from the base revision's abstract
-of release 1.4, which is also the ECO revision's. The slack table comes from
-sign-off run 10.
+of release 1.5, which is also the ECO revision's. The slack table comes from
+sign-off run 13.
 
 The north edge, at y = 2,336.04 um:
 
@@ -299,20 +298,20 @@ Corner                 Mean arrival at the  Earliest and latest  Earliest and la
                        port registers,      clock pin, base      clock pin, ECO
                        both revisions (ns)  (ns)                 (ns)
 =====================  ===================  ===================  ===================
-slow, 1.08 V, 125 C    2.744                1.628 to 2.934       1.628 to 2.934
-typical, 1.2 V, 25 C   1.707                not measured         not measured
-fast, 1.32 V, -40 C    1.141                0.711 to 1.197       0.711 to 1.197
+slow, 1.08 V, 125 C    2.684                1.695 to 2.921       1.695 to 2.921
+typical, 1.2 V, 25 C   1.725                not measured         not measured
+fast, 1.32 V, -40 C    1.185                0.742 to 1.221       0.742 to 1.222
 =====================  ===================  ===================  ===================
 
-The slow and fast figures are from the own clock check of release 1.4's two
+The slow and fast figures are from the own clock check of release 1.5's two
 layouts, in both modes, which found the 969 port registers (970 in the ECO
-revision) within 170 ps of their mean at the slow corner and within 77 ps at
-the fast corner. The typical corner's figure is sign-off run 10's mean clock
-arrival, and its earliest and latest clock pins were not measured. The
-slow and fast figures take the capacitance 12% higher and 12% lower than the
+revision) within 124 ps of their mean at the slow corner and within 56 ps at
+the fast corner. The mean arrivals are sign-off run 13's, and the typical
+corner's earliest and latest clock pins were not measured. The earliest and
+latest figures take the capacitance 12% higher and 12% lower than the
 kit's nominal extraction. The specification limits the insertion
-delay to 3.0 ns, which the base layout meets by 66 ps and the ECO layout,
-whose clock tree is the base's, by 66 ps as well.
+delay to 3.0 ns, which the base layout meets by 79 ps and the ECO layout,
+whose clock tree is the base's, by 79 ps as well.
 
 Every port budget of the block counts from the mean clock arrival at its
 registers, not from the ``clk`` pin. Build the top's clock tree so that the
@@ -386,26 +385,26 @@ the worst over the endpoints whose worst path starts or ends at those ports. The
 ==========================  ======================  =====================
 Ports                       Setup slack, slow (ns)  Hold slack, fast (ns)
 ==========================  ======================  =====================
-MAC receive (``rxP_*``)     +0.840                  +0.167
-``txP_ready``               +0.209                  +0.193
-MAC transmit (``txP_*``)    +1.067                  +0.201
-``ptp_time``                +3.053                  +0.190
-``port_state``              +2.059                  +0.175
-``irq``                     +2.797                  +0.334
-``rst_n``                   +1.625                  no timed path
+MAC receive (``rxP_*``)     +0.519                  +0.177
+``txP_ready``               +0.178                  +0.238
+MAC transmit (``txP_*``)    +1.236                  +0.153
+``ptp_time``                +2.894                  +0.279
+``port_state``              +1.817                  +0.249
+``irq``                     +2.769                  +0.316
+``rst_n``                   +1.628                  no timed path
 ``test_mode``, ``scan_en``  no timed path           no timed path
-``scan_in``                 +4.044                  +0.132
-``scan_out``                +4.367                  +0.230
+``scan_in``                 +3.992                  +0.190
+``scan_out``                +4.388                  +0.262
 ==========================  ======================  =====================
 
 .. end generated port-slack
 
 The ECO taps the D nets of ``port_state_q[8]`` and ``[9]`` for the uplink
 wait register. In the block's own timing of the view check the
-``port_state`` inputs keep 1.052 ns of setup slack at the slow corner in the
-ECO revision, against 2.083 ns in the base. ECO sign-off 9's figures for the
+``port_state`` inputs keep 0.874 ns of setup slack at the slow corner in the
+ECO revision, against 1.819 ns in the base. ECO sign-off 12's figures for the
 groups of the table: at the slow corner every group is within 0.005 ns of the
-base (interrupt setup +2.793 ns against +2.797 ns).
+base (interrupt setup +2.767 ns against +2.769 ns).
 
 Reset
 -----
@@ -426,8 +425,8 @@ while the block is reset.
 * ``rst_n`` may rise at any time. The clear is released at the fourth rising
   edge at which ``rst_n`` is high, synchronously to ``clk``. The release from
   the synchronizer's last flop to every register is timed inside the block
-  (recovery +0.908 ns at the slow corner and removal +0.445 ns at the fast
-  one in sign-off run 10, +0.908 ns and +0.445 ns in ECO sign-off 9).
+  (recovery +0.565 ns at the slow corner and removal +0.587 ns at the fast
+  one in sign-off run 13, +0.562 ns and +0.588 ns in ECO sign-off 12).
 * A receive start word on the pins in the cycle after that edge, or later, is
   seen. A frame whose start word came earlier is ignored whole. Every port
   then offers one abort word, and every configuration register and status bit
@@ -458,28 +457,28 @@ Test mode and scan
 ------------------
 
 Every flop of the block except the four of the reset synchronizer is a scan
-flop, 34,534 in all with the 146 spare flops, stitched into 16 chains. Chain
+flop, 34,545 in all with the 167 spare flops, stitched into 16 chains. Chain
 *i* runs from ``scan_in[i]`` on the west edge to ``scan_out[i]`` on the east
 edge, and no chain inverts its data.
 
 =========================  ===================
 Chains                     Flops in each chain
 =========================  ===================
-2, 5, 7, 10, 13 and 15     2,159
-all others                 2,158
+15                         2,160
+all others                 2,159
 =========================  ===================
 
 The lengths are from the layout flow's chain report of the base layout, and
 the own scan check found the same chains in the final netlist. The ECO
 revision carries the base's chains in their order, so a full load takes
-2,159 shift cycles in either revision.
+2,160 shift cycles in either revision.
 
 ``test_mode`` high hands the block to the tester. It bypasses the reset
 synchronizer and releases the transmit hold that reset applies. With
 ``test_mode`` high, ``scan_en`` high shifts the chains at up to 25 MHz and
-opens every clock gate. Sign-off run 10 timed scan shift at 40 ns
-(setup +3.540 ns at the slow corner, the recovery of an SRAM port register's
-reset from ``rst_n``, and hold +0.109 ns at the fast one).
+opens every clock gate. Sign-off run 13 timed scan shift at 40 ns
+(setup +3.042 ns at the slow corner, the recovery of a transmit port
+register's reset from ``rst_n``, and hold +0.117 ns at the fast one).
 Capture cycles (``test_mode`` high, ``scan_en`` low) have no timing mode of
 their own.
 
@@ -499,13 +498,13 @@ next edge and not at the edge that launched it.
 =========  =======  =============  =============
 Revision   Corner   Earliest (ns)  Latest (ns)
 =========  =======  =============  =============
-base       slow     2.2417         32.3101
-base       fast     0.9854         36.8719
-ECO        slow     2.2417         32.3094
-ECO        fast     0.9854         36.8717
+base       slow     2.4405         20.2267
+base       fast     1.0644         32.0848
+ECO        slow     2.4407         20.2193
+ECO        fast     1.0645         32.0825
 =========  =======  =============  =============
 
-The window is that of release 1.4's shift views. ``test_mode`` is static.
+The window is that of release 1.5's shift views. ``test_mode`` is static.
 Set it before the test and keep it while the block is under test.
 
 Configuration and interrupt
@@ -563,10 +562,10 @@ Manifest                   ``manifest.txt``                       the revision, 
 =========================  =====================================  ==================================================
 
 Check a set with ``sha256sum -c manifest.txt`` in its folder before you read
-it. The sets of release 1.4 were built in the working build at commit
-d8451d6 (base) and 316f62b (ECO revision), each with one document not yet
-committed, as their manifests record, and CI rebuilt both layouts from an
-empty build of commit 316f62b byte for byte. ``make handoff`` brings the base
+it. The sets of release 1.5 were built in the working build at commit
+266ac10, with one document not yet committed, as their manifests record,
+and CI rebuilt both layouts from an empty build of the same commit byte for
+byte. ``make handoff`` brings the base
 revision's layout up to date first and then writes the ECO revision's views
 from the ECO layout as it stands, without laying it out again. ``make
 check-views`` reads both sets back. It compares each abstract with its routed
@@ -640,9 +639,13 @@ These points were not checked, or hold with a limit, in both revisions:
   give 3.73 to 3.95 Gb/s per engine.
 * Three mutants survive (two of 30 over all modules, one of 20 in control
   logic), with the reasoning in *First mutant run*.
-* In the sign-off's register-by-register check against the RTL, scheduler
-  grant registers that it cannot prove rest on 20,000 random cycles
-  (none in the base revision, four registers of engine 3's FCS logic in the ECO revision).
+* In the sign-off's register-by-register check against the RTL, the compare
+  points that it cannot prove rest on 20,000 random cycles. In the base
+  revision (sign-off run 13) these are nine: engine 1's ``crc[6]``, four
+  bits of its ``fcs_held`` and three of its ``tx_data``, and the
+  scheduler's ``grant_slot[8]``. In the ECO revision (ECO sign-off 12) they
+  are eleven, all of engine 1: ``crc[6]``, six bits of ``fcs_held`` and four
+  of ``tx_data``. No run of 64 found a difference.
 * A tap drops its staged frame at the start word of any frame that comes
   while an event frame waits behind it, even where the write bus would have
   written the staged frame before the new frame's words reached it.
@@ -662,7 +665,10 @@ The ECO revision has these further limits:
   flag's cycle is stated and checked exactly in one bench case
   (*Kutchel-TC ECO revision*, Limits).
 * Its new logic is made from spare cells, which cannot be sized. Its layout
-  meets setup by +0.040 ns in the flow's timing (run ``repair 4``), against
-  +0.102 ns for the base layout (*Kutchel-TC ECO revision*, Layout).
+  meets setup by +0.095 ns in the flow's timing (run ``admit 3 ECO``), on a
+  path of the base, whose own layout meets it by +0.093 ns (run ``admit
+  3``). The ECO's wait register meets setup by +0.278 ns and the late
+  copy's registers by +0.757 ns or more (*Kutchel-TC ECO revision*,
+  Layout).
 * A copy of a frame still being received gets no uplink precedence
   (*Kutchel-TC interface*, Revisions).
