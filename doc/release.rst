@@ -1,6 +1,37 @@
 Kutchel-TC releases
 ===================
 
+Release 1.5
+-----------
+
+Release 1.5 mends one fault of release 1.4's RTL, in both revisions, and
+lays both out again: the base revision with a new netlist and layout in the
+frozen outline, and the ECO revision as a metal-only change on it.
+
+==============================  ==================================================================
+Fault                           Behaviour in release 1.5 (*Kutchel-TC interface*)
+==============================  ==================================================================
+Frame admitted while its tap    a frame is admitted only if no earlier event frame of its own tap
+still wrote an earlier frame    is still being written, so a frame that the tap's first drop case
+                                can still drop has no copy started and no abort word is sent for it
+==============================  ==================================================================
+
+The bench case ``admitbehind`` fails on release 1.4's RTL with ``copy-port``
+mismatches (20 words and an abort word of a dropped frame on port 3) and
+passes now. A frame classified behind its tap's unwritten frame now has its
+copies start after its end word is written, as every other frame that is
+not admitted. The layout flow changed in two places (``runs/admit_1.rst``):
+a gate of a transmit stage is guided into the strip of the one port whose
+cells it drives, and the post-route stage buffers every input port that
+meets anything but buffers, ``rst_n`` among them.
+
+Both revisions of release 1.5 are signed off with ``--record``
+(``runs/signoff_12.rst``). Sign-off run 13 passed the base: setup +0.178 ns,
+hold +0.117 ns, 230.9 mW, IR drop 0.074%, die 8,636,246 um2. ECO sign-off 12
+passed the ECO revision with ``base_layers`` kept and 0 cells added,
+resized, removed or moved, setup +0.178 ns (a base path) and hold
++0.117 ns. Neither revision has a ``--release`` run.
+
 Release 1.4
 -----------
 

@@ -135,44 +135,47 @@ left by cell. ``ECO_METAL_ONLY=0`` legalizes new cells instead, the all-layer
 form of release 1.1, which has no way to put the new registers into the scan
 chains.
 
-The ECO layout is run ``abort 1 ECO b``, on the base layout of run
-``abort 1`` (``runs/abort_1.rst``):
+The ECO layout is run ``admit 3 ECO``, on the base layout of run
+``admit 3`` (``runs/admit_1.rst``):
 
 ==================================  ==========  ==========  ==========  ==========  ==========
 Step (``make eco``)                 Cells       Cells       Cells       Spares      Setup WNS
                                     added       removed     resized     in use      (ns)
 ==================================  ==========  ==========  ==========  ==========  ==========
-late copy mapped and uplink         0           0           0           59          -0.797
+late copy mapped and uplink         0           0           0           67          -0.806
 precedence by hand, routed
-repair round                        0           0           0           119         +0.134
-second repair round                 0           0           0           124         +0.134
+repair round                        0           0           0           131         +0.095
+second repair round                 0           0           0           135         +0.095
+(not kept)
 ==================================  ==========  ==========  ==========  ==========  ==========
 
 The slacks are the flow's, at the slow corner with the capacitance that
-sign-off takes there. After the repair the worst path is the base's own
-(+0.134 ns), the wait register's D meets setup by +0.245 ns and the late
-copy's registers by +0.893 ns or more, and no net is over the slew,
-capacitance or fanout limits. Hold stayed at +0.099 ns. ``make eco-spares`` counts the spares that each ECO uses against the
+sign-off takes there. The second round did not raise the worst slack, so the
+layout keeps the first round's. After the repair the worst path is the
+base's own (+0.095 ns, engine 2's ``fcs_held[21]``), the wait register's D
+meets setup by +0.278 ns and the late copy's registers by +0.757 ns or more,
+and no net is over the slew, capacitance or fanout limits. Hold is +0.115
+ns. ``make eco-spares`` counts the spares that each ECO uses against the
 specification's 200 cells an ECO, taking the spares that share a net as one
-ECO's: the late copy uses 88 (35 gates and flops of its logic, the rest
-buffers) and uplink precedence 36 (24 of its logic). Edge port 2's mask
-stands behind the buffer that ``eligible_q[2]`` drives its logic through
-(``load_slew75135``). Of the 3,212 spare gates and flops, 3,088 are left:
+ECO's: the late copy uses 97 (43 gates and flops of its logic, the rest
+buffers) and uplink precedence 34 (24 of its logic). Of the 3,674 spare
+gates and flops, 3,543 are left:
 
 ==================  ======  ======
 Spare cell          Used    Left
 ==================  ======  ======
-buf_8               42      250
-buf_2               23      269
-inv_2               17      567
-nor4_2              15      277
-nor2_2              11      281
-nand2_2             7       285
-sdfrbpq_1           5       141
-a21oi_1             2       144
-nand4_1             2       290
-a22oi_1, o21ai_1,   0       146 each
-mux2_1, xor2_1
+buf_8               43      291
+buf_2               21      313
+inv_2               16      652
+nor4_2              15      319
+nor2_2              11      323
+nand2_2             10      324
+sdfrbpq_1           5       162
+a21oi_1             4       163
+nand4_1             4       330
+a22oi_1             2       165
+mux2_1, o21ai_1,    0       167 each
+xor2_1
 ==================  ======  ======
 
 ``make eco-signoff`` then runs ``signoff/kutchel_tc_eco.toml``: the same
@@ -180,11 +183,11 @@ limits, the synthesis of both patches as the netlist to compare with, a
 ``[frozen]`` table against the base layout that keeps ports, pins, pin order,
 outline, clock tree and ``base_layers`` (the same cells in the same places,
 fill too), and goals of no cell added, resized, removed or moved.
-ECO sign-off 9 ran it with ``--record`` on the ECO layout of run ``abort 1
-ECO b`` (``runs/signoff_10.rst``) and ended ``SIGNOFF PASS`` with 30 checks:
+ECO sign-off 12 ran it with ``--record`` on the ECO layout of run ``admit 3
+ECO`` (``runs/signoff_12.rst``) and ended ``SIGNOFF PASS`` with 30 checks:
 the frozen check 6 of 6 with ``base_layers`` kept, all four goals of 0 cells
-added, resized, removed or moved met, setup +0.209 ns (a base path), hold
-+0.109 ns, and no net over the slew, capacitance or fanout limits.
+added, resized, removed or moved met, setup +0.178 ns (a base path), hold
++0.117 ns, and no net over the slew, capacitance or fanout limits.
 
 Earlier releases
 ----------------
@@ -230,21 +233,21 @@ the SRAM pins, and does not pair the registers of the two sides by name. A
 target fails on every exit of the checker but 0, so an undecided proof and a
 crash fail as a difference does.
 
-The first time column is from the layouts of run ``abort 1 ECO b``
-(``runs/abort_1.rst``). The release 1.1 column is from its all-layer ECO
+The first time column is from the layouts of run ``admit 3 ECO``
+(``runs/admit_1.rst``). The release 1.1 column is from its all-layer ECO
 (``runs/eco_4.rst``) and the release 1.0 column from the layout of commit
 ``5064c78`` (``runs/eco_2.rst``).
 
 ===================  ====================  ======================  ==========  ============  ============  ============
 Target               Netlist               Reference RTL           Verdict     Checker time  Checker time  Checker time
-                                                                               release 1.4   release 1.1   release 1.0
+                                                                               release 1.5   release 1.1   release 1.0
 ===================  ====================  ======================  ==========  ============  ============  ============
-``eco-equiv-late``   ``7_eco_mapped.v``    base and late copy      equivalent  140 s         68 s          75 s
-``eco-equiv-final``  ``6_final.v``         base and both patches   equivalent  159 s         140 s         167 s
+``eco-equiv-late``   ``7_eco_mapped.v``    base and late copy      equivalent  56 s          68 s          75 s
+``eco-equiv-final``  ``6_final.v``         base and both patches   equivalent  165 s         140 s         167 s
 ===================  ====================  ======================  ==========  ============  ============  ============
 
 The times are wall times of the checker on four threads, those of release
-1.4's run ``abort 1 ECO b`` with a sign-off run sharing the machine. Writing the reference
+1.5's run ``admit 3 ECO`` with a sign-off run sharing the machine. Writing the reference
 and the netlist copy adds a few seconds.
 
 Each proof was run once on a bad input. You can repeat these runs with the
@@ -256,18 +259,17 @@ variables ``ECO_LATE_RTL``, ``ECO_FINAL_RTL``, ``ECO_LATE_NETLIST`` and
    make eco-equiv-final ECO_FINAL_RTL='$(addprefix $(ECO_MAP_SRC)/,$(RTL_FILES))' \
      ECO_EQUIV_FINAL_DIR=build/eco/equiv_final_late
 
-The changed netlists have the port buffer of ``tx0_valid`` replaced by an
-inverter, one line of each netlist, written into ``build/eco/mutant``::
+The changed netlists have the buffer that drives ``tx0_valid`` replaced by
+an inverter, one cell of each netlist, written into ``build/eco/mutant``::
 
    mkdir -p build/eco/mutant
-   sed -e 's/^ sg13g2_buf_4 port_buffer_49487368 (\.X(tx0_valid),$/ sg13g2_inv_4 port_buffer_49487368 (.Y(tx0_valid),/' \
+   sed -e '/^ sg13g2_buf_1 hold76838 (\.A(net71948),$/{N;s/sg13g2_buf_1 \(hold76838 (\.A(net71948),\n *\)\.X(tx0_valid)/sg13g2_inv_1 \1.Y(tx0_valid)/}' \
      build/eco/flow/6_final.v > build/eco/mutant/6_final.v
 
-The buffer's name is that of the base layout of run ``abort 1``
-(``port_buffer_49294172`` on run ``outline 4``, ``port_buffer_48985932`` on
-the first layout of release 1.3, ``port_buffer_49589045`` in releases 1.1
-and 1.2, ``port_buffer_51083381`` in release 1.0). These runs were not
-repeated on the layouts of releases 1.3 and 1.4. On release 1.2 the late copy's
+The buffer is that of the base layout of run ``admit 3``, where a hold
+buffer drives the pin (``port_buffer_49589045``, an sg13g2_buf_4, in
+releases 1.1 and 1.2, ``port_buffer_51083381`` in release 1.0). These runs
+were not repeated on the layouts of releases 1.3 to 1.5. On release 1.2 the late copy's
 proof, rerun on the mapped netlist of run ``metal 5c`` changed this way
 (``ECO_LATE_NETLIST=build/eco/mutant/7_eco_mapped.v``), failed with a
 difference at ``tx0_valid`` after 118 s, exit 1, and named the inverter as
@@ -304,30 +306,30 @@ Flops
 -----
 
 The five new registers are spare flops of the base layout, so both layouts
-hold the same 34,538 flops under the same names, on 4,739 clock leaves of the
+hold the same 34,549 flops under the same names, on 4,805 clock leaves of the
 base. ``make eco-flops`` lists every flop that the base layout lacks (none)
 and every spare flop whose D has left its group's tie net, with the
 clock-tree cell that drives its clock pin, its scan chain and position, and
 the net of its reset. It fails when such a flop hangs on a cell that drives
 no flop of the base layout, is on no chain, or takes its reset from a tie.
-On run ``abort 1 ECO b``:
+On run ``admit 3 ECO``:
 
 =====================================  ==========================  ========================================  ====================
 Register                               Spare flop                  Clock leaf                                Chain, position
 =====================================  ==========================  ========================================  ====================
-``g_engine[0].u_engine.late_copy``     ``spare_91_sdfrbpq_1_0``    ``clkbuf_leaf_466_clk_trunk_sw_2_out``    8, 678 of 2,158
-``g_engine[1].u_engine.late_copy``     ``spare_97_sdfrbpq_1_0``    ``clkbuf_leaf_465_clk_trunk_sw_2_out``    9, 713 of 2,158
-``g_engine[2].u_engine.late_copy``     ``spare_102_sdfrbpq_1_0``   ``clkbuf_leaf_137_clk_trunk_nw_2_out``    10, 191 of 2,159
-``g_engine[3].u_engine.late_copy``     ``spare_98_sdfrbpq_1_0``    ``clkbuf_leaf_464_clk_trunk_sw_2_out``    9, 664 of 2,158
-``u_scheduler.uplink_waiting``         ``spare_144_sdfrbpq_1_0``   ``clkbuf_leaf_194_clk_trunk_ne_2_out``    13, 518 of 2,159
+``g_engine[0].u_engine.late_copy``     ``spare_105_sdfrbpq_1_0``   ``clkbuf_leaf_485_clk_trunk_sw_2_out``    9, 1,581 of 2,159
+``g_engine[1].u_engine.late_copy``     ``spare_95_sdfrbpq_1_0``    ``clkbuf_leaf_485_clk_trunk_sw_2_out``    8, 1,116 of 2,159
+``g_engine[2].u_engine.late_copy``     ``spare_110_sdfrbpq_1_0``   ``clkbuf_leaf_148_clk_trunk_nw_2_out``    10, 1,095 of 2,159
+``g_engine[3].u_engine.late_copy``     ``spare_106_sdfrbpq_1_0``   ``clkbuf_leaf_524_clk_trunk_se_2_out``    9, 1,539 of 2,159
+``u_scheduler.uplink_waiting``         ``spare_76_sdfrbpq_1_0``    ``clkbuf_leaf_73_clk_trunk_ne_2_out``     14, 1,212 of 2,159
 =====================================  ==========================  ========================================  ====================
 
 Each takes its reset from a buffer of the block's reset tree. Each was bound
 to the free spare flop nearest the place that the netlist update gave its
-register, beside the logic that it takes: 172, 183, 27 and 23 um away for
-engines 0 to 3, and 119 um from the median of the cells that drive the next
+register, beside the logic that it takes: 27, 173, 174 and 171 um away for
+engines 0 to 3, and 40 um from the median of the cells that drive the next
 states it reads for the wait register. The wait register's D meets setup by
-+0.245 ns, and the late copy's registers by +0.893 ns or more. 34,534 flops
++0.278 ns, and the late copy's registers by +0.757 ns or more. 34,545 flops
 are on the 16 chains, and the other four are the stages
 of the reset synchronizer (``u_reset_sync.stage``), as in the base.
 ``make eco-flops-selftest`` adds two flops to the ECO layout in memory and
@@ -350,27 +352,27 @@ clock gate from racing.
 The register reset check (``scripts/reset_flops.py``,
 ``scripts/reset_flops_tb.sv``) lists every register of the base netlist whose
 reset pin is driven by logic, not by a tie cell or a constant, through
-buffers, delay cells and inverters: 11,647 registers, the 146 spare flops
+buffers, delay cells and inverters: 11,658 registers, the 167 spare flops
 among them. It starts the ECO netlist with every register unknown, never
 toggles the clock, sets ``test_mode`` (whose bypass lets ``rst_n`` drive the
 block reset) and pulls ``rst_n`` low. Every listed register must be unknown
 before and known after, by instance name, so a spare flop whose reset the
 ECO tied or cut stays unknown and fails it.
 
-The table gives run ``abort 1 ECO b`` (``runs/abort_1.rst``).
+The table gives run ``admit 3 ECO`` (``runs/admit_1.rst``).
 
 ===========  ===========================================================  =======
 Check        Result                                                       Verdict
 ===========  ===========================================================  =======
 flops        0 added, 0 removed, 5 spare flops in use, each on a base      pass
              clock leaf, in its chain and on a reset from logic
-spares       late copy 88, uplink precedence 36, at most 200 each          pass
-scan shift   16 chains of 2,158 or 2,159 flops (34,534), not inverting,    pass
+spares       late copy 97, uplink precedence 34, at most 200 each          pass
+scan shift   16 chains of 2,159 or 2,160 flops (34,545), not inverting,    pass
              lengths as the base flow reported, 256 bits compared on
              each, 0 misses
 reset X      ``rst_n`` low for 4 cycles, 601 cycles checked after, 0       pass
              with an unknown control output
-reset        11,647 registers listed from the base netlist, all unknown    pass
+reset        11,658 registers listed from the base netlist, all unknown    pass
 registers    before reset, 0 unknown with ``rst_n`` low, the clock
              stopped, and 0 after ``rst_n`` rose
 ===========  ===========================================================  =======
@@ -382,12 +384,12 @@ clock runs, so a flop whose reset is tied off still passes it. The register
 reset check shows it, because it holds the clock stopped.
 
 ``make eco-checks-selftest`` runs the scan and X checks' own self-tests on
-the ECO layout of run ``abort 1 ECO b``. With the scan input of
-``g_tap[2].u_tap.p_time[25]`` moved two places up chain 5, the shift found
-136 misses on that chain. Without a reset, the check found 41 control
-outputs unknown at the fourth edge (``tx0_valid``, ``irq`` and others). With
-the reset of ``spare_144_sdfrbpq_1_0`` (the wait register) tied, the
-register reset check found that flop unknown and named it. All
+the ECO layout of run ``admit 3 ECO``. With the scan input of
+``g_tap[2].u_tap.out_word[7]`` taken from ``out_word[34]`` on chain 5, the
+shift found 136 misses on that chain. Without a reset, the check found 41
+control outputs unknown at the fourth edge (``tx0_valid``, ``irq`` and
+others). With the reset of ``spare_76_sdfrbpq_1_0`` (the wait register)
+tied, the register reset check found that flop unknown and named it. All
 three failed, as they must.
 
 Testbench and model

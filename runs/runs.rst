@@ -27,6 +27,8 @@ the ECO runs b and d to h on outlines 1 and 4 were made with working copies
 between commits 33b35db and f186b04, and from commit 0504058 on the base
 layout is that of run ``outline 4``. The RTL mend of commit 031c390 changed
 the base netlist, and from it on the base layout is that of run ``abort 1``.
+The RTL mend of commit 62ce9ea changed it again, and from commit 266ac10 on
+the base layout is that of run ``admit 3``.
 
 ===============  ========  ===========  ===================  ==========  ===========  ==========  ==========  ==========  ==============  ============  ========================
 Run              Commit    Cells        Stage reached        WNS (ns)    TNS (ns)     Hold (ns)   Overflow    Router      Cell area       Utilization   Record
@@ -111,6 +113,16 @@ signoff 10       031c390   177,327      full sign-off        +0.209      0.00   
 eco signoff 8    316f62b   178,103      stopped, pending                                                                                                ``signoff_10.rst``
 eco signoff 9    316f62b   178,103      full sign-off        +0.209      0.00         +0.109      0           0           5,658,186       68%           ``signoff_10.rst``
 signoff 11       b64a1be   177,327      release sign-off     +0.209      0.00         +0.109      0           0           5,658,186       68%           ``signoff_10.rst``
+admit 1          0c932ce   176,588      final, GDS, views    -0.073      -0.16        +0.112      0           0                                         ``admit_1.rst``
+admit 2          e4549cb   176,588      final, GDS, views    +0.093      0.00         +0.115      0           0                                         ``admit_1.rst``
+admit 2 ECO      e4549cb   n/a          ECO, GDS, views      +0.096      0.00         +0.114      0           0                                         ``admit_1.rst``
+signoff 12       e4549cb   176,588      failed electrical    +0.178      0.00         +0.117      0           0                                         ``signoff_12.rst``
+admit 3          266ac10   176,588      final, GDS, views    +0.093      0.00         +0.115      0           0                                         ``admit_1.rst``
+admit 3 ECO      266ac10   n/a          ECO, GDS, views      +0.095      0.00         +0.115      0           0                                         ``admit_1.rst``
+signoff 13       266ac10   176,578      full sign-off        +0.178      0.00         +0.117      0           0           5,677,268       69%           ``signoff_12.rst``
+eco signoff 10   266ac10   177,498      stopped, memory                                                                                                 ``signoff_12.rst``
+eco signoff 11   266ac10   177,498      stopped, no memory                                                                                              ``signoff_12.rst``
+eco signoff 12   266ac10   177,498      full sign-off        +0.178      0.00         +0.117      0           0           5,677,268       69%           ``signoff_12.rst``
 ===============  ========  ===========  ===================  ==========  ===========  ==========  ==========  ==========  ==============  ============  ========================
 
 The hand-off views of both revisions, written from the layouts of sign-off 5 and eco 2 and read back
