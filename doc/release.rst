@@ -25,8 +25,8 @@ a gate of a transmit stage is guided into the strip of the one port whose
 cells it drives, and the post-route stage buffers every input port that
 meets anything but buffers, ``rst_n`` among them.
 
-Both revisions of release 1.5 are signed off with ``--record``
-(``runs/signoff_12.rst``). Sign-off run 13 passed the base: setup +0.178 ns,
+Release 1.5 is commit 56deafd. Both revisions are signed off with
+``--record`` (``runs/signoff_12.rst``). Sign-off run 13 passed the base: setup +0.178 ns,
 hold +0.117 ns, 230.9 mW, IR drop 0.074%, die 8,636,246 um2. ECO sign-off 12
 passed the ECO revision with ``base_layers`` kept and 0 cells added,
 resized, removed or moved, setup +0.178 ns (a base path) and hold
